@@ -1,0 +1,103 @@
+Tevel-ucm interface
+===================
+
+Top-level ports
+---------------
+
+================== ====== ===== ========== ==========================================
+port               dir    width clock      use
+================== ====== ===== ========== ==========================================
+``clk``            in     1                core clock, 1.0 GHz
+``rst_n``          in     1                core reset, asynchronous, active low
+``axil_clk``       in     1                register clock, 500 MHz, from ``clk``'s source
+``axil_rst_n``     in     1                register reset, asynchronous, active low
+``req_tvalid``     in     1     clk        request stream
+``req_tready``     out    1     clk
+``req_tdata``      in     256   clk
+``req_tkeep``      in     32    clk
+``req_tlast``      in     1     clk
+``req_tuser``      in     16    clk        tag, taken from the first beat
+``res_tvalid``     out    1     clk        result stream
+``res_tready``     in     1     clk
+``res_tdata``      out    64    clk
+``s_axil_awvalid`` in     1     axil_clk   AXI4-Lite write address
+``s_axil_awready`` out    1     axil_clk
+``s_axil_awaddr``  in     12    axil_clk
+``s_axil_awprot``  in     3     axil_clk   ignored
+``s_axil_wvalid``  in     1     axil_clk   write data
+``s_axil_wready``  out    1     axil_clk
+``s_axil_wdata``   in     32    axil_clk
+``s_axil_wstrb``   in     4     axil_clk
+``s_axil_bvalid``  out    1     axil_clk   write response
+``s_axil_bready``  in     1     axil_clk
+``s_axil_bresp``   out    2     axil_clk
+``s_axil_arvalid`` in     1     axil_clk   read address
+``s_axil_arready`` out    1     axil_clk
+``s_axil_araddr``  in     12    axil_clk
+``s_axil_arprot``  in     3     axil_clk   ignored
+``s_axil_rvalid``  out    1     axil_clk   read data
+``s_axil_rready``  in     1     axil_clk
+``s_axil_rdata``   out    32    axil_clk
+``s_axil_rresp``   out    2     axil_clk
+``scan_en``        in     1                scan shift enable, 0 in function
+``scan_in``        in     16               chain inputs
+``scan_out``       out    16               chain outputs
+================== ====== ===== ========== ==========================================
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. ``wstrb`` must be all
+ones. A write with other strobes, or to an address not listed, or to a
+read-only register, changes nothing and answers SLVERR. A read of an
+address not listed answers SLVERR with data 0.
+
+======= ========== ==== =====================================================
+address name       kind fields
+======= ========== ==== =====================================================
+0x000   ID         RO   ``0x55434d31``
+0x004   STATUS     RO   [0] busy, a command is in progress; [1] ready, the
+                        core is out of reset and the tables are clear;
+                        [4:2] stash entries in use
+0x008   COMMAND    WO   [1:0] operation: 0 insert or update, 1 delete,
+                        2 read row; [2] table: 0 domain, 1 path
+0x010   KEY_LO     RW   signature bits 31:0
+0x014   KEY_HI     RW   [11:0] signature bits 43:32
+0x018   BUCKET     RW   [11:0] bucket 0: domain bank [11:8] and row [7:0];
+                        path bank [9:8] and row [7:0]
+0x01c   DATA       RW   [15:0] category; [19:16] flags (valid, paths,
+                        exact, spare; valid is forced to 1 on insert)
+0x020   RESULT     RO   [3:0] outcome of the last command; [7:4] kick-outs
+                        made; [8] the new entry went to the stash
+0x030   ROW0       RO   row read, bits 31:0
+0x034   ROW1       RO   row read, bits 63:32
+0x038   ROW2       RO   row read, bits 95:64
+0x03c   ROW3       RO   row read, bits 127:96
+======= ========== ==== =====================================================
+
+RW registers reset to 0.
+
+======= ==========================================================
+outcome meaning
+======= ==========================================================
+0       no command has finished since reset
+1       inserted
+2       updated in place
+3       deleted
+4       not found (delete)
+5       refused: the kick-out path ended in a full stash
+6       aborted by ``rst_n``
+7       row read, in ROW0 to ROW3
+======= ==========================================================
+
+Commands
+--------
+
+A write to COMMAND is taken, and answered OKAY, only when STATUS shows ready
+and not busy. The register file then copies KEY_LO, KEY_HI, BUCKET, DATA and
+the operation into its command registers, sets busy before the write
+response, and toggles the request to the engine. Writes to KEY_LO, KEY_HI,
+BUCKET and DATA while busy are taken and act on the next command. A COMMAND
+write while busy or not ready changes nothing and answers SLVERR. Busy falls
+when the engine's result is written to RESULT (and ROW0 to ROW3 for a read
+row).
