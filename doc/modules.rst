@@ -1,0 +1,183 @@
+Module interfaces
+=================
+
+These are the signals between the RTL units of tevel-ucm. Every module is in
+``rtl/``, one to a file, named as the module. All of them run on ``clk``
+unless the table says otherwise, and take a synchronous, active-high core
+reset ``core_rst`` from ``ucm_control``. ``LANES`` and the hash functions are
+in ``ucm_pkg``.
+
+Hierarchy
+---------
+
+::
+
+    tevel_ucm
+      ucm_req_in          west capture and beat assembly
+      ucm_normalizer
+      ucm_lanes           LANES x ucm_lane, ucm_path_lanes, pass sequencing
+      ucm_probe_xbar      2*LANES x ucm_requester, 16 x ucm_arbiter, both crossbar directions
+      ucm_resolve
+      ucm_path_probe
+      ucm_result          formatter, result buffer, east flops
+      ucm_control         ucm_axil_regs, ucm_insert_engine, 4 x ucm_sync
+      ucm_bank x 20       u_bank_d0 .. u_bank_d15, u_bank_p0 .. u_bank_p3
+        ucm_sram
+        ucm_clock_gate
+
+ucm_pkg
+-------
+
+``LANES`` (8), ``IV_D``, ``IV_P``, ``K1``, ``K2``, and the functions
+``hash_round(s[63:0], c[127:0])``, ``hash_finish_1(s)`` and
+``hash_finish_2(t)`` (the two rounds of ``finish``, so that each can take a
+cycle), ``alt12(sig[43:0])`` and ``alt8(sig[43:0])``, exactly as the
+specification's hash section defines them.
+
+ucm_req_in to ucm_normalizer
+----------------------------
+
+A valid/ready hand-over of one assembled request.
+
+================== ===== ===================================================
+signal             width meaning
+================== ===== ===================================================
+raw_valid, raw_ready 1   hand-over
+raw_host           512   hostname bytes as received, byte i in [8i+7:8i]
+raw_host_keep      64    their keep bits
+raw_path           512   path bytes as received
+raw_path_keep      64
+raw_tag            16
+raw_frame_err      1
+================== ===== ===================================================
+
+``ucm_req_in`` also takes ``accept_ok`` (1: ``ucm_result`` has room for one
+more request, and ``ucm_control`` reports the core ready) and counts the
+request when its first beat is taken, with the pulse ``req_accepted`` back to
+``ucm_result``.
+
+ucm_normalizer to ucm_lanes
+---------------------------
+
+================== ========= ===============================================
+signal             width     meaning
+================== ========= ===============================================
+norm_valid, norm_ready 1     hand-over
+norm_name          512       hostname, lowercased, right-aligned, zero left
+norm_dots          64 x 6    per byte, the dots at or right of it (0 to 32)
+norm_labels        6         labels, 0 on an error
+norm_error         4         error code
+norm_tag           16
+norm_path          512       path, left-aligned, cut at ``?`` or ``#``, zero
+                             after its end
+norm_prefix_len    4 x 7     length in bytes of the prefix of depth 1 to 4
+norm_segments      3         prefixes present, 0 to 4
+================== ========= ===============================================
+
+ucm_lanes to ucm_probe_xbar and ucm_resolve
+-------------------------------------------
+
+One pass is handed over in one cycle, ``pass_valid``. ``ucm_lanes`` starts a
+pass only while ``pass_room`` is high (every requester has a free queue
+entry and ``ucm_resolve`` has room for the pass record). Requests with an
+error or no labels take one pass with no lane active.
+
+================== ========= ===============================================
+signal             width     meaning
+================== ========= ===============================================
+pass_valid         1         a pass's keys are ready, one cycle
+pass_room          1         in: a pass may start
+pass_active        LANES     lane k has a suffix this pass
+pass_sig           LANES x44 signature of lane k's suffix
+pass_bucket0       LANES x12 bucket 0 (bank, row)
+pass_bucket1       LANES x12 bucket 1
+pass_index         2         pass number p, so lane k holds m = LANES*p+k+1
+pass_last          1         last pass of the request
+req_tag            16        valid with pass_last
+req_error          4
+req_labels         6
+req_segments       3
+req_path_state     4 x 64    path prefix states p before the finish
+================== ========= ===============================================
+
+ucm_probe_xbar to ucm_resolve
+-----------------------------
+
+Each requester returns its results in the order its probes were queued. For
+each requester r: ``probe_done[r]``, a one-cycle pulse with ``probe_hit[r]``,
+``probe_slot[r]``, ``probe_category[r]`` (16) and ``probe_flags[r]`` (4).
+Requester ``2k`` probes lane k's bucket 0, ``2k+1`` its bucket 1. An inactive
+lane queues no probe and returns nothing. ``ucm_resolve`` counts the results
+of each pass against ``pass_active``.
+
+Tiles
+-----
+
+``ucm_bank`` has the same ports in all twenty places.
+
+=============== ===== ===== =================================================
+port            dir   width meaning
+=============== ===== ===== =================================================
+clk             in    1
+rst_n           in    1     synchronous, active low (``~core_rst``)
+scan_en         in    1
+scan_in         in    1
+scan_out        out   1
+req_valid       in    1     a request this cycle
+req_op          in    2     0 probe, 1 read, 2 write, 3 clear row
+req_row         in    8
+req_sig         in    44    compared with both slots (probe, read)
+req_slot        in    1     read: the slot whose entry returns; write: the
+                            slot replaced
+wr_entry        in    64    write: the new entry (all zero to delete)
+resp_valid      out   1     probe or read response, cycle 3
+resp_hit        out   1
+resp_slot       out   1
+resp_category   out   16
+resp_flags      out   4
+rb_valid        out   1     read-back, cycle 3, all zero unless a read
+rb_hit          out   1
+rb_hit_slot     out   1
+rb_used         out   2     valid flags of slots 1 and 0
+rb_entry        out   64    entry of req_slot
+=============== ===== ===== =================================================
+
+The tile registers every input at its ports (cycle 1 ends there), drives
+the SRAM from those registers (cycle 2), and registers the compare and the
+read-back (cycle 3). A read also loads the row register, and a write writes
+the row register with ``req_slot`` replaced by ``wr_entry``. A clear writes
+zeros.
+
+Engine and arbiters
+-------------------
+
+The engine drives one request at a time on ``eng_req`` (20 bits, one per
+bank, every bit during the table clear) with ``eng_op``, ``eng_row``,
+``eng_sig``, ``eng_slot`` and ``eng_entry``, and holds them until the cycle
+after ``eng_grant`` shows its bank. The tile takes the engine's fields in
+the cycle after the grant, as it takes a requester's. ``eng_entry`` goes to
+every tile's ``wr_entry``. The twenty tiles' read-back outputs are ORed into
+``tile_rb_*`` for the engine. A domain bank's arbiter grants the engine a
+cycle that no probe wants, or any cycle after 16 cycles of waiting. A path
+bank grants it in slot cycles 1 and 3.
+
+Engine to lookups
+-----------------
+
+================== ========= ===============================================
+signal             width     meaning
+================== ========= ===============================================
+stash_valid        4
+stash_path         4         the entry belongs to the path table
+stash_entry        4 x 64
+stash_bucket       4 x 12    its bucket 0
+flight_valid       1         the entry in flight
+flight_path        1
+flight_entry       64
+flight_bucket      12
+core_ready         1         out of reset and the tables are clear
+================== ========= ===============================================
+
+A stash or in-flight entry hits a domain key when it is a domain entry, its
+valid flag is set and its signature is equal; a path key, when it is a path
+entry of the same path bank with an equal signature.
