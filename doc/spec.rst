@@ -142,7 +142,23 @@ The path signature is ``v[43:0]``. Both buckets are rows of path bank
 ``8'h01`` when that is zero.
 
 The reference model (``model/ucm_model.py``) computes both and prints a
-worked example with ``python3 model/ucm_model.py example``.
+worked example with ``python3 model/ucm_model.py example``. For the hostname
+``www.example.com`` and the path ``/news/sports/a.html`` it gives these keys,
+with the path keys seeded by the signature of ``example.com``:
+
+======================= ==================== =============== ======== ========
+key                     ``u`` or ``v``       signature       bucket 0 bucket 1
+======================= ==================== =============== ======== ========
+``com``                 ``b7d69969b7d49b68`` ``969b7d49b68`` ``d69``  ``269``
+``example.com``         ``390966fa390966fa`` ``6fa390966fa`` ``096``  ``cac``
+``www.example.com``     ``98deb36b98dcb16a`` ``36b98dcb16a`` ``deb``  ``ae4``
+``/news``               ``756cfca8756efea9`` ``ca8756efea9`` ``0cf``  ``036``
+``/news/sports``        ``3e4d292c3e4f2b2d`` ``92c3e4f2b2d`` ``1d2``  ``1a2``
+``/news/sports/a.html`` ``e2e4bae4e2e4bae4`` ``ae4e2e4bae4`` ``24b``  ``2a8``
+======================= ==================== =============== ======== ========
+
+Buckets are written as bank and row in hex (``d69`` is bank 13, row
+``0x69``). A path key's bank is its depth less one.
 
 Tables
 ------
