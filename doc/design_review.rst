@@ -1,0 +1,241 @@
+Design review
+=============
+
+Before any RTL was written, the plan of tevel-ucm was checked against its
+requirements by working concrete requests, resets and layouts through it
+cycle by cycle and recomputing its budgets. Every fault listed here was shown
+with a failing case. The specification was then changed to remove it, no
+target was eased, and each fix has a testbench run, an assertion or a layout
+run that covers it. Section names in the tables are those of the
+specification (tevel-ucm specification).
+
+A fault is rated high when it gives a wrong or lost result, loses or
+duplicates a table entry, can stop the block, or misses a target outright. It
+is rated medium when it costs rate or margin and has a local fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix in the specification
+     - covered by
+   * - R1
+     - Every slot sends 16 probes (two per lane) to 16 single-port banks. In
+       about 3.7% of slots five or more land on one bank and cannot all be
+       served inside the slot, and with one request register per lane a grant
+       is wasted whenever two banks grant the same lane in one cycle. With
+       eight-label names that gives 4.04 to 4.18 cycles per request against
+       the limit of 4.0.
+     - high
+     - Each requester (one per lane and bucket) has its own request register
+       and a two-entry queue, so a probe can finish up to one slot late.
+       ``ucm_resolve`` takes a pass once all of its probes are back instead of
+       after a fixed delay (Pipeline, steps 4 and 6).
+     - The workload run with names of up to ``LANES`` labels
+       (``bench_cycles_per_request`` at most 4.0), and a directed run that
+       puts six probes of one slot on one bank.
+   * - R2
+     - The engine is granted bank 5 in cycle 10, has the row at the end of
+       cycle 11 and would write it at the end of cycle 13, when a probe
+       granted in cycle 12 also reaches the SRAM. Either the probe takes five
+       cycles or the write is lost. The path banks, read twice in every slot,
+       could hold the write off indefinitely.
+     - high
+     - The read and the write are two separate engine grants, and the tile
+       keeps the row in its row register between them. Path probes use slot
+       cycles 0 and 2 and leave cycles 1 and 3 to the engine (Insert engine,
+       and Pipeline, step 7).
+     - A directed run of inserts with kick-outs while probes load the same
+       bank. Tile assertions that a write and a probe never meet in one cycle
+       and that every probe returns in four cycles.
+   * - R3
+     - ``q.p.o.n.m.l.k.j.i.h.g.f.e.d.c.b.a.example.com`` has 19 labels in 45
+       bytes, and a 63-byte name can have 32. Two passes of eight lanes never
+       look up the suffixes of 17 to 19 labels, so an entry for the whole name
+       is never found.
+     - high
+     - A name of ``L`` labels takes ``ceil(L / LANES)`` passes in consecutive
+       slots, and ``req_tready`` stays low for the extra slots (Pipeline,
+       step 3, and change D1 below).
+     - Runs with 19-label and 32-label names, checked against the reference
+       model.
+   * - R4
+     - After a completed insert both handshake toggles are 1. With the plan's
+       resets, ``axil_rst_n`` alone returned the request toggle to 0 and the
+       engine took the edge as a new command built from the cleared register
+       file. ``rst_n`` alone returned the engine's toggles to 0 and the last
+       insert ran again into the freshly cleared table.
+     - high
+     - Neither end of the handshake is reset by its own domain alone. The
+       request toggle keeps its value through ``axil_rst_n``, the acknowledge
+       toggle is loaded from the request toggle on ``rst_n``, and both clear
+       only when both resets are asserted. A command that the engine holds
+       when ``rst_n`` is asserted reads as done with outcome aborted (Clocks
+       and resets).
+     - A run for each reset alone, during an insert and just after a
+       completed one, each with an access in the first cycle after the reset
+       ends.
+   * - R5
+     - ``example.com`` is held in its bucket 1 with category 12. An update to
+       category 40 finds a free slot in bucket 0 and writes the key there, so
+       a lookup gets two hits and its result depends on arbitration. At one
+       million updates a second the 8,192 domain slots fill in about 7 ms.
+     - medium
+     - The engine reads both buckets and compares the stash before it writes.
+       A present key is rewritten in place (outcome updated), and a delete
+       command removes a key (Insert engine).
+     - Runs of update then lookup and delete then lookup, and repeated
+       updates of a fixed set of keys during which the table's occupancy must
+       not grow.
+   * - R6
+     - A 22 um tile leaves a 5.28 um strip beside the SRAM, which blocks M1 to
+       M4. About 206 signals run along the strip, and M3, its only vertical
+       layer there, gives 146 tracks.
+     - high
+     - The strip is about 10 um wide and the tile routes signals on M1 to M5,
+       with M3 and M5 vertical, which gives about 485 tracks. Tiles are about
+       28 x 88 um, in two rows of ten around the central channel (Sizes and
+       margins).
+     - Global routing of the tile and of the top without overflow, in their
+       run records.
+   * - R7
+     - Result R0 is transferred at edge k. An output register that sees only
+       ``res_tready`` registered at edge k-1, when it was low, keeps R0 with
+       ``res_tvalid`` high, so R0 is sent twice, or ``res_tvalid`` falls
+       without a transfer.
+     - high
+     - ``res_tvalid`` and ``res_tdata`` come from flops, and ``res_tready``
+       drives their load enable and the result buffer's read pointer through
+       one level of logic, within its 450 ps budget (Pipeline, step 8).
+     - A back-pressure run with random ``res_tready`` that checks every
+       result exactly once and in order. Sign-off timing of ``res_tready``.
+   * - R8
+     - Taking the input delay from the clock pin gives about -80 ps of hold
+       slack at FF on each of the 306 request inputs. Counted from the mean
+       clock arrival at the port registers the tree latency cancels, but a
+       0 ps minimum delay still leaves the flop's hold time, the 8 ps
+       uncertainty and the skew among port registers to cover.
+     - medium
+     - Port budgets count from the mean clock arrival at the port registers,
+       and every request input and ``res_tready`` has hold buffers, sized in
+       Sizes and margins.
+     - Hold at FF in sign-off on every port path.
+
+Second review
+-------------
+
+The plan as corrected above was worked through again, with these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - what the specification does
+     - test
+   * - S1
+     - The tile has one row register. An insert has bucket 0 in bank 3 row 10
+       (holding A and a free slot) and bucket 1 in bank 3 row 77 (holding B
+       and C). Reading row 77 after row 10 replaces the held row, so the write
+       to row 10 merges into {B, C} and stores {B, new}. A is lost and B is
+       held twice.
+     - high
+     - Every write is the second of a read and a write of the same row, with
+       no other engine grant between them, so the row register always holds
+       the row being written (Insert engine).
+     - Inserts whose two buckets share a bank, in the kick-out run, and the
+       tile's assertion that every write follows a read of the same row.
+   * - S2
+     - In the chained lanes of the plan, a name of 32 labels re-enters lane 0
+       in slots 8, 16 and 24 while 21 younger requests pass through the chain
+       behind it. Their results must wait to leave after it, the small result
+       buffer fills, and the lanes that the long name still needs are
+       stopped. The pipeline deadlocks.
+     - high
+     - The lanes work in parallel on one request (D1), so passes of one
+       request follow in consecutive slots and nothing overtakes it. A request
+       is accepted only when the result buffer has room for it and for every
+       request ahead of it (Pipeline, steps 3 and 8).
+     - Runs with 19-label and 32-label names under back-pressure on the
+       result stream.
+   * - S3
+     - A client that repeats one hostname sends the same 16 probes in every
+       slot. For about one name in five some bank gets four or more of them,
+       which uses every cycle of that bank and starves the insert engine. A
+       name that puts five on one bank holds every request to five cycles.
+     - medium
+     - A requester whose queue head equals its last probe (signature and
+       bucket), with that result back and no table write since, reuses the
+       result without a bank cycle. After 16 cycles of waiting at a bank the
+       engine takes the next cycle (Pipeline, step 4, and Domain probe).
+     - The repeated-hostname part of the workload run.
+   * - S4
+     - Both toggles are 0. Insert 1 sets the request toggle to 1 and the
+       engine starts a long kick-out. A short ``axil_rst_n`` loads the request
+       toggle from the acknowledge, 0. Insert 2 sets it to 1 again. The engine
+       finishes insert 1 and sets the acknowledge to 1, so insert 2 reads as
+       done but never ran. Without the second write, request 0 against
+       acknowledge 1 looks like a new command.
+     - high
+     - The request toggle keeps its value through ``axil_rst_n`` alone, and
+       no new command is taken until the engine's acknowledge matches it. Both
+       clear when both resets are asserted (Clocks and resets).
+     - The run that asserts ``axil_rst_n`` in the middle of a command.
+   * - S5
+     - A kick-out of more than one move can hide a key that is present
+       throughout. Victim V1 moves from A to B and overwrites V2 there before
+       V2 has been written to C. A lookup of V2 that reads C before that
+       write and B after the overwrite misses it.
+     - high
+     - The engine plans the whole kick-out path with reads first, then makes
+       the moves from the far end backwards, so each victim is written to its
+       new place before its old place is reused. Dependent writes are
+       ``MOVE_GAP`` (64) cycles apart, longer than any lookup
+       (``LOOKUP_SPAN``, 56 cycles, asserted in the RTL) (Insert engine).
+     - The kick-out run under lookup load.
+   * - S6
+     - Entries never leave the stash, so after four overflows every insert
+       whose kick-out path ends in the stash is refused for good, even after
+       deletes have freed slots.
+     - high
+     - Each stash entry keeps its bucket 0, and the engine drains the stash
+       into free slots before every insert and after every delete (Insert
+       engine).
+     - The full-stash run, in which an insert is refused, deletes follow and
+       the next inserts succeed.
+
+Architecture change
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 43 19
+
+   * - change
+     - the plan
+     - the specification
+     - covered by
+   * - D1
+     - The suffix lanes formed a chain. Lane k absorbed label k into the state
+       of lane k-1 and handed it on, so one request passed through eight slots
+       of lanes. The 512-bit name and its masks travelled with it through
+       eight slot stages (about 4,600 flops), and with repeated passes a long
+       name that re-entered lane 0 held its own result behind younger ones
+       (S2).
+     - The suffix lanes work in parallel. The key of each suffix is the hash
+       of that suffix alone, right-aligned in a 64-byte buffer, so all
+       ``LANES`` lanes work on one request in the same slot, passes follow in
+       consecutive slots, and results leave in order without a reorder
+       buffer. A suffix's signature depends on the suffix string alone, and
+       software computes it directly. Throughput is unchanged at one request
+       every four cycles for up to ``LANES`` labels and one more slot for
+       each extra pass (Hash, and Pipeline, step 3).
+     - Runs with 19-label and 32-label names, and the workload run.
