@@ -386,3 +386,228 @@ which pass through the tiles' own chains, and each tile has one. No chain
 mixes ``clk`` and ``axil_clk``, and none ends on a synchronizer. Clock gates
 are ``ICGx1`` cells behind ``ucm_clock_gate``, with the test enable on
 ``scan_en``.
+
+Sizes and margins
+-----------------
+
+**Outline.** The core holds the standard cells of both levels and the twenty
+SRAMs at a starting utilization of 48%, with a side ratio of 1.6:1:
+
+=========================================== ============
+item                                        area (um2)
+=========================================== ============
+SRAMs, 20 x 16.72 x 84.0 um                 28,090
+standard cells of the top and the tiles     6,500 (estimate)
+total                                       34,590
+core, total / 0.48                          72,060
+=========================================== ============
+
+A core of 72,060 um2 at 1.6:1 is 340 um wide and 212 um high. The height is
+two tile rows and the channel (88 + 36 + 88 um) and the width is the west
+region and ten tiles (60 + 10 x 28 um). The cell area is the plan's estimate
+and is replaced by the synthesized area of the top and the twenty tiles
+before the outline is frozen. Each 1,000 um2 of cells adds about 2,080 um2 of
+core, or about 4 um of width and 3 um of height. Note that the estimate is
+likely low. The tile's 388 flops alone take 141 um2 as ``SDFHx1`` cells, or
+2,830 um2 for twenty tiles, which leaves less than 3,700 um2 for the whole
+top.
+
+**Bank tile.** The SRAM is 16.72 x 84.0 um. It blocks M1 to M4 over its whole
+area and has all its pins on one long edge, on M4, so the tile's logic sits
+in a strip along that edge and most of its signals run the strip's length.
+About 250 do (read data to the compare and the row register, the row register
+to the write data, the request registers to the address pins). The tile's
+vertical layers give these tracks across a strip 10 um wide, at the kit's
+pitches:
+
+======= ========= ========= ===========
+layer   direction pitch     tracks
+======= ========= ========= ===========
+M3      vertical  36 nm     277
+M5      vertical  48 nm     208
+both                        485
+======= ========= ========= ===========
+
+The 250 signals take about half of them, which leaves room for the cells' own
+pin access on M3 and for the supply straps on M5. The tile is then about
+16.72 + 10 + 1.3 = 28 um wide and 84 + 4 = 88 um high, with its ports on the
+short edge that faces the channel. It draws nothing above M5, so the top can
+route M6 and M7 across it.
+
+**Channel.** The core height less two tile rows leaves 212 - 2 x 88 = 36 um.
+Across that height M4 (48 nm) gives 750 horizontal tracks and M6 (64 nm)
+gives 562. The busiest cut is next to the crossbar's centre, where the wires
+of eight domain tiles pass (four of each row). Each tile has 56 request bits
+(valid, operation, row, signature and slot) and 23 response bits, 632 in all,
+and the engine's write data and read-back buses add 133, so about 765 wires
+cross there. That is 58% of the channel's M4 and M6 tracks before the lanes'
+own wiring. M6 over each tile row gives another 1,375 tracks, less the via
+stacks down to the tiles' supply pins, so the crossbar can also run over the
+rows.
+
+**Farthest crossbar wire.** The crossbar is centred on the domain field at
+x = 172 um. Tiles D0 and D8 are the farthest, with their channel edges from
+x = 60 to 88 um, so their ports lie 84 to 112 um from the centre along the
+channel and 18 um across half of it, a route of about 120 um and at most
+130 um. The requester registers spread about 30 um on either side of the
+centre, which can add 30 um, and a bit that runs on M6 over the tile row comes
+back down on M7 at the tile's edge and adds twice its depth into the row.
+We plan for 160 um. With ``BUFx8`` repeaters every 50 to 65 um of M6, the
+kit's SS Liberty and the platform's layer resistance and capacitance
+(11.9 ohm and 0.18 fF per um) give 37 to 42 ps a stage, about 0.7 ps per um,
+so 160 um takes about 120 ps with the 5% derate.
+
+**Probe cycles at SS.** The figures below are for LVT cells at SS with the 5%
+derate. The tile registers its inputs at its ports and drives its outputs
+from flops, and its constraints give each port a budget of 730 ps outside
+the tile and 270 ps inside it (30 ps of uncertainty and 100 ps of margin
+included), so cycles 1 and 4 are split at the tile's ports. The SRAM's
+figures rest on its typical-only view with a 10% derate and are estimates.
+
+===== ==================================================== ======
+cycle part                                                 ps
+===== ==================================================== ======
+1     requester register, clock to output                  80
+1     select of 17 sources (AND-OR, three levels)          120
+1     wire, up to 160 um                                   120
+1     top's part, against 730                              320
+2     tile request register, clock to output               80
+2     row merge into the write data                        40
+2     wire along the strip to the SRAM pins, up to 85 um   65
+2     SRAM setup, 50 + 10% (estimate)                      55
+2     uncertainty                                          30
+2     total, against 1,000                                 270
+3     SRAM clock to output, 218 + 10% (estimate)           240
+3     read data to the compare                             25
+3     44-bit compare of both slots                         130
+3     hit and slot select, driving 20 bits                 80
+3     response register input and wire                     70
+3     setup and uncertainty                                60
+3     total, against 1,000 (estimate)                      605
+4     wire from the tile's port, up to 160 um              120
+4     fan-out to the 16 requesters                         40
+4     select of 16 banks (AND-OR, three levels)            120
+4     setup                                                30
+4     top's part, against 730                              310
+===== ==================================================== ======
+
+Every cycle has a few hundred ps to spare on these figures. Cycle 3 is the
+tile's longest path, and the crossbar's need is routing room more than
+speed.
+
+**Port budgets.** Budgets count from the mean clock arrival at the port
+registers, so the clock tree's latency cancels, and those registers must
+stay within sign-off's bound of that mean. Uncertainty is taken from what is
+left inside.
+
+============================= ====== ========= ======= ======= ===================================
+ports                         edge   clock     delay   inside  used by
+============================= ====== ========= ======= ======= ===================================
+``req_t*`` (306 inputs)       west   clk       650 in  320     hold buffers (about 65 at SS), wire,
+                                                               capture flop setup (30)
+``req_tready``                west   clk       450 out 520     clock to output (80), output buffer
+``res_tvalid``, ``res_tdata`` east   clk       400 out 570     clock to output (80), output buffer
+``res_tready``                east   clk       450 in  520     hold buffers, one gate, a buffer tree
+                                                               to 65 load enables and the read
+                                                               pointer, setup
+``s_axil_*`` inputs           north  axil_clk  800 in  1,170   hold buffers, capture flop
+``s_axil_*`` outputs          north  axil_clk  800 out 1,170   clock to output, output buffer
+tile inputs                   tile   clk       730 in  270     see the probe cycles
+tile outputs                  tile   clk       730 out 270     see the probe cycles
+============================= ====== ========= ======= ======= ===================================
+
+**Hold at FF.** Every minimum input delay is 0 ps. An input path must then
+cover the capturing flop's hold time, the hold uncertainty and how late that
+flop's clock may be against the mean:
+
+=============================================== ======
+part                                            ps
+=============================================== ======
+``SDFHx1`` hold at FF, worst case               8
+hold uncertainty                                8
+port register late on the mean, at most         30
+less the port's driver (``BUFx2`` at FF)        -12
+delay to add in the path                        34
+=============================================== ======
+
+A ``BUFx2`` gives 11 to 13 ps at FF, so each input takes three buffers, or two
+where the port registers' measured spread is under about 15 ps. That is about
+1,100 buffers (80 um2) for the 306 request inputs, ``res_tready`` and the 65
+AXI4-Lite inputs that reach a flop. Inside the tile the SRAM wants 50 ps of
+hold, 55 ps with its derate (estimate). If the SRAM is clocked with the
+tile's flops, each of its 138 inputs needs two to five buffers at FF,
+depending on the skew between the SRAM's clock pin and the request register,
+which is 300 to 700 cells a tile. Cycle 3 has the room to clock the SRAM up
+to about 60 ps late instead, which removes most of them.
+
+**Power and IR drop.** Each SRAM is counted at 3 mW on top of its Liberty
+power, 60 mW for the twenty (estimate, since the view is typical-only). The
+static drop allowed on each rail is 3% of the supply, shared out between the
+levels because their drops add. Sign-off measures it at the typical corner
+by default, where the supply is 0.70 V:
+
+========= ======= =========== ===================================================
+level     share   at 0.70 V   measured from
+========= ======= =========== ===================================================
+top       2%      14 mV       the block's M9 pins to every cell and tile M5 pin,
+                              with each tile's power at its pins
+tile      1%      7 mV        the tile's M5 straps to its cells and SRAM
+========= ======= =========== ===================================================
+
+Floorplan and clocking
+----------------------
+
+The block is laid out along its data flow, west to east, and around the
+crossbar. The floorplan note shows the bank placement and the crossbar
+routing.
+
+================ ============================= ===================================================
+region           place (um)                    holds
+================ ============================= ===================================================
+west region      x 0 to 60, full height        request capture flops at the west pins,
+                                               ``ucm_req_in``, ``ucm_normalizer``
+north tile row   y 124 to 212, x 60 to 340     D0 to D7, then P0 and P1
+central channel  y 88 to 124, x 60 to 340      lanes and requesters around x = 172, arbiters,
+                                               crossbar, stash, insert engine, and at the east
+                                               end the path lanes, ``ucm_path_probe`` and
+                                               ``ucm_result``
+south tile row   y 0 to 88, x 60 to 340        D8 to D15, then P2 and P3, mirrored about the
+                                               x axis
+================ ============================= ===================================================
+
+Every tile has its ports on the edge that faces the channel. Pins are placed
+by edge:
+
+====== ========================================================== =====
+edge   ports                                                      pins
+====== ========================================================== =====
+west   ``req_t*``, ``req_tready``                                 307
+east   ``res_t*``, within the channel's height                    66
+north  ``s_axil_*``, ``axil_clk``, ``axil_rst_n``                 114
+south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` 35
+====== ========================================================== =====
+
+**Clocks.** ``clk`` enters at the south edge and drives the top's flops and
+the twenty tiles' clock pins. Each tile builds its own tree, and the top's
+tree is balanced to the insertion delay that the tile's timing views give.
+``axil_clk`` enters at the north edge and drives the register file and the
+AXI4-Lite slave. Its rising edges fall on every second rising edge of
+``clk``, and crossings between the two are timed as single-cycle paths of
+``clk``, so the two trees are balanced against each other where they meet.
+The port registers at the west, east and north pins are kept close to the
+mean arrival of their clock, because the port budgets count from it. In
+shift mode both clocks run at 10 ns.
+
+**Resets.** Each reset pin goes through a two-stage ``ucm_sync`` into each
+clock domain. From there the reset is a synchronous signal and is timed as
+data in one cycle, including its branch into every tile.
+
+**Scan.** The sixteen top chains shift at 100 MHz. Fifteen hold the flops
+on ``clk`` and one holds those on ``axil_clk`` (the register file and the
+AXI4-Lite slave). Each tile's chain (388 flops, from the tile's registers)
+is stitched whole into one of the fifteen, so five of them carry two tiles
+and ten carry one, and the top's ``clk`` flops fill each to the same length.
+With ``F`` flops on ``clk`` in the top, a chain is about
+``(F + 20 x 388) / 15`` flops long and loads in that many times 10 ns. At
+about 20,000 flops in all (estimate, until synthesis counts them), that is
+about 1,300 flops and 13 us a load.
