@@ -1,0 +1,33 @@
+# ucm_bank placement: global placement, scan chain, repair, legal placement
+
+source flow/common.tcl
+set build_dir $::env(BANK_BUILD)
+set stage_dir $build_dir/place
+
+read_platform SS
+read_db $build_dir/floorplan/ucm_bank.odb
+read_constraints $::env(BANK_SDC)
+source $platform_dir/setRC.tcl
+set_flow_dont_use
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+# Global placement
+# The strip is mostly empty, so a low density target keeps the registers
+# spread along the SRAM pins instead of heaped at the ports.
+global_placement -timing_driven -density 0.5
+
+# Scan chain
+source scripts/scan_stitch.tcl
+check_constrained
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 20
+detailed_placement
+check_placement -verbose
+check_supplies 0
+
+estimate_parasitics -placement
+report_stage_timing $stage_dir/timing.rpt
+write_stage $stage_dir ucm_bank

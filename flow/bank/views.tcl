@@ -1,0 +1,29 @@
+# ucm_bank abstract and timing view of one corner (VIEW_CORNER)
+#
+# Each corner gets a session of its own: with several corners loaded, every
+# view would carry the slow clock-to-output. The constraints have no port
+# drivers, which the model would otherwise add to every arc.
+
+source flow/common.tcl
+set build_dir $::env(BANK_BUILD)
+set stage_dir $build_dir/views
+set corner $::env(VIEW_CORNER)
+file mkdir $stage_dir
+
+read_platform $corner
+read_db $build_dir/cts/ucm_bank.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $::env(BANK_VIEW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+write_timing_model -library_name ucm_bank_$corner $stage_dir/ucm_bank_$corner.lib
+
+# Abstract
+# Every layer that the tile uses, M1 to M5, is blocked over the whole tile,
+# which leaves M6 and up to the top.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/ucm_bank.lef
+  write_verilog $stage_dir/ucm_bank.v
+}

@@ -1,0 +1,60 @@
+# Swap every register but the synchronizers' for its scan twin
+#
+# DFFHQNxN becomes SDFHxN of the same Vt and keeps its name, D, CLK and QN
+# nets. SE goes to scan_en, and SI is left for the stitch after placement.
+# Registers whose names match scan_exclude (a list of glob patterns) stay.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+if {![info exists scan_exclude]} {
+  set scan_exclude {}
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    incr kept
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  if {$status ne "NONE"} {
+    $scan_inst setLocation [lindex $location 0] [lindex $location 1]
+    $scan_inst setOrient $orient
+    $scan_inst setPlacementStatus $status
+  }
+  incr swapped
+}
+
+set plain [llength [get_cells -hierarchical -filter "ref_name =~ DFF*"]]
+puts "scan swap: $swapped registers swapped, $kept kept by name, $plain plain registers left"
+if {$plain != $kept} {
+  error "scan swap: [expr {$plain - $kept}] registers have no scan twin"
+}
