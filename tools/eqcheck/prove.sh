@@ -1,0 +1,44 @@
+#!/bin/sh
+# Prove a gate netlist of one level equal to its RTL with eqcheck
+#   prove.sh LEVEL NETLIST SYNTH_DIR WORK_DIR RTL..
+# LEVEL names the job template beside this script. SYNTH_DIR holds the
+# libraries list and the stages of that level's synthesis. Exit 0 only on a pass.
+set -eu
+here=$(cd "$(dirname "$0")" && pwd)
+level=$1
+netlist=$2
+synth=$3
+work=$4
+shift 4
+: "${SYNTH:=gatesyn}" "${EQUIV:=eqcheck}" "${THREADS:=4}"
+
+# The checker refuses paths through a link and inputs in its own folder
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir "$work/in"
+
+# Reference without the scan outputs, which the RTL ties low
+libs=""
+liberty=""
+for lib in $(cat "$synth/libraries.txt"); do
+    libs="$libs --lib $lib"
+    liberty="$liberty${liberty:+, }'$lib'"
+done
+boxes=""
+if [ "$level" = tevel_ucm ]; then boxes="--blackbox ucm_bank"; fi
+$SYNTH ref --top "$level" $libs $boxes --threads "$THREADS" --remove-port scan_out \
+    --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@"
+if grep -Eq '^(x|undriven|full_case|parallel_case|z)\b' "$work/in/ref.found"; then
+    echo "prove.sh: the reference holds values that golden_x: free does not cover:" >&2
+    grep -E '^(x|undriven|full_case|parallel_case|z)\b' "$work/in/ref.found" >&2
+    exit 1
+fi
+
+# Netlist with its scan outputs as inner wires, and the synthesis stages as hints
+python3 "$here/drop_ports.py" "$level" scan_out < "$netlist" > "$work/in/net.v"
+cp -r "$synth/stages" "$work/in/stages"
+
+sed -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" "$here/$level.yaml" > "$work/job.yaml"
+cd "$work"
+$EQUIV --config job.yaml
