@@ -1,0 +1,114 @@
+# tevel-ucm build: synthesis, equivalence and lint; the layout stages come from flow/flow.mk
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# Sources
+PACKAGE := $(wildcard rtl/ucm_pkg.sv)
+BANK_RTL := rtl/ucm_clock_gate.sv rtl/ucm_sram.sv rtl/ucm_bank.sv
+TOP_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+LANES ?= $(or $(shell sed -n 's/.*parameter[^=]*\<LANES\> *= *\([0-9]*\).*/\1/p' $(PACKAGE) /dev/null | head -1),unknown)
+
+# The netlist that CI proves equal to the RTL; the layout replaces it with its own
+CI_NETLIST ?= build/tevel_ucm/synth/tevel_ucm.v
+BANK_NETLIST ?= build/ucm_bank/synth/ucm_bank.v
+
+# A stage's stamp holds the sha256 of its inputs and its command, and is
+# rewritten only when they change, so dates alone never redo a stage.
+# $(call stamp,FILES,COMMAND)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)' '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis of the bank tile
+BANK_SYNTH := build/ucm_bank/synth
+BANK_SDC := constraints/ucm_bank_func.sdc constraints/ucm_bank_common.sdc
+BANK_SYNTH_COMMAND = $(call synthesize,ucm_bank,$(firstword $(BANK_SDC)),$(BANK_SYNTH),$(bank_synth_options),$(BANK_RTL))
+
+$(BANK_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(BANK_RTL) $(BANK_SDC) /opt/signoff/sdc.tcl tools/synth.tcl,$(BANK_SYNTH_COMMAND))
+
+$(BANK_SYNTH)/ucm_bank.v: $(BANK_SYNTH)/inputs.sha256
+	rm -rf $(BANK_SYNTH)/stages
+	$(BANK_SYNTH_COMMAND)
+	cp $(BANK_SDC) $(BANK_SYNTH)/
+	@grep -h 'Note: \[FLOW-040\]' $(BANK_SYNTH)/synth.log
+
+# Synthesis of the top, each tile a black box
+TOP_SYNTH := build/tevel_ucm/synth
+TOP_SDC := constraints/tevel_ucm_func.sdc constraints/tevel_ucm_common.sdc
+TOP_SYNTH_COMMAND = $(call synthesize,tevel_ucm,$(firstword $(TOP_SDC)),$(TOP_SYNTH),$(top_synth_options),$(TOP_RTL))
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_BANK_LIB) $(SYNTH_BANK_LEF) /opt/signoff/sdc.tcl tools/synth.tcl,$(TOP_SYNTH_COMMAND))
+
+$(TOP_SYNTH)/tevel_ucm.v: $(TOP_SYNTH)/inputs.sha256
+	rm -rf $(TOP_SYNTH)/stages
+	$(TOP_SYNTH_COMMAND)
+	cp $(TOP_SDC) $(TOP_SYNTH)/
+	@grep -h 'Note: \[FLOW-040\]' $(TOP_SYNTH)/synth.log
+
+.PHONY: synth synth-bank synth-top synth-record
+synth-bank: $(BANK_SYNTH)/ucm_bank.v
+synth-top: $(TOP_SYNTH)/tevel_ucm.v
+synth: synth-bank synth-top
+
+# Adds this synthesis to runs/synth.csv under RUN
+RUN ?= synth-1
+synth-record: synth
+	$(call synth_table,$(RUN),$(LANES),$(TOP_SYNTH) $(BANK_SYNTH))
+
+# Equivalence of the last netlists with the RTL
+EQ_BANK := build/eqcheck/ucm_bank
+EQ_TOP := build/eqcheck/tevel_ucm
+EQ_FILES := tools/eqcheck/prove.sh tools/eqcheck/drop_ports.py
+
+$(EQ_BANK)/inputs.sha256: $(BANK_NETLIST) $(BANK_SYNTH)/ucm_bank.v FORCE
+	$(call stamp,$(BANK_NETLIST) $(BANK_RTL) $(EQ_FILES) tools/eqcheck/ucm_bank.yaml,bank)
+
+$(EQ_BANK)/passed: $(EQ_BANK)/inputs.sha256
+	rm -f $@
+	$(call prove,ucm_bank,$(BANK_NETLIST),$(BANK_SYNTH),$(EQ_BANK),$(BANK_RTL))
+	cp $< $@
+
+$(EQ_TOP)/inputs.sha256: $(CI_NETLIST) $(TOP_SYNTH)/tevel_ucm.v FORCE
+	$(call stamp,$(CI_NETLIST) $(TOP_RTL) $(EQ_FILES) tools/eqcheck/tevel_ucm.yaml,top)
+
+$(EQ_TOP)/passed: $(EQ_TOP)/inputs.sha256
+	rm -f $@
+	$(call prove,tevel_ucm,$(CI_NETLIST),$(TOP_SYNTH),$(EQ_TOP),$(TOP_RTL))
+	cp $< $@
+
+.PHONY: eqcheck eqcheck-bank
+eqcheck: $(EQ_TOP)/passed
+eqcheck-bank: $(EQ_BANK)/passed
+
+# Lint
+.PHONY: lint
+$(lint_stubs): tools/tools.mk
+	@mkdir -p $(@D)
+	printf '%s\n' "$$lint_stub_text" > $@
+
+lint: $(lint_stubs)
+	$(call lint,ucm_bank,$(BANK_RTL))
+	$(call lint,tevel_ucm,$(TOP_RTL))
+
+# Early sign-off of the constraints on a synthesized netlist
+.PHONY: early-bank early-top
+early-bank: $(BANK_SYNTH)/ucm_bank.v
+	signoff run signoff/ucm_bank.toml --early $< --out build/signoff_early_bank
+
+early-top: $(TOP_SYNTH)/tevel_ucm.v
+	signoff run signoff/tevel_ucm.toml --early $< --out build/signoff_early_top
+
+.PHONY: clean
+clean::
+	rm -rf $(BANK_SYNTH) $(TOP_SYNTH) build/eqcheck build/lint build/signoff_early_bank build/signoff_early_top
