@@ -1,0 +1,180 @@
+Tevel-ucm integration notes
+===========================
+
+tevel-ucm is a hard block of about 340 x 212 um in ASAP7 that matches a web
+request's hostname and path against two hash tables and returns a 16-bit
+category, one request every four cycles of a 1.0 GHz clock. Requests enter
+on the west edge, results leave on the east edge, software writes the tables
+over AXI4-Lite on the north edge, and clocks, the core reset and scan come in
+on the south edge. The chip carries four copies, one for each
+packet-processing cluster, and all four are the same hard block. Ports and
+registers are given in the interface document (Tevel-ucm interface), and the
+function in the specification (tevel-ucm specification).
+
+Clocks
+------
+
+============ ====== ============= ============== ==========================
+clock        edge   function      scan shift     driven by (assumed)
+============ ====== ============= ============== ==========================
+``clk``      south  1.0 ns        10.0 ns        ``BUFx4_ASAP7_75t_L``
+``axil_clk`` north  2.0 ns        10.0 ns        ``BUFx4_ASAP7_75t_L``
+============ ====== ============= ============== ==========================
+
+``axil_clk`` must be divided from the source of ``clk``, with each of its
+rising edges on a rising edge of ``clk``. The block times every path between
+the two as synchronous, in one cycle of ``clk``, and it is signed off with
+both clocks taken from one edge at its pins and 30 ps of setup uncertainty
+(8 ps for hold). The chip must therefore deliver the two clocks to the block's
+pins aligned, and keep any offset between them within that uncertainty. In
+scan shift both clocks run at 100 MHz from the same source.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axil_rst_n`` the register file. Both are
+active low and asynchronous at their pins. Each goes through a two-stage
+synchronizer into each clock domain, so a reset takes effect at once and is
+released on the second rising edge of each clock after the pin rises. Every
+other flop resets synchronously, so the clocks must run while a reset is
+asserted, and each reset must be held for at least two cycles of
+``axil_clk``.
+
+The two resets may be asserted and released in either order. After ``rst_n``
+is released the block clears both tables, which takes 256 cycles of ``clk``.
+Until then ``req_tready`` is low and STATUS shows not ready, and software
+must wait for ready before its first command. Note that ``rst_n`` clears the
+tables, so software has to write them again after any core reset. What each
+reset does alone, in the middle of traffic or of a command, is given in the
+specification, section Clocks and resets. In short, ``rst_n`` alone drops
+the requests and results in flight and aborts a command in progress, and
+``axil_rst_n`` alone clears the register file and lets a command in progress
+finish.
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's own port
+registers, so the block's clock insertion delay is not part of it. A
+neighbour clocked at the same time as those registers may use the whole
+budget. The block's Liberty views carry the insertion delay in their arcs
+from the clock pins, so the chip's timing against those views comes out the
+same. Minimum delays are 0 ps on every port, and the block meets hold on
+its side with buffers at its inputs.
+
+================================= ====== ============ ======= =======
+ports                             edge   clock        input   output
+================================= ====== ============ ======= =======
+request inputs                    west   ``clk``      650 ps
+``req_tready``                    west   ``clk``              450 ps
+``res_tvalid``, ``res_tdata``     east   ``clk``              400 ps
+``res_tready``                    east   ``clk``      450 ps
+``s_axil_*``                      north  ``axil_clk`` 800 ps  800 ps
+``scan_in``, ``scan_out``         south  ``clk``      400 ps  400 ps
+================================= ====== ============ ======= =======
+
+The request inputs are every ``req_t*`` port but ``req_tready``. Every input
+is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. ``res_tready`` reaches the result flops through one level of
+logic, and ``req_tready`` and the result outputs come straight from flops.
+The resets are asynchronous and have no budget.
+
+Hand-off views
+--------------
+
+=============================== ====================================================
+view                            contents
+=============================== ====================================================
+GDS                             the block with its twenty bank tiles and SRAMs merged
+scan-inserted netlist           after scan stitching, before layout, for test
+                                generation
+final netlist                   after routing, with clock, hold and repair buffers
+LEF                             outline, pins, obstructions on M1 to M7 and supply
+                                pins on M9
+Liberty                         one view for each sign-off corner, SS 0.63 V 100 C
+                                and FF 0.77 V 0 C
+SPEF                            the routed block's parasitics
+SDC                             the functional and scan shift modes
+=============================== ====================================================
+
+The SRAMs are the kit's ``fakeram_256x128``, which has a typical view only.
+Every timing figure of the block that passes through an SRAM, and the block's
+power, rests on that view and is an estimate.
+
+Scan
+----
+
+The block has sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``, and
+full scan except for the reset synchronizers. ``scan_en`` is 1 in shift and 0
+in function. While it is 1 every clock gate is open and every SRAM is
+disabled. Fifteen chains run on ``clk`` and one on ``axil_clk``, and no chain
+mixes the two. The kit's scan flop has an inverted output only, so a chain
+may invert its data, and the scan-inserted netlist gives each chain's order,
+length and inversion. Shift at 100 MHz with both clocks running.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 over
+the whole block. The chip's grid should land on them evenly across the
+block. Each SRAM is counted at 3 mW on top of its Liberty power. The static
+drop inside the block is at most 3% of the supply on each rail, measured from
+its M9 pins and shared as 2% at the top level and 1% in each tile. The drop
+of the chip's own grid up to those pins is not part of that figure.
+
+Writing the tables
+------------------
+
+Software computes each key exactly as the specification's Hash section
+defines it, from the lowercased hostname suffix for a domain entry, or from
+a path prefix seeded with its domain entry's signature for a path entry. The
+reference model prints the key of a name with
+``python3 model/ucm_model.py key example.com``. A domain entry goes in at its
+bucket 0 (bank and row). A path entry of depth ``d`` goes in path bank
+``d-1`` at its row 0. The engine finds the other bucket itself.
+
+A command is one set of writes to KEY_LO, KEY_HI, BUCKET and DATA followed by
+a write to COMMAND, as the interface's Register map describes. The block
+carries out one command at a time, and a COMMAND write while busy answers
+SLVERR. Every write must have all four strobes set. The same insert command
+adds a new key or updates a present one in place.
+
+This sequence enters ``example.com`` with category 0x0123 and path rules,
+then the prefix ``/news/sports`` under it with category 0x0456. The keys are
+those of the specification's worked example.
+
+==== ====== ============= ============== =====================================
+step access register      value          meaning
+==== ====== ============= ============== =====================================
+1    read   STATUS 0x004  wait for bit 1 ready and not busy
+                          set, bit 0
+                          clear
+2    write  KEY_LO 0x010  ``0x390966fa`` signature of ``example.com``, bits
+                                         31:0
+3    write  KEY_HI 0x014  ``0x000006fa`` bits 43:32
+4    write  BUCKET 0x018  ``0x00000096`` bank 0, row 0x96
+5    write  DATA 0x01c    ``0x00030123`` category 0x0123, valid and paths
+6    write  COMMAND 0x008 ``0x00000000`` insert or update, domain table
+7    read   STATUS 0x004  wait for busy  the command has ended
+                          to fall
+8    read   RESULT 0x020  ``0x00000001`` inserted, no kick-out, not in the
+                                         stash
+9    write  KEY_LO 0x010  ``0x3e4f2b2d`` signature of ``/news/sports`` seeded
+                                         by ``example.com``, bits 31:0
+10   write  KEY_HI 0x014  ``0x0000092c`` bits 43:32
+11   write  BUCKET 0x018  ``0x000001d2`` path bank 1 (depth 2), row 0xd2
+12   write  DATA 0x01c    ``0x00010456`` category 0x0456, valid
+13   write  COMMAND 0x008 ``0x00000004`` insert or update, path table
+14   read   STATUS 0x004  wait for busy  the command has ended
+                          to fall
+15   read   RESULT 0x020  ``0x00000001`` inserted
+==== ====== ============= ============== =====================================
+
+A request for ``WWW.Example.com/news/sports/a.html`` with tag 0x00a5 then
+gives the result ``0x06c3020a045600a5``, which is category 0x0456 from the
+path table, two labels and a path depth of 2 matched.
+
+RESULT tells software what else to do. Outcome 5 means the kick-out path
+ended in a full stash and nothing was changed, and the key can be entered
+once deletes have freed room. STATUS bits 4 to 2 show how many stash entries
+are in use. Outcome 6 means a core reset aborted the command, and the tables
+must then be written again from the start.
