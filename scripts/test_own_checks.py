@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Each of the project's own checks must fail its hand-made bad input, on exactly the items planted there."""
+
+import os
+import subprocess
+import sys
+
+from layout_files import ROOT
+
+BAD = "tests/cases/bad_floorplan"
+CASES = [
+    ("floorplan of the tile",
+     ["check_floorplan.py", "tile", "--def", f"{BAD}/tile.def", "--settings", f"{BAD}/tile_settings.tcl"],
+     ["ucm_bank/keep_outs", "ucm_bank/pin_sides", "ucm_bank/pin_regions", "ucm_bank/orientation", "ucm_bank/scan_flops",
+      "ucm_bank/scan_chains", "ucm_bank/layers"]),
+    ("floorplan of the top",
+     ["check_floorplan.py", "top", "--def", f"{BAD}/top.def", "--settings", f"{BAD}/top_settings.tcl",
+      "--lef", f"{BAD}/ucm_bank.lef", "--tile-def", f"{BAD}/tile.def"],
+     ["tevel_ucm/pin_sides", "tevel_ucm/orientation", "tevel_ucm/tile_rows", "tevel_ucm/scan_chains"]),
+    ("Vt mix",
+     ["check_vt_mix.py", "--top", "tests/cases/bad_vt_mix/top.v", "--tile", "tests/cases/bad_vt_mix/tile.v"],
+     ["slvt_share"]),
+    ("outline",
+     ["check_outline.py", "--def", "tests/cases/bad_outline/top.def", "--top", "tests/cases/bad_vt_mix/top.v",
+      "--tile", "tests/cases/bad_vt_mix/tile.v"],
+     ["aspect", "utilization"]),
+]
+
+
+def main():
+    passed = failed = 0
+    for title, command, planted in CASES:
+        run = subprocess.run([sys.executable, str(ROOT / "scripts" / command[0]), *command[1:]], cwd=ROOT,
+                             env=os.environ | {"OWN_CHECKS_PENDING": "0"}, capture_output=True, text=True, timeout=120)
+        failing = {line.split()[1].rstrip(":") for line in run.stdout.splitlines() if line.startswith("FAIL  ")}
+        missed = [item for item in planted if item not in failing]
+        extra = sorted(failing - set(planted))
+        good = run.returncode == 1 and not missed and not extra
+        print(f"{'PASS' if good else 'FAIL'}  {title}: exit {run.returncode}, failed {len(failing)} items"
+              + (f"; planted faults not caught: {', '.join(missed)}" if missed else "")
+              + (f"; unexpected failures: {', '.join(extra)}" if extra else ""))
+        if not good:
+            print(run.stdout + run.stderr)
+        passed, failed = passed + good, failed + (not good)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,42 @@
+# tevel_ucm, the top level with twenty ucm_bank tiles
+include = "signoff/tevel_ucm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tevel_ucm/synth/tevel_ucm.v"
+def = "build/tevel_ucm/final/tevel_ucm.def"
+gds = "build/tevel_ucm/final/tevel_ucm.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tevel_ucm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tevel_ucm_shift.sdc"]
+
+# Memories and the hardened tile
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ucm_bank"
+lef = "build/ucm_bank/views/ucm_bank.lef"
+gds = "build/ucm_bank/views/ucm_bank.gds"
+lib = { slow = "build/ucm_bank/views/ucm_bank_SS.lib", typical = "build/ucm_bank/views/ucm_bank_TT.lib", fast = "build/ucm_bank/views/ucm_bank_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL ties scan_out low"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at their pins, and each passes through a two-stage ucm_sync into each clock domain"

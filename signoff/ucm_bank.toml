@@ -1,0 +1,44 @@
+# ucm_bank, the hardened bank tile
+include = "signoff/ucm_bank.limits.toml"
+design = "designs/ucm_bank.json"
+
+[files]
+synth = "build/ucm_bank/synth/ucm_bank.v"
+def = "build/ucm_bank/final/ucm_bank.def"
+gds = "build/ucm_bank/final/ucm_bank.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ucm_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ucm_bank_shift.sdc"]
+
+# Port budgets
+# The tile's own, from the specification's probe cycles: 730 ps of each cycle
+# outside the tile and 270 ps inside it, against the mean clock arrival at the
+# port registers. Drivers and loads are those of the top's ports.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.73]
+output_ns = [0.0, 0.73]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Memory
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL ties scan_out low"

@@ -1,0 +1,31 @@
+// Hand-made top netlist with too many SLVT cells, for check_vt_mix.py and check_outline.py
+module tevel_ucm (clk, a, y);
+  input clk;
+  input a;
+  output y;
+  wire n0, n1, n2;
+  ucm_bank u_bank_0 (.clk(clk));
+  ucm_bank u_bank_1 (.clk(clk));
+  ucm_bank u_bank_2 (.clk(clk));
+  ucm_bank u_bank_3 (.clk(clk));
+  ucm_bank u_bank_4 (.clk(clk));
+  ucm_bank u_bank_5 (.clk(clk));
+  ucm_bank u_bank_6 (.clk(clk));
+  ucm_bank u_bank_7 (.clk(clk));
+  ucm_bank u_bank_8 (.clk(clk));
+  ucm_bank u_bank_9 (.clk(clk));
+  ucm_bank u_bank_10 (.clk(clk));
+  ucm_bank u_bank_11 (.clk(clk));
+  ucm_bank u_bank_12 (.clk(clk));
+  ucm_bank u_bank_13 (.clk(clk));
+  ucm_bank u_bank_14 (.clk(clk));
+  ucm_bank u_bank_15 (.clk(clk));
+  ucm_bank u_bank_16 (.clk(clk));
+  ucm_bank u_bank_17 (.clk(clk));
+  ucm_bank u_bank_18 (.clk(clk));
+  ucm_bank u_bank_19 (.clk(clk));
+  INVx1_ASAP7_75t_SL u_0 (.A(a), .Y(n0));
+  INVx1_ASAP7_75t_SL u_1 (.A(n0), .Y(n1));
+  INVx1_ASAP7_75t_SL u_2 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_L u_3 (.A(n2), .Y(y));
+endmodule
