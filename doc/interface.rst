@@ -47,10 +47,21 @@ port               dir    width clock      use
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. ``wstrb`` must be all
-ones. A write with other strobes, or to an address not listed, or to a
-read-only register, changes nothing and answers SLVERR. A read of an
-address not listed answers SLVERR with data 0.
+Addresses are byte addresses of 32-bit registers and must match exactly
+(0x011 is not listed). ``wstrb`` must be all ones. A write with other
+strobes, or to an address not listed, or to a read-only register, changes
+nothing and answers SLVERR. A read of an address not listed answers SLVERR
+with data 0. A read of COMMAND answers OKAY with data 0. Bits outside a
+register's fields are ignored on a write and read as 0.
+
+The register file takes a write when ``awvalid`` and ``wvalid`` are both
+high, raising ``awready`` and ``wready`` together in the next cycle, and
+takes a read likewise one cycle after ``arvalid``. It holds one write and
+one read at a time: the next is taken after the master has taken the
+response. When a read and a write are taken in the same cycle, the read
+returns the value from before the write. While ``axil_rst_n`` is asserted,
+and for the two ``axil_clk`` cycles after it is released, ``awready``,
+``wready`` and ``arready`` stay low.
 
 ======= ========== ==== =====================================================
 address name       kind fields
@@ -64,18 +75,20 @@ address name       kind fields
 0x010   KEY_LO     RW   signature bits 31:0
 0x014   KEY_HI     RW   [11:0] signature bits 43:32
 0x018   BUCKET     RW   [11:0] bucket 0: domain bank [11:8] and row [7:0];
-                        path bank [9:8] and row [7:0]
+                        path bank [9:8] and row [7:0] (bits [11:10] are
+                        ignored for the path table)
 0x01c   DATA       RW   [15:0] category; [19:16] flags (valid, paths,
                         exact, spare; valid is forced to 1 on insert)
 0x020   RESULT     RO   [3:0] outcome of the last command; [7:4] kick-outs
-                        made; [8] the new entry went to the stash
+                        made; [8] the kick-out path ended in the stash (its
+                        last victim went there)
 0x030   ROW0       RO   row read, bits 31:0
 0x034   ROW1       RO   row read, bits 63:32
 0x038   ROW2       RO   row read, bits 95:64
 0x03c   ROW3       RO   row read, bits 127:96
 ======= ========== ==== =====================================================
 
-RW registers reset to 0.
+RW and RO registers reset to 0 (ID and STATUS excepted).
 
 ======= ==========================================================
 outcome meaning
@@ -98,6 +111,16 @@ and not busy. The register file then copies KEY_LO, KEY_HI, BUCKET, DATA and
 the operation into its command registers, sets busy before the write
 response, and toggles the request to the engine. Writes to KEY_LO, KEY_HI,
 BUCKET and DATA while busy are taken and act on the next command. A COMMAND
-write while busy or not ready changes nothing and answers SLVERR. Busy falls
-when the engine's result is written to RESULT (and ROW0 to ROW3 for a read
-row).
+write while busy or not ready, or with operation 3, changes nothing and
+answers SLVERR. Busy falls in the cycle in which the engine's result is
+written to RESULT (and ROW0 to ROW3 for a read row). A refused insert
+reports 0 kick-outs. An insert or update of a key that is in the stash
+rewrites the stash entry.
+
+While ``rst_n`` alone is asserted STATUS shows not ready, and a command that
+was taken before is ended and reported as aborted (outcome 6), so busy
+falls. Ready returns when the table clear ends. When ``axil_rst_n`` alone is asserted during a
+command, the command goes on, STATUS shows busy after the reset until it
+ends, and its result is then written to RESULT (and the row to ROW0 to
+ROW3). A command that ended before the reset leaves RESULT at 0. After both
+resets RESULT is 0 and no command is in progress.
