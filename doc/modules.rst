@@ -161,6 +161,15 @@ every tile's ``wr_entry``. The twenty tiles' read-back outputs are ORed into
 cycle that no probe wants, or any cycle after 16 cycles of waiting. A path
 bank grants it in slot cycles 1 and 3.
 
+During the table clear ``eng_op`` is 3 and each bank's ``eng_req`` bit
+falls once that bank is granted, until every bank has been granted for the
+row. All bits then rise again for the next row, while ``eng_row`` keeps the
+old row through the cycle after that last grant and then steps, so the
+fields in the cycle after any grant are those of the row that the grant
+clears. The engine drops ``eng_req`` in the cycle after a grant.
+It waits for ``tile_rb_valid`` rather than counting cycles, so the top may
+register the ORed read-back.
+
 Engine to lookups
 -----------------
 
