@@ -326,13 +326,14 @@ being moved is the engine's entry in flight.
 slot or stash entry (deleted) or reports not found, and then drains the
 stash.
 
-**Read row.** The engine reads the row in ``BUCKET`` of the table named and
-returns its 128 bits.
+**Read row.** The engine reads the row in ``BUCKET`` of the table named,
+slot 0 and then slot 1, and returns its 128 bits.
 
-**Stash drain.** Each stash entry keeps its bucket 0. In index order, the
-engine reads both buckets of each stashed entry. If one has a free slot, the
-entry is written there and its stash entry is cleared ``MOVE_GAP`` cycles
-later.
+**Stash drain.** Each stash entry keeps the bucket where its kick-out path
+ended, which is one of its own two buckets. In index order, the engine reads
+that bucket of each stashed entry and then the other one. If one has a free
+slot, the entry is written there and its stash entry is cleared ``MOVE_GAP``
+cycles later.
 
 ``LOOKUP_SPAN`` is shorter than ``MOVE_GAP``, so no lookup can see one
 write of a dependent pair and miss the other. Every key that is present
@@ -340,7 +341,8 @@ before and after a command is found by every lookup during it. For the key
 that the command changes, a lookup gets either the old or the new state.
 
 **Table clear.** After ``rst_n`` the engine writes zeros to all 256 rows of
-all twenty banks, every bank in parallel, in 256 cycles. Until it finishes,
+all twenty banks, every bank in parallel. Each bank's arbiter grants the
+clear every cycle, so it takes about 258 cycles. Until it finishes,
 ``req_tready`` is low and commands are refused.
 
 Clocks and resets
