@@ -122,11 +122,13 @@ proc check_supplies {{check_grid 1}} {
   }
 }
 
-# Timing summary at the loaded corner
+# Timing report and a one-line summary. Register-to-register paths are
+# given apart, since the flow's constraints also time the scan enable.
 proc report_stage_timing {file} {
   set report ""
   with_output_to_variable report {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -format full_clock_expanded
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
     report_tns
     report_wns
@@ -138,10 +140,18 @@ proc report_stage_timing {file} {
   set channel [open $file w]
   puts $channel $report
   close $channel
+  set internal ""
+  with_output_to_variable internal {
+    report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -format end
+  }
+  if {![regexp {(-?[0-9.]+)\s+\((?:MET|VIOLATED)\)} $internal -> internal_slack]} {
+    error "no register-to-register path found"
+  }
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  puts [format "timing: setup worst slack %.1f ps, total negative slack %.1f ps, hold worst slack %.1f ps" $setup $tns $hold]
+  puts [format "timing: setup worst slack %.1f ps (register to register %s ps), total negative slack %.1f ps, hold worst slack %.1f ps" \
+    $setup $internal_slack $tns $hold]
 }
 
 proc write_stage {directory name} {

@@ -6,22 +6,22 @@ FLOW_THREADS  ?= 8
 OPENROAD      ?= openroad
 
 BANK_BUILD    := build/ucm_bank
-BANK_NETLIST  ?= $(BANK_BUILD)/synth/ucm_bank.v
-BANK_SDC      ?= constraints/ucm_bank_flow.sdc
-BANK_VIEW_SDC ?= constraints/ucm_bank_views.sdc
+LAYOUT_BANK_NETLIST ?= $(BANK_BUILD)/synth/ucm_bank.v
+LAYOUT_BANK_SDC     ?= constraints/ucm_bank_flow.sdc
+LAYOUT_BANK_VIEW_SDC ?= constraints/ucm_bank_views.sdc
 BANK_CORNERS  := SS TT FF
 
 TOP_BUILD     := build/tevel_ucm
-TOP_NETLIST   ?= $(TOP_BUILD)/synth/tevel_ucm.v
-TOP_SDC       ?= constraints/tevel_ucm_flow.sdc
+LAYOUT_TOP_NETLIST  ?= $(TOP_BUILD)/synth/tevel_ucm.v
+LAYOUT_TOP_SDC      ?= constraints/tevel_ucm_flow.sdc
 
 # Last netlist of the CI flow, for the equivalence check
 CI_NETLIST    := $(TOP_BUILD)/gplace/tevel_ucm.v
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
-	BANK_BUILD=$(BANK_BUILD) BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=$(BANK_SDC) \
-	BANK_VIEW_SDC=$(BANK_VIEW_SDC) TOP_BUILD=$(TOP_BUILD) \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC)
+	BANK_BUILD=$(BANK_BUILD) BANK_NETLIST=$(LAYOUT_BANK_NETLIST) BANK_SDC=$(LAYOUT_BANK_SDC) \
+	BANK_VIEW_SDC=$(LAYOUT_BANK_VIEW_SDC) TOP_BUILD=$(TOP_BUILD) \
+	TOP_NETLIST=$(LAYOUT_TOP_NETLIST) TOP_SDC=$(LAYOUT_TOP_SDC)
 
 # Runs one stage script: $(call run_stage,SCRIPT,LOG[,VARIABLES])
 define run_stage
@@ -35,7 +35,7 @@ define run_stage
 	fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(MAKEFILE_LIST)
+FLOW_COMMON := flow/common.tcl flow/flow.mk
 
 # Bank tile
 BANK_FLOORPLAN := $(BANK_BUILD)/floorplan/ucm_bank.odb
@@ -44,7 +44,7 @@ BANK_CTS       := $(BANK_BUILD)/cts/ucm_bank.odb
 BANK_LEF       := $(BANK_BUILD)/views/ucm_bank.lef
 BANK_LIBS      := $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/views/ucm_bank_$(corner).lib)
 
-$(BANK_FLOORPLAN): $(BANK_NETLIST) $(BANK_SDC) flow/bank/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
+$(BANK_FLOORPLAN): $(LAYOUT_BANK_NETLIST) $(LAYOUT_BANK_SDC) constraints/ucm_bank_common.sdc flow/bank/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
 	@rm -f $@
 	$(call run_stage,flow/bank/floorplan.tcl,$(BANK_BUILD)/floorplan/floorplan.log)
 
@@ -57,7 +57,7 @@ $(BANK_CTS): $(BANK_PLACE) flow/bank/cts.tcl
 	$(call run_stage,flow/bank/cts.tcl,$(BANK_BUILD)/cts/cts.log)
 
 # Each corner's timing view is written in a session of its own
-$(BANK_BUILD)/views/ucm_bank_%.lib: $(BANK_CTS) $(BANK_VIEW_SDC) flow/bank/views.tcl
+$(BANK_BUILD)/views/ucm_bank_%.lib: $(BANK_CTS) $(LAYOUT_BANK_VIEW_SDC) flow/bank/views.tcl
 	@rm -f $@
 	$(call run_stage,flow/bank/views.tcl,$(BANK_BUILD)/views/views_$*.log,VIEW_CORNER=$*)
 
@@ -68,7 +68,7 @@ TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/tevel_ucm.odb
 TOP_GPLACE    := $(TOP_BUILD)/gplace/tevel_ucm.odb
 TOP_PLACE     := $(TOP_BUILD)/place/tevel_ucm.odb
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIBS) flow/top/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
+$(TOP_FLOORPLAN): $(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SDC) constraints/tevel_ucm_common.sdc $(BANK_LEF) $(BANK_LIBS) flow/top/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
 	@rm -f $@
 	$(call run_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
 

@@ -11,8 +11,13 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+# Cells and blocks only
+set options {}
+foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
+  lappend options -display_option [list $control false]
+}
+foreach layer {M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option [list {Misc/Detailed view} true]
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)

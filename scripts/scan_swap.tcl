@@ -12,10 +12,10 @@ if {![info exists scan_exclude]} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
-set kept 0
+set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+  if {![string match DFF* $master_name]} {
     continue
   }
   set name [$inst getName]
@@ -26,8 +26,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {$excluded} {
-    incr kept
+    lappend kept $name
     continue
+  }
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+    error "scan swap: register $name is a $master_name, which has no scan twin"
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   set nets {}
@@ -53,8 +56,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-set plain [llength [get_cells -hierarchical -filter "ref_name =~ DFF*"]]
-puts "scan swap: $swapped registers swapped, $kept kept by name, $plain plain registers left"
-if {$plain != $kept} {
-  error "scan swap: [expr {$plain - $kept}] registers have no scan twin"
+puts "scan swap: $swapped registers swapped, [llength $kept] kept by name"
+foreach name $kept {
+  puts "  kept $name"
 }

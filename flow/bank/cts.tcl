@@ -29,7 +29,7 @@ check_constrained
 # Repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 check_supplies 0

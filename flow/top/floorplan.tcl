@@ -1,0 +1,139 @@
+# tevel_ucm floorplan: outline, tiles, rows and taps, scan flops, power grid, pins
+
+source flow/common.tcl
+set build_dir $::env(TOP_BUILD)
+set stage_dir $build_dir/floorplan
+set bank_views $::env(BANK_BUILD)/views
+
+read_platform SS
+read_lef $bank_views/ucm_bank.lef
+read_liberty $bank_views/ucm_bank_SS.lib
+read_verilog $::env(TOP_NETLIST)
+link_design tevel_ucm
+read_constraints $::env(TOP_SDC)
+check_constrained
+
+# Outline
+# West region, then ten tiles of 28.08 um in each row; two tile rows of
+# 88.56 um and the channel between them, which keeps the core height on
+# the row pitch (0.27 um). The core keeps a margin of one
+# site grid step (0.432 um, on both the 0.054 site and the 0.048 M5 pitch)
+# at the sides and four rows at the top and bottom for the pins.
+set tile_width 28.08
+set tile_height 88.56
+set west_width 60.048
+set channel_height 36.18
+set core_width [expr {$west_width + 10 * $tile_width}]
+set core_height [expr {2 * $tile_height + $channel_height}]
+set margin_x 0.432
+set margin_y 1.08
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Tiles
+# Domain tiles take the west eight places of each row and path tiles the
+# east two. The south row is mirrored about the x axis, so that every tile's
+# ports face the channel.
+set channel_y0 [expr {$core_y0 + $tile_height}]
+set channel_y1 [expr {$channel_y0 + $channel_height}]
+set north_row [list u_bank_d0 u_bank_d1 u_bank_d2 u_bank_d3 u_bank_d4 u_bank_d5 u_bank_d6 u_bank_d7 u_bank_p0 u_bank_p1]
+set south_row [list u_bank_d8 u_bank_d9 u_bank_d10 u_bank_d11 u_bank_d12 u_bank_d13 u_bank_d14 u_bank_d15 u_bank_p2 u_bank_p3]
+foreach name $north_row {
+  if {[llength [get_cells $name]] != 1} {
+    error "tile $name is not in the netlist"
+  }
+}
+set tiles [get_cells -filter "ref_name == ucm_bank"]
+if {[llength $tiles] != 20} {
+  error "[llength $tiles] tiles in the netlist, 20 expected"
+}
+for {set column 0} {$column < 10} {incr column} {
+  set x [expr {$core_x0 + $west_width + $column * $tile_width}]
+  place_macro -macro_name [lindex $north_row $column] -location [list $x $channel_y1] -orientation R0 -exact
+  place_macro -macro_name [lindex $south_row $column] -location [list $x $core_y0] -orientation MX -exact
+}
+check_macros
+
+# Scan flops
+# The reset synchronizers stay plain registers.
+set scan_exclude {*sync*}
+source scripts/scan_swap.tcl
+
+# Rows and taps
+cut_rows -halo_width_x 0.54 -halo_width_y 0.54
+place_row_taps TAPCELL_ASAP7_75t_L 25
+
+# Power grid
+# Rails on M1 and M2, M5 and M6 straps over the standard cells, and a mesh of
+# M8 and M9 over the whole block, whose M9 straps are the block's supply
+# pins. M5 meets M8 through via stacks of at most two cuts a side, at the
+# tiles' M5 straps too, so that M6 and M7 stay nearly free over the tile
+# rows. The M6 pairs sit midway between the M8 pairs, where the stacks
+# clear them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 6.064
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.5 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name tiles -macro -cells ucm_bank -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+pdngen
+
+# The M6 straps end at the west region, so that no strap crosses a tile row.
+# Only the stacks' own pads remain on M6 there.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set west_edge [expr {round(($core_x0 + $west_width) * $units)}]
+set tile_bands [list [list $core_y0 $channel_y0] [list $channel_y1 $core_y1]]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMax] <= $west_edge} {
+        continue
+      }
+      foreach band $tile_bands {
+        if {[$box yMin] >= round([lindex $band 0] * $units) && [$box yMax] <= round([lindex $band 1] * $units)} {
+          if {[$box xMin] < $west_edge} {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] $west_edge [$box yMax] STRIPE
+          }
+          odb::dbSBox_destroy $box
+          incr trimmed
+          break
+        }
+      }
+    }
+  }
+}
+puts "grid: $trimmed M6 straps cut back to the west region"
+check_supplies
+
+# Pins
+# Request stream west, result stream east within the channel's height,
+# AXI4-Lite and its clock and reset north, core clock, reset and scan south.
+# North and south pins stay over the west region, where M5 is free.
+set west_x1 [expr {$core_x0 + $west_width}]
+set_io_pin_constraint -region left:* -pin_names [get_ports {req_t*}]
+set_io_pin_constraint -region right:$channel_y0-$channel_y1 -pin_names [get_ports {res_t*}]
+set_io_pin_constraint -region top:0-$west_x1 -pin_names [get_ports {s_axil_* axil_clk axil_rst_n}]
+set_io_pin_constraint -region bottom:0-$west_x1 -pin_names [get_ports {clk rst_n scan_*}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+write_stage $stage_dir tevel_ucm

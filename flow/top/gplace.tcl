@@ -1,0 +1,34 @@
+# tevel_ucm global placement and scan chains
+
+source flow/common.tcl
+set build_dir $::env(TOP_BUILD)
+set stage_dir $build_dir/gplace
+set bank_views $::env(BANK_BUILD)/views
+
+read_platform SS
+read_lef $bank_views/ucm_bank.lef
+read_liberty $bank_views/ucm_bank_SS.lib
+read_db $build_dir/floorplan/tevel_ucm.odb
+read_constraints $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Global placement
+global_placement -timing_driven -density 0.6
+
+# Scan chains
+# Fifteen chains on clk, each holding one or two tiles' chains whole, and
+# one on axil_clk.
+set scan_chain_count 16
+set scan_band 10.8
+set scan_block_clock clk
+set scan_block_length 388
+source scripts/scan_stitch.tcl
+check_constrained
+check_macros
+check_supplies 0
+
+estimate_parasitics -placement
+report_stage_timing $stage_dir/timing.rpt
+write_stage $stage_dir tevel_ucm

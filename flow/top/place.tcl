@@ -1,0 +1,28 @@
+# tevel_ucm repair and legal placement
+
+source flow/common.tcl
+set build_dir $::env(TOP_BUILD)
+set stage_dir $build_dir/place
+set bank_views $::env(BANK_BUILD)/views
+
+read_platform SS
+read_lef $bank_views/ucm_bank.lef
+read_liberty $bank_views/ucm_bank_SS.lib
+read_db $build_dir/gplace/tevel_ucm.odb
+read_constraints $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 20
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies 0
+
+estimate_parasitics -placement
+report_stage_timing $stage_dir/timing.rpt
+write_stage $stage_dir tevel_ucm
