@@ -7,7 +7,8 @@ cycle by cycle and recomputing its budgets. Every fault listed here was shown
 with a failing case. The specification was then changed to remove it, no
 target was eased, and each fix has a testbench run, an assertion or a layout
 run that covers it. Section names in the tables are those of the
-specification (tevel-ucm specification).
+specification (tevel-ucm specification), and runs are the testbench's, as the
+verification document (Verification, section Runs) describes them.
 
 A fault is rated high when it gives a wrong or lost result, loses or
 duplicates a table entry, can stop the block, or misses a target outright. It
@@ -37,9 +38,9 @@ First review
        and a two-entry queue, so a probe can finish up to one slot late.
        ``ucm_resolve`` takes a pass once all of its probes are back instead of
        after a fixed delay (Pipeline, steps 4 and 6).
-     - The workload run with names of up to ``LANES`` labels
-       (``bench_cycles_per_request`` at most 4.0), and a directed run that
-       puts six probes of one slot on one bank.
+     - The ``workload`` run, with names of up to ``LANES`` labels
+       (``bench_cycles_per_request`` at most 4.0), and the ``conflict`` run,
+       whose names put six probes of one slot on one bank.
    * - R2
      - The engine is granted bank 5 in cycle 10, has the row at the end of
        cycle 11 and would write it at the end of cycle 13, when a probe
@@ -51,9 +52,10 @@ First review
        keeps the row in its row register between them. Path probes use slot
        cycles 0 and 2 and leave cycles 1 and 3 to the engine (Insert engine,
        and Pipeline, step 7).
-     - A directed run of inserts with kick-outs while probes load the same
-       bank. Tile assertions that a write and a probe never meet in one cycle
-       and that every probe returns in four cycles.
+     - The ``kickout`` run, in which the moved keys are looked up back to
+       back during the kick-outs. Tile assertions that a write and a probe
+       never meet in one SRAM cycle and that every probe answers in its
+       cycle.
    * - R3
      - ``q.p.o.n.m.l.k.j.i.h.g.f.e.d.c.b.a.example.com`` has 19 labels in 45
        bytes, and a 63-byte name can have 32. Two passes of eight lanes never
@@ -63,8 +65,8 @@ First review
      - A name of ``L`` labels takes ``ceil(L / LANES)`` passes in consecutive
        slots, and ``req_tready`` stays low for the extra slots (Pipeline,
        step 3, and change D1 below).
-     - Runs with 19-label and 32-label names, checked against the reference
-       model.
+     - The ``long`` run, with names of 17, 19 and 32 labels and keys at
+       every pass boundary, checked against the reference model.
    * - R4
      - After a completed insert both handshake toggles are 1. With the plan's
        resets, ``axil_rst_n`` alone returned the request toggle to 0 and the
@@ -78,8 +80,9 @@ First review
        only when both resets are asserted. A command that the engine holds
        when ``rst_n`` is asserted reads as done with outcome aborted (Clocks
        and resets).
-     - A run for each reset alone, during an insert and just after a
-       completed one, each with an access in the first cycle after the reset
+     - The ``reset`` run, with ``rst_n`` alone in mid-traffic and during an
+       insert, and ``axil_rst_n`` alone during an insert, each followed by a
+       request and a register access in the first cycle after the reset
        ends.
    * - R5
      - ``example.com`` is held in its bucket 1 with category 12. An update to
@@ -90,9 +93,9 @@ First review
      - The engine reads both buckets and compares the stash before it writes.
        A present key is rewritten in place (outcome updated), and a delete
        command removes a key (Insert engine).
-     - Runs of update then lookup and delete then lookup, and repeated
-       updates of a fixed set of keys during which the table's occupancy must
-       not grow.
+     - The ``update`` run. Two rounds of updates of a fixed set of keys
+       leave one copy of each and the stash count unchanged, and deletes and
+       lookups follow.
    * - R6
      - A 22 um tile leaves a 5.28 um strip beside the SRAM, which blocks M1 to
        M4. About 206 signals run along the strip, and M3, its only vertical
@@ -113,8 +116,9 @@ First review
      - ``res_tvalid`` and ``res_tdata`` come from flops, and ``res_tready``
        drives their load enable and the result buffer's read pointer through
        one level of logic, within its 450 ps budget (Pipeline, step 8).
-     - A back-pressure run with random ``res_tready`` that checks every
-       result exactly once and in order. Sign-off timing of ``res_tready``.
+     - The ``backpressure`` run, with random ``res_tready``, in which the
+       result monitor checks every result exactly once and in order.
+       Sign-off timing of ``res_tready``.
    * - R8
      - Taking the input delay from the clock pin gives about -80 ps of hold
        slack at FF on each of the 306 request inputs. Counted from the mean
@@ -151,8 +155,9 @@ The plan as corrected above was worked through again, with these results.
      - Every write is the second of a read and a write of the same row, with
        no other engine grant between them, so the row register always holds
        the row being written (Insert engine).
-     - Inserts whose two buckets share a bank, in the kick-out run, and the
-       tile's assertion that every write follows a read of the same row.
+     - Keys whose two buckets share a bank, entered through the engine in
+       the ``conflict`` run, the ``kickout`` run, and the tile's assertion
+       that every write follows a read of the same row.
    * - S2
      - In the chained lanes of the plan, a name of 32 labels re-enters lane 0
        in slots 8, 16 and 24 while 21 younger requests pass through the chain
@@ -164,8 +169,8 @@ The plan as corrected above was worked through again, with these results.
        request follow in consecutive slots and nothing overtakes it. A request
        is accepted only when the result buffer has room for it and for every
        request ahead of it (Pipeline, steps 3 and 8).
-     - Runs with 19-label and 32-label names under back-pressure on the
-       result stream.
+     - The ``long`` run for passes in order, and the ``backpressure`` run
+       for the result buffer's credit.
    * - S3
      - A client that repeats one hostname sends the same 16 probes in every
        slot. For about one name in five some bank gets four or more of them,
@@ -176,7 +181,9 @@ The plan as corrected above was worked through again, with these results.
        bucket), with that result back and no table write since, reuses the
        result without a bank cycle. After 16 cycles of waiting at a bank the
        engine takes the next cycle (Pipeline, step 4, and Domain probe).
-     - The repeated-hostname part of the workload run.
+     - The second part of the ``workload`` run, 320 requests of one
+       eight-label name whose five bucket-0 probes share a bank, held to 4.0
+       cycles per request with inserts running.
    * - S4
      - Both toggles are 0. Insert 1 sets the request toggle to 1 and the
        engine starts a long kick-out. A short ``axil_rst_n`` loads the request
@@ -188,7 +195,8 @@ The plan as corrected above was worked through again, with these results.
      - The request toggle keeps its value through ``axil_rst_n`` alone, and
        no new command is taken until the engine's acknowledge matches it. Both
        clear when both resets are asserted (Clocks and resets).
-     - The run that asserts ``axil_rst_n`` in the middle of a command.
+     - The ``reset`` run, with ``axil_rst_n`` alone during an insert (the
+       insert ends and reports, and busy holds off a new command).
    * - S5
      - A kick-out of more than one move can hide a key that is present
        throughout. Victim V1 moves from A to B and overwrites V2 there before
@@ -200,17 +208,19 @@ The plan as corrected above was worked through again, with these results.
        new place before its old place is reused. Dependent writes are
        ``MOVE_GAP`` (64) cycles apart, longer than any lookup
        (``LOOKUP_SPAN``, 56 cycles, asserted in the RTL) (Insert engine).
-     - The kick-out run under lookup load.
+     - The ``kickout`` run, in which no key present before and after a
+       kick-out may be missed by the lookups sent during it.
    * - S6
      - Entries never leave the stash, so after four overflows every insert
        whose kick-out path ends in the stash is refused for good, even after
        deletes have freed slots.
      - high
-     - Each stash entry keeps its bucket 0, and the engine drains the stash
-       into free slots before every insert and after every delete (Insert
-       engine).
-     - The full-stash run, in which an insert is refused, deletes follow and
-       the next inserts succeed.
+     - Each stash entry keeps the bucket where its kick-out path ended, one
+       of its own two buckets, and the engine drains the stash into free
+       slots before every insert and after every delete (Insert engine).
+     - The ``stash`` run, in which a kick-out into the full stash is refused,
+       deletes follow, the stash drains into the freed slots and the refused
+       key then goes in.
 
 Architecture change
 -------------------
@@ -238,4 +248,4 @@ Architecture change
        software computes it directly. Throughput is unchanged at one request
        every four cycles for up to ``LANES`` labels and one more slot for
        each extra pass (Hash, and Pipeline, step 3).
-     - Runs with 19-label and 32-label names, and the workload run.
+     - The ``long`` and ``workload`` runs.

@@ -41,9 +41,9 @@ asserted, and each reset must be held for at least two cycles of
 ``axil_clk``.
 
 The two resets may be asserted and released in either order. After ``rst_n``
-is released the block clears both tables, which takes 256 cycles of ``clk``.
-Until then ``req_tready`` is low and STATUS shows not ready, and software
-must wait for ready before its first command. Note that ``rst_n`` clears the
+is released the block clears both tables, which takes about 258 cycles of
+``clk``. Until then ``req_tready`` is low and STATUS shows not ready, and
+software must wait for ready before its first command. Note that ``rst_n`` clears the
 tables, so software has to write them again after any core reset. What each
 reset does alone, in the middle of traffic or of a command, is given in the
 specification, section Clocks and resets. In short, ``rst_n`` alone drops
