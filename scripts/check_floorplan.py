@@ -427,7 +427,7 @@ class Floorplan:
             top = layer_range(self.settings.option(words, "-layer") or self.settings.option(words, "-layers"))
             if top is not None and top > level.supply_top:
                 problems.append(f"a supply stripe on M{top}")
-        high_ports = [name for name, port in self.signal_ports().items() if max(layer_number(one) or 99 for one in port.layers or {None}) > level.signal_top]
+        high_ports = [name for name, port in self.signal_ports().items() if port.layers and max(layer_number(one) or 99 for one in port.layers) > level.signal_top]
         if high_ports:
             problems.append(f"ports above M{level.signal_top}: {', '.join(high_ports[:4])}")
         high_wires = [net for net, layers in self.design.routed_layers.items() if max(layer_number(one) or 99 for one in layers) > level.signal_top]
