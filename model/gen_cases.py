@@ -143,6 +143,7 @@ class Run:
                                     c["category"], c["flags"])
         assert not model.ambiguous_drain, "%s: drain order matters" % self.name
         c["result"] = result
+        c["touched"] = set(model.touched)
         c["row"] = row or 0
         c["stash"] = model.stash_count()
         return result
@@ -178,6 +179,7 @@ class Run:
             self.apply(model, c)
             states.append(model)
         by_request = [c for c in traffic if c["cycle"] is None]
+        assert not by_request or len(by_request) == len(traffic), "%s: mixed command timing" % self.name
         previous_gate = None
         for c in by_request:
             assert c["gate"] is not None, "%s: command without gate" % self.name
@@ -194,8 +196,12 @@ class Run:
             if k < len(by_request):
                 c = by_request[k]
                 if i >= c["issue_at"] - WINDOW:
-                    exp1 = states[traffic.index(c) + 1].lookup(r["req"])
-                    dc = True
+                    # Only an entry that the command writes or moves can be
+                    # found in flight, so only its stash bit is left open.
+                    after = states[traffic.index(c) + 1]
+                    exp1, winner1 = after.lookup_detail(r["req"])
+                    _, winner0 = states[k].lookup_detail(r["req"])
+                    dc = bool({winner0, winner1} & c["touched"])
             if any(c["cycle"] is not None for c in traffic):
                 # Commands issued by time must not change any result.
                 for s in states:

@@ -274,6 +274,7 @@ class UcmModel:
         self.row_reg = 0
         self.ambiguous_drain = False
         self.log = []
+        self.touched = set()
 
     def clear(self):
         self.banks = [[[0, 0] for _ in range(ROWS)] for _ in range(DOMAIN_BANKS + PATH_BANKS)]
@@ -287,6 +288,7 @@ class UcmModel:
         other.row_reg = self.row_reg
         other.ambiguous_drain = self.ambiguous_drain
         other.log = []
+        other.touched = set()
         return other
 
     def row(self, place):
@@ -357,6 +359,7 @@ class UcmModel:
                             if place.key() in (t["place"].key(), t["place"].other(tsig).key()):
                                 self.ambiguous_drain = True
                     self.row(place)[slot] = s["entry"]
+                    self.touched.add(entry_sig(s["entry"]))
                     self.stash[i] = None
                     self.log.append(("drain", i, place, slot))
                     break
@@ -366,6 +369,7 @@ class UcmModel:
         self.drain()
         place0 = place_of_bucket(path, bucket)
         entry = make_entry(sig, category, flags)
+        self.touched.add(sig)
         where = self.find(path, sig, place0)
         if where is not None:
             if where[0] == "row":
@@ -411,6 +415,7 @@ class UcmModel:
             self.row(last_dest)[self.free_slot(last_dest)] = last_victim
         else:
             self.stash[index] = {"path": path, "entry": last_victim, "place": last_dest}
+        self.touched.update(entry_sig(m[2]) for m in moves)
         for k in range(len(moves) - 1, 0, -1):
             place_k, slot_k, _, _ = moves[k]
             self.row(place_k)[slot_k] = moves[k - 1][2]
@@ -420,6 +425,7 @@ class UcmModel:
 
     def delete(self, path, sig, bucket):
         place0 = place_of_bucket(path, bucket)
+        self.touched.add(sig)
         where = self.find(path, sig, place0)
         if where is None:
             outcome = OUT_NOT_FOUND
@@ -440,6 +446,7 @@ class UcmModel:
         """Carries out a command as the register file reports it. Returns the
         RESULT register value, and the row for a read row."""
         row = None
+        self.touched = set()
         if op == 0:
             outcome, kicks, to_stash = self.insert(path, sig, bucket, category, flags)
             self.result_reg = outcome | (kicks << 4) | (int(to_stash) << 8)
@@ -457,10 +464,14 @@ class UcmModel:
 
     def lookup(self, req):
         """The 64-bit result of a request."""
+        return self.lookup_detail(req)[0]
+
+    def lookup_detail(self, req):
+        """The result, and the signature of the domain winner or None."""
         error, name, labels, prefixes = normalize(req)
         result = req.tag
         if error:
-            return result | (error << 44)
+            return result | (error << 44), None
         winner = None
         for m in range(1, labels + 1):
             key = domain_key(suffix(name, m))
@@ -498,7 +509,7 @@ class UcmModel:
         result |= labels << 48
         result |= len(prefixes) << 54
         result |= flags << 57
-        return result
+        return result, (winner[1]["sig"] if winner else None)
 
 
 def decode_result(r):

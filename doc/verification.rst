@@ -1,0 +1,158 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``tb/tevel_ucm_tb.sv``, written from the specification and the interface
+document without reference to the RTL. It drives the request stream and the
+AXI4-Lite port, takes results from the result stream and compares each one
+with the result that the reference model (``model/ucm_model.py``) computed
+for the same table contents. The model implements the hash, the
+normalization and its error codes, both tables with their buckets, the
+stash, the insert engine's outcomes (update in place, first free slot,
+kick-out paths, refusal, delete, read row and stash drain) and the lookup.
+
+The testbench reads its inputs from ``tests/cases``. The generator
+``model/gen_cases.py`` writes them from the model with fixed seeds, four files
+for each run: the run's counts (``.info.hex``), the hostname and path strings
+as sent (``.str.hex``), the requests with their expected results
+(``.req.hex``) and the table commands with their expected ``RESULT``, stash
+count and row (``.cmd.hex``). After a change to the model or to a run, the
+files are written again with ``python3 model/gen_cases.py`` and committed
+with it.
+
+How a run works
+---------------
+
+``clk`` runs at ``+period_ns`` (1.0 ns when not given) and ``axil_clk`` at
+twice that, with rising edges together. Both resets are asserted at the start
+and released mid-cycle. The testbench changes its inputs on the falling edge
+of ``clk`` and samples the outputs a quarter period later, so it never races
+the block's flops.
+
+A run first carries out its fill commands over AXI4-Lite, one at a time. For
+each command it writes ``KEY_LO``, ``KEY_HI``, ``BUCKET`` and ``DATA``, then
+``COMMAND``, polls ``STATUS`` until busy falls, and checks ``RESULT`` (and
+``ROW0`` to ``ROW3`` after a read row) and the stash count in ``STATUS``. It
+then sends its requests, back to back unless the case asks for a gap, and
+issues its other commands when a given request has been taken. The tag of
+each request is its sequence number, placed on the first beat only.
+
+The result monitor checks every result exactly once and in order, and that
+``res_tvalid`` stays high and ``res_tdata`` unchanged while ``res_tready`` is
+low. A command that runs while requests are in flight can change one key, so
+a request sent between 24 requests before the command and the command's end
+may match the model's state before or after it. The stash bit is not
+compared in that window, because a moving entry can be found as the engine's
+entry in flight. A request that must see the new state is held back until
+the command has ended, the stash count has settled and 80 more cycles have
+passed.
+
+Every run checks the reset state of the ports, that ``req_tready`` stays low
+for the 256 cycles of the table clear, and that ``COMMAND`` answers
+``SLVERR`` during it. A watchdog ends a run that makes no progress for 30,000
+cycles.
+
+Probe latency rule
+------------------
+
+The four-cycle domain probe is inside the block, so the testbench checks
+what the ports show of it. An isolated lookup is sent only when every earlier
+result has left and the block has been idle for 24 cycles, with
+``res_tready`` held high. All isolated lookups of a single-label name take
+the same number of cycles from the transfer of their last beat to
+``res_tvalid``, whichever of the sixteen domain banks holds the key, whether
+it is found through bucket 0 or bucket 1, and when it misses. All isolated
+lookups with four path prefixes likewise take one number of cycles, whichever
+of the four path banks holds the hit. A bank that took longer would show as
+a different count. The run prints both numbers.
+
+Runs
+----
+
+================ ==============================================================
+run              what it checks
+================ ==============================================================
+``random_1``,    Random names with uppercase letters, repeats and varied paths
+``random_2``     against a table of about 70 domain keys and their path keys,
+                 while inserts, updates, deletes, path inserts and row reads run
+                 over AXI4-Lite.
+``banks``        A hit through bucket 0 and one through bucket 1 in each of the
+                 sixteen domain banks, a hit in each of the four path banks,
+                 and misses, first isolated under the latency rule above, then
+                 back to back.
+``conflict``     Names whose three suffixes put all six probes of a slot on one
+                 bank, and six-label names whose six bucket-0 probes share a
+                 bank, back to back, alternated and repeated.
+``kickout``      An eight-move kick-out that ends in the stash, a two-move path
+                 that comes back to its first row, a three-move path that ends
+                 at a free slot, and a drain after a delete, while the moved
+                 keys are looked up back to back. No key present before and
+                 after may be missed. Row reads check where each entry went.
+``long``         Names of 17, 19 and 32 labels and a 64-byte name, with keys at
+                 the pass boundaries (8, 9, 16, 17, 24, 25 and 32 labels), the
+                 exact flag on a 32-label name and path keys seeded by a long
+                 suffix.
+``reset``        ``rst_n`` alone in mid-traffic and during an eight-move insert
+                 (the insert reads aborted, the tables are clear, the register
+                 file keeps its contents), ``axil_rst_n`` alone during an insert
+                 with traffic running (no result lost, the insert ends and
+                 reports, registers read zero, busy holds off a new command),
+                 and ``axil_rst_n`` with a write response pending. After each, a
+                 request and a register access start in the first cycle after
+                 the reset ends.
+``update``       Two rounds of updates of twelve keys, two of them in the stash:
+                 every update reports updated, the stash count stays at two,
+                 rows hold one copy and lookups follow the new category and
+                 flags. Then deletes of a present, an absent and a stashed key,
+                 a second delete, and a re-insert.
+``backpressure`` Random ``res_tready`` with a long stall every 512 cycles, and
+                 gaps inside requests, with a few inserts.
+``errors``       Every error code, their priority, ``req_tlast`` early on each
+                 beat and missing, keep holes in each field, and legal edge
+                 cases. The register map: ``ID``, ``SLVERR`` for unlisted
+                 addresses, read-only registers and partial strobes, writes
+                 with the address first and with the data first, and a
+                 ``COMMAND`` write while busy that changes nothing.
+``stash``        Four keys pushed into the stash, a fifth kick-out refused with
+                 its rows unchanged, an update of a stashed key, drains after
+                 deletes, stash hits flagged in the result, and path keys
+                 seeded by a winner from the stash.
+``workload``     Names of up to eight labels back to back (2,048 requests) with
+                 an insert every 1,000 cycles, then 320 requests of one
+                 eight-label name whose five bucket-0 probes share a bank.
+                 Prints ``FIGURE cycles_per_request`` from the first part,
+                 measured between the first beats of requests 64 and 2,047,
+                 and fails when either part is above 4.0.
+================ ==============================================================
+
+A run is started with ``+test=NAME``. ``+test=random +seed=N`` is the same
+as ``+test=random_N``.
+
+Readings of the specification
+-----------------------------
+
+The model and the testbench take these points, which the specification does
+not state in so many words:
+
+- ``segments`` in the result is the number of path prefixes of a good
+  request (0 to 4) whatever the lookup found, and 0 on an error.
+- A kick-out path counts one move for each victim. When the eighth victim
+  finds its other bucket full, it goes to the stash. ``RESULT[7:4]`` is the
+  number of moves, and ``RESULT[8]`` is set when the path ended in the stash.
+  A refused insert reports no moves.
+- A new stash entry takes the lowest free index. The cases never let two
+  stash entries compete for one freed slot, so the drain order is not tested.
+- ``RESULT`` bits above 8 read zero, and the read-back of ``KEY_HI``,
+  ``BUCKET`` and ``DATA`` returns the bits written within their fields.
+
+What is not checked
+-------------------
+
+- The four-cycle probe as such, and the timing of bank conflicts inside the
+  block. The ports show only the rule above.
+- The stash bit of a result during a command's window, and the kick-out count
+  of an aborted command.
+- A command written just before ``rst_n`` that the engine has not yet taken.
+- Scan: ``scan_en`` and ``scan_in`` are held at 0.
+- Throughput of names of more than eight labels, which take further passes.
+- Reads of ``COMMAND``, which is write-only.
