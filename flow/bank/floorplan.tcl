@@ -34,7 +34,7 @@ check_macros
 source scripts/scan_swap.tcl
 
 # Rows and taps
-cut_rows -halo_width_x 0.54 -halo_width_y 0.54
+cut_rows -halo_width_x 1.08 -halo_width_y 0.54
 place_row_taps TAPCELL_ASAP7_75t_L 25
 
 # Power grid
