@@ -148,20 +148,20 @@ step access register      value          meaning
 1    read   STATUS 0x004  wait for bit 1 ready and not busy
                           set, bit 0
                           clear
-2    write  KEY_LO 0x010  ``0x390966fa`` signature of ``example.com``, bits
+2    write  KEY_LO 0x010  ``0x870933af`` signature of ``example.com``, bits
                                          31:0
-3    write  KEY_HI 0x014  ``0x000006fa`` bits 43:32
-4    write  BUCKET 0x018  ``0x00000096`` bank 0, row 0x96
+3    write  KEY_HI 0x014  ``0x00000881`` bits 43:32
+4    write  BUCKET 0x018  ``0x00000fbe`` bank 15, row 0xbe
 5    write  DATA 0x01c    ``0x00030123`` category 0x0123, valid and paths
 6    write  COMMAND 0x008 ``0x00000000`` insert or update, domain table
 7    read   STATUS 0x004  wait for busy  the command has ended
                           to fall
 8    read   RESULT 0x020  ``0x00000001`` inserted, no kick-out, not in the
                                          stash
-9    write  KEY_LO 0x010  ``0x3e4f2b2d`` signature of ``/news/sports`` seeded
+9    write  KEY_LO 0x010  ``0x27adcbc5`` signature of ``/news/sports`` seeded
                                          by ``example.com``, bits 31:0
-10   write  KEY_HI 0x014  ``0x0000092c`` bits 43:32
-11   write  BUCKET 0x018  ``0x000001d2`` path bank 1 (depth 2), row 0xd2
+10   write  KEY_HI 0x014  ``0x00000dad`` bits 43:32
+11   write  BUCKET 0x018  ``0x000001f2`` path bank 1 (depth 2), row 0xf2
 12   write  DATA 0x01c    ``0x00010456`` category 0x0456, valid
 13   write  COMMAND 0x008 ``0x00000004`` insert or update, path table
 14   read   STATUS 0x004  wait for busy  the command has ended

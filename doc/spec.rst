@@ -88,8 +88,8 @@ The round mixes one chunk into the state::
 
     round(s, c):
         a = s ^ c[63:0]
-        b = a + (rotl(a, 32) ^ c[127:64])
-        return b ^ rotl(b, 17) ^ rotl(b, 41)
+        b = a + (rotl(a, 29) ^ c[127:64])
+        return b ^ rotl(b, 17) ^ rotl(b, 43)
 
 The finish takes two rounds with constants::
 
@@ -149,16 +149,16 @@ with the path keys seeded by the signature of ``example.com``:
 ======================= ==================== =============== ======== ========
 key                     ``u`` or ``v``       signature       bucket 0 bucket 1
 ======================= ==================== =============== ======== ========
-``com``                 ``b7d69969b7d49b68`` ``969b7d49b68`` ``d69``  ``269``
-``example.com``         ``390966fa390966fa`` ``6fa390966fa`` ``096``  ``cac``
-``www.example.com``     ``98deb36b98dcb16a`` ``36b98dcb16a`` ``deb``  ``ae4``
-``/news``               ``756cfca8756efea9`` ``ca8756efea9`` ``0cf``  ``036``
-``/news/sports``        ``3e4d292c3e4f2b2d`` ``92c3e4f2b2d`` ``1d2``  ``1a2``
-``/news/sports/a.html`` ``e2e4bae4e2e4bae4`` ``ae4e2e4bae4`` ``24b``  ``2a8``
+``com``                 ``e6caea9bd74c6937`` ``a9bd74c6937`` ``cae``  ``a21``
+``example.com``         ``0ffbe881870933af`` ``881870933af`` ``fbe``  ``d8d``
+``www.example.com``     ``f1f9b0f20cf108be`` ``0f20cf108be`` ``f9b``  ``a36``
+``/news``               ``c75b1ee2d77211a2`` ``ee2d77211a2`` ``0b1``  ``00f``
+``/news/sports``        ``a04f2dad27adcbc5`` ``dad27adcbc5`` ``1f2``  ``11a``
+``/news/sports/a.html`` ``8b2918a2ff4d70e4`` ``8a2ff4d70e4`` ``291``  ``2d1``
 ======================= ==================== =============== ======== ========
 
-Buckets are written as bank and row in hex (``d69`` is bank 13, row
-``0x69``). A path key's bank is its depth less one.
+Buckets are written as bank and row in hex (``cae`` is bank 12, row
+``0xae``). A path key's bank is its depth less one.
 
 Tables
 ------

@@ -57,8 +57,8 @@ def rotl(x, r):
 
 def hash_round(s, c):
     a = s ^ (c & MASK64)
-    b = (a + (rotl(a, 32) ^ (c >> 64))) & MASK64
-    return b ^ rotl(b, 17) ^ rotl(b, 41)
+    b = (a + (rotl(a, 29) ^ (c >> 64))) & MASK64
+    return b ^ rotl(b, 17) ^ rotl(b, 43)
 
 
 def finish(s):
