@@ -77,8 +77,8 @@ address name       kind fields
 0x018   BUCKET     RW   [11:0] bucket 0: domain bank [11:8] and row [7:0];
                         path bank [9:8] and row [7:0] (bits [11:10] are
                         ignored for the path table)
-0x01c   DATA       RW   [15:0] category; [19:16] flags (valid, paths,
-                        exact, spare; valid is forced to 1 on insert)
+0x01c   DATA       RW   [15:0] category; [16] valid (forced to 1 on
+                        insert); [17] paths; [18] exact; [19] spare
 0x020   RESULT     RO   [3:0] outcome of the last command; [7:4] kick-outs
                         made; [8] the kick-out path ended in the stash (its
                         last victim went there)

@@ -227,8 +227,9 @@ A request passes through these stages, one request at a time in each:
 
 1. ``ucm_req_in`` captures every request input in a flop at the west pins,
    with nothing ahead of it, and assembles the four beats. ``req_tready`` is
-   a flop. It is low in reset, during the table clear, and while the stage
-   holds a request that the normalizer has not taken.
+   a flop. It is low in reset, during the table clear, while the stage
+   holds a request that the normalizer has not taken, and while the result
+   buffer has no room for one more request (step 8).
 2. ``ucm_normalizer`` lowercases and checks the hostname, aligns it to its
    last byte, finds its dots and gives each byte the number of dots at or
    right of it. It also ends the path and finds its prefixes. It takes two
@@ -271,7 +272,7 @@ cycle from                            to                                where
 ===== =============================== ================================= ==============
 1     requester's request register    tile request register             crossbar
 2     tile request register           SRAM address, enable, write data  tile
-3     SRAM read data (218 ps)         tile response register, after     tile
+3     SRAM read data, 218 ps typical  tile response register, after     tile
                                       the signature compare
 4     tile response register          requester's result register       crossbar back
 ===== =============================== ================================= ==============
@@ -303,9 +304,11 @@ grant:
 - write: the tile writes its row register with one slot replaced by the
   engine's entry (or cleared, for a delete).
 
-Every write is the second of a read and a write of the same row, with no
-other engine grant between them, so the row register always holds the row
-being written.
+The engine reads a row again just before it writes it, with no other
+engine grant between the two, so the row register always holds the row being
+written, even when both buckets of a key are in one bank. Reads made earlier
+to decide or to plan a path do not count for this. The table clear is the
+only write without a read, since it writes whole rows of zeros.
 
 **Insert or update.** The engine first drains the stash (below). It reads
 both buckets and compares the stash. A key that is present is rewritten in
@@ -316,9 +319,9 @@ step ``i``) is to move to its other bucket; if that is full, the victim there
 is to move on, and so on. The path ends at a free slot, or in the stash when
 it reaches ``KICK_LIMIT`` moves or would visit a row twice. A path that ends
 in a full stash is refused with nothing changed. The moves are then made from
-the far end backwards: the last victim is written to its free slot or the
-stash, and each earlier victim over the slot just vacated, and last the new
-key. Dependent writes are at least ``MOVE_GAP`` cycles apart, and from the
+the far end backwards: the last victim is copied to its free slot or the
+stash, then each earlier victim is written over the slot of the victim
+copied before it, and last the new key over the first victim. Dependent writes are at least ``MOVE_GAP`` cycles apart, and from the
 first write of a move until ``MOVE_GAP`` cycles after its last, the entry
 being moved is the engine's entry in flight.
 
@@ -379,6 +382,11 @@ reset: the request toggle keeps its value through ``axil_rst_n`` alone, and
 the acknowledge toggle is loaded from the request toggle on ``rst_n`` alone,
 so no reset makes an edge or loses one. Both clear when both resets are
 asserted.
+
+A reset must be held for at least two ``axil_clk`` cycles with both clocks
+running, so that all four synchronizers see it. The rising edges of ``clk``
+and ``axil_clk`` must reach the block's pins within 30 ps of each other,
+which is the setup uncertainty that the crossing between them is timed with.
 
 Scan
 ----
