@@ -30,6 +30,15 @@ proc read_platform {corners} {
   }
 }
 
+# Wire values. The platform gives M8 and M9 no resistance, which stops the
+# supply drop analysis: they take those of the extraction rules.
+proc read_wire_values {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
 proc set_flow_dont_use {} {
   # No scan twin for DFFHQx4, and the x1p/xp cells crowd the pins
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICG*DC_*}

@@ -7,7 +7,7 @@ set stage_dir $build_dir/cts
 read_platform {SS FF}
 read_db $build_dir/place/ucm_bank.odb
 read_constraints $::env(BANK_SDC)
-source $platform_dir/setRC.tcl
+read_wire_values
 set_flow_dont_use
 set_routing_layers -signal M2-M5 -clock M2-M5
 

@@ -12,7 +12,7 @@ file mkdir $stage_dir
 
 read_platform $corner
 read_db $build_dir/cts/ucm_bank.odb
-source $platform_dir/setRC.tcl
+read_wire_values
 set ::clock_tree_built 1
 read_constraints $::env(BANK_VIEW_SDC)
 set_propagated_clock [all_clocks]

@@ -72,9 +72,10 @@ place_row_taps TAPCELL_ASAP7_75t_L 25
 # Power grid
 # Rails on M1 and M2, M5 and M6 straps over the standard cells, and a mesh of
 # M8 and M9 over the whole block, whose M9 straps are the block's supply
-# pins. M5 meets M8 through via stacks of at most two cuts a side, at the
+# pins. M5 meets M8 through via stacks of at most two by four cuts, at the
 # tiles' M5 straps too, so that M6 and M7 stay nearly free over the tile
-# rows. The M6 pairs sit midway between the M8 pairs, where the stacks
+# rows. Two by two cuts left most of the top's drop allowance in the
+# stacks. The M6 pairs sit midway between the M8 pairs, where the stacks
 # clear them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -90,10 +91,10 @@ add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.5 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells ucm_bank -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 2
 pdngen
 
 # The M6 straps end at the west region, so that no strap crosses a tile row.

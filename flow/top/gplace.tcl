@@ -10,7 +10,7 @@ read_lef $bank_views/ucm_bank.lef
 read_liberty $bank_views/ucm_bank_SS.lib
 read_db $build_dir/floorplan/tevel_ucm.odb
 read_constraints $::env(TOP_SDC)
-source $platform_dir/setRC.tcl
+read_wire_values
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
 
