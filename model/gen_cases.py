@@ -482,12 +482,6 @@ def run_conflict():
     return run
 
 
-def common_bucket(bucket):
-    """Bucket 0 of almost every key has row bit 4 unequal to row bit 3, so a
-    chain only steps to such buckets."""
-    return ((bucket >> 3) ^ (bucket >> 4)) & 1 == 1
-
-
 def chain_of_names(rnd, length, avoid):
     """Real names V0..V(length-1) with bucket 0 of V(i+1) equal to bucket 1 of
     V(i), over distinct buckets."""
@@ -495,16 +489,14 @@ def chain_of_names(rnd, length, avoid):
         names = []
         rows = []
         name, k = find_name(rnd, lambda: make_label(rnd, 4, 9) + ".kick",
-                            lambda k: k["bucket0"] not in avoid and k["bucket1"] not in avoid and
-                            common_bucket(k["bucket1"]))
+                            lambda k: k["bucket0"] not in avoid and k["bucket1"] not in avoid)
         names.append(name)
         rows += [k["bucket0"], k["bucket1"]]
         ok = True
         for i in range(1, length):
             target = rows[-1]
             name, k = find_name(rnd, lambda: make_label(rnd, 4, 9) + ".kick",
-                                lambda k, t=target, last=(i == length - 1):
-                                k["bucket0"] == t and (last or common_bucket(k["bucket1"])))
+                                lambda k, t=target: k["bucket0"] == t)
             if k["bucket1"] in rows or k["bucket1"] in avoid:
                 ok = False
                 break
