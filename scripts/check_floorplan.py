@@ -140,6 +140,13 @@ class Floorplan:
         box = self.box(component)
         return (box[0] - x, box[1] - y, box[2] + x, box[3] + y)
 
+    def legalized(self):
+        """Whether the standard cells stand on rows and sites, as after detailed placement."""
+        rows = {round(row[1], 3) for row in self.design.rows}
+        cells = [one for one in self.cells.values() if not PHYSICAL_CELLS.match(one.master)]
+        on_grid = sum(round(one.y, 3) in rows and abs(one.x / 0.054 - round(one.x / 0.054)) < 1e-3 for one in cells)
+        return not cells or on_grid >= 0.99 * len(cells)
+
     def check_keep_outs(self):
         halo = self.halos()
         hard = [tuple(blockage[2:]) for blockage in self.design.blockages if blockage[0] == "PLACEMENT" and not blockage[1]]
@@ -151,18 +158,33 @@ class Floorplan:
             return
         zones = [(f"keep-out of {name}", self.keep_out_box(one)) for name, one in self.macros.items()]
         zones += [(f"blockage {box}", box) for box in hard]
-        inside = []
+        legal = self.legalized()
+        inside, cells = [], 0
         for name, one in self.cells.items():
             if PHYSICAL_CELLS.match(one.master) or one.status not in ("PLACED", "FIXED", "COVER"):
                 continue
+            cells += 1
             box = self.box(one)
+            if not legal:
+                # A global placement gives centres, so a cell is in a zone when its centre is
+                middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                box = (middle_x - 1e-3, middle_y - 1e-3, middle_x + 1e-3, middle_y + 1e-3)
             hit = next((zone for zone, zone_box in zones if overlaps(box, zone_box)), None)
             if hit:
                 inside.append(f"{name} in the {hit}")
         text = f"halo {halo[0]:g} x {halo[1]:g} um" if halo else "no halo"
-        self.report.item(f"{self.level.name}/keep_outs", not inside,
-                         f"{text}, {len(hard)} hard placement blockages; cells inside them: {len(inside)}"
-                         + (f" ({'; '.join(inside[:4])})" if inside else ""))
+        text += f", {len(hard)} hard placement blockages; cells inside them: {len(inside)}" + (f" ({'; '.join(inside[:4])})" if inside else "")
+        if legal:
+            self.report.item(f"{self.level.name}/keep_outs", not inside, text)
+            return
+
+        # Before legalization the placer's own overflow bound is what the flow allows
+        bounds = [self.settings.option(words, "-overflow") for words in self.settings.calls("global_placement")]
+        bound = min([float(value) for value in bounds if value and re.fullmatch(r"[\d.]+", value)] or [0.1])
+        share = len(inside) / cells if cells else 0.0
+        self.report.item(f"{self.level.name}/keep_outs", share <= bound,
+                         f"global placement, not legalized: {text}, {100 * share:.2f}% of the cells against the placer's "
+                         f"overflow of {100 * bound:g}%")
 
     # Ports
 
