@@ -32,73 +32,117 @@ ucm_pkg
 ``hash_round(s[63:0], c[127:0])``, ``hash_finish_1(s)`` and
 ``hash_finish_2(t)`` (the two rounds of ``finish``, so that each can take a
 cycle), ``alt12(sig[43:0])`` and ``alt8(sig[43:0])``, exactly as the
-specification's hash section defines them.
+specification's hash section defines them. ``PASSES`` is the most passes a
+request can take, ``ceil(32 / LANES)``, and ``PASS_BITS`` the width of a pass
+number (2 at ``LANES`` = 8).
 
 ucm_req_in to ucm_normalizer
 ----------------------------
 
-A valid/ready hand-over of one assembled request.
+A valid/ready hand-over of one assembled request. The ``raw_*`` data come
+straight from the assembly register of ``ucm_req_in``.
 
-================== ===== ===================================================
-signal             width meaning
-================== ===== ===================================================
-raw_valid, raw_ready 1   hand-over
-raw_host           512   hostname bytes as received, byte i in [8i+7:8i]
-raw_host_keep      64    their keep bits
-raw_path           512   path bytes as received
-raw_path_keep      64
-raw_tag            16
-raw_frame_err      1
-================== ===== ===================================================
+==================== ===== ===================================================
+signal               width meaning
+==================== ===== ===================================================
+raw_valid, raw_ready 1     hand-over
+raw_host             512   hostname bytes as received, byte i in [8i+7:8i]
+raw_host_keep        64    their keep bits, 0 for beats that never came
+raw_path             512   path bytes as received
+raw_path_keep        64
+raw_tag              16    ``req_tuser`` of beat 0
+raw_frame_err        1
+==================== ===== ===================================================
+
+``raw_ready`` depends on registers of ``ucm_normalizer`` alone, and once it
+is high it stays high until a request is taken. ``ucm_req_in`` counts on this
+to let the beats of the next request in while a finished one waits.
 
 ``ucm_req_in`` also takes ``accept_ok`` (1: ``ucm_result`` has room for one
-more request, and ``ucm_control`` reports the core ready) and counts the
-request when its first beat is taken, with the pulse ``req_accepted`` back to
-``ucm_result``.
+more request, and ``ucm_control`` reports the core ready). A request is
+counted when the normalizer takes it, not at its first beat, which keeps the
+result buffer's count short by the four cycles of assembly:
+
+============== ====================================================================
+signal         timing
+============== ====================================================================
+req_accepted   one-cycle pulse from a flop, in the cycle after the ``raw_valid`` and
+               ``raw_ready`` hand-over, once for each request
+accept_ok      must count a ``req_accepted`` pulse from the next cycle on, as a flop
+               loaded with the count that includes the pulse does. ``ucm_req_in``
+               registers it and hands nothing over in the two cycles after a pulse.
+============== ====================================================================
+
+``req_tready`` is low while the registered ``accept_ok`` is low. In a stream of
+four-beat requests, ``req_accepted`` comes six cycles after a request's first
+beat is taken at the pins.
 
 ucm_normalizer to ucm_lanes
 ---------------------------
 
-================== ========= ===============================================
-signal             width     meaning
-================== ========= ===============================================
-norm_valid, norm_ready 1     hand-over
-norm_name          512       hostname, lowercased, right-aligned, zero left
-norm_dots          64 x 6    per byte, the dots at or right of it (0 to 32)
-norm_labels        6         labels, 0 on an error
-norm_error         4         error code
-norm_tag           16
-norm_path          512       path, left-aligned, cut at ``?`` or ``#``, zero
-                             after its end
-norm_prefix_len    4 x 7     length in bytes of the prefix of depth 1 to 4
-norm_segments      3         prefixes present, 0 to 4
-================== ========= ===============================================
+The lanes read the ``norm_*`` signals in place during every pass of the
+request, so the hand-over ends the request's use of them rather than starting
+it. ``norm_ready`` comes from a flop of ``ucm_lanes`` and is high in the last
+fetch cycle of the request's last pass. The normalizer keeps ``norm_*`` stable
+while ``norm_valid`` is high and ``norm_ready`` is low, and gives the next
+request in the cycle after the hand-over. ``norm_valid`` rises three cycles
+after the ``raw_valid`` and ``raw_ready`` hand-over when nothing is waiting
+ahead.
+
+====================== ========= ===============================================
+signal                 width     meaning
+====================== ========= ===============================================
+norm_valid, norm_ready 1         hand-over, at the end of the request's passes
+norm_name              512       hostname, lowercased, right-aligned, zero left
+norm_dots              64 x 6    per byte, the dots at or right of it (0 to 32),
+                                 so the zero bytes left of the name have them all
+norm_labels            6         labels, 0 on an error
+norm_error             4         error code
+norm_tag               16
+norm_path              512       path, left-aligned, cut at ``?`` or ``#``, zero
+                                 after its end
+norm_prefix_len        4 x 7     entry d-1: length in bytes of the prefix of
+                                 depth d, 0 where d is over ``norm_segments``
+norm_segments          3         prefixes present, 0 to 4, 0 on an error
+====================== ========= ===============================================
 
 ucm_lanes to ucm_probe_xbar and ucm_resolve
 -------------------------------------------
 
-One pass is handed over in one cycle, ``pass_valid``. ``ucm_lanes`` starts a
-pass only while ``pass_room`` is high (every requester has a free queue
-entry and ``ucm_resolve`` has room for the pass record). Requests with an
-error or no labels take one pass with no lane active.
+One pass is handed over in one cycle, ``pass_valid``. A pass starts as soon
+as the normalizer has a request and the lanes' finish units will be free for
+it, and its keys then wait in the finish units until ``pass_room`` lets them
+go. ``pass_valid`` is high only when ``pass_room`` was high in the cycle
+before and ``pass_valid`` was low then. The consumers' room must fall only
+through ``pass_valid`` itself, so ``pass_room`` is still high in the cycle of
+``pass_valid``. Passes leave in order, one request's passes in consecutive
+slots while ``pass_room`` stays high, and at most one pass every four cycles.
+A pass that is not held back gives ``pass_valid`` seven cycles after it
+starts, nine cycles after ``req_accepted`` for a request of one pass.
+Requests with an error or no labels take one pass with no lane active.
 
 ================== ========= ===============================================
 signal             width     meaning
 ================== ========= ===============================================
-pass_valid         1         a pass's keys are ready, one cycle
-pass_room          1         in: a pass may start
+pass_valid         1         a pass's keys are handed over, one cycle
+pass_room          1         in: the consumers can take one more pass
 pass_active        LANES     lane k has a suffix this pass
 pass_sig           LANES x44 signature of lane k's suffix
 pass_bucket0       LANES x12 bucket 0 (bank, row)
 pass_bucket1       LANES x12 bucket 1
-pass_index         2         pass number p, so lane k holds m = LANES*p+k+1
+pass_index         PASS_BITS pass number p, so lane k holds m = LANES*p+k+1
 pass_last          1         last pass of the request
-req_tag            16        valid with pass_last
+req_tag            16        these five are the request's, with every pass
 req_error          4
 req_labels         6
 req_segments       3
-req_path_state     4 x 64    path prefix states p before the finish
+req_path_state     4 x 64    entry d-1: state p of the prefix of depth d
+                             before the finish
 ================== ========= ===============================================
+
+All of these come from flops, except ``pass_valid`` (two gate levels) and
+``pass_bucket1``, which is ``pass_bucket0`` XOR ``alt12(pass_sig)`` (about
+six gate levels).
 
 ucm_probe_xbar to ucm_resolve
 -----------------------------
