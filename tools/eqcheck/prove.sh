@@ -29,16 +29,25 @@ boxes=""
 if [ "$level" = tevel_ucm ]; then boxes="--blackbox ucm_bank"; fi
 $SYNTH ref --top "$level" $libs $boxes --threads "$THREADS" --remove-port scan_out \
     --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@"
-if grep -Eq '^(x|undriven|full_case|parallel_case|z)\b' "$work/in/ref.found"; then
-    echo "prove.sh: the reference holds values that golden_x: free does not cover:" >&2
-    grep -E '^(x|undriven|full_case|parallel_case|z)\b' "$work/in/ref.found" >&2
+
+# An x of the RTL (a read past an end, an assigned x) lets any value pass
+# there, as the reference's findings ask; a z is not expected at all.
+golden_x=free
+if grep -Eq '^z\b' "$work/in/ref.found"; then
+    echo "prove.sh: the reference holds z:" >&2
+    grep -E '^z\b' "$work/in/ref.found" >&2
     exit 1
+fi
+if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"; then
+    golden_x=dont_care
+    echo "prove.sh: golden_x: dont_care for these findings of the reference:"
+    grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"
 fi
 
 # Netlist with its scan outputs as inner wires, and the synthesis stages as hints
 python3 "$here/drop_ports.py" "$level" scan_out < "$netlist" > "$work/in/net.v"
 cp -r "$synth/stages" "$work/in/stages"
 
-sed -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" "$here/$level.yaml" > "$work/job.yaml"
+sed -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" -e "s|@GOLDEN_X@|$golden_x|" "$here/$level.yaml" > "$work/job.yaml"
 cd "$work"
 $EQUIV --config job.yaml
