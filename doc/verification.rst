@@ -126,7 +126,14 @@ run              what it checks
 ================ ==============================================================
 
 A run is started with ``+test=NAME``. ``+test=random +seed=N`` is the same
-as ``+test=random_N``.
+as ``+test=random_N``. Runs that fail on the current RTL are listed in
+``tb/pending`` with their figures.
+
+The testbench was seen to fail against a behavioral stand-in of the block
+with one fault planted at a time: a stash bit stuck at 0 failed the ``stash``
+run, kick-out victims always taken from slot 0 failed the ``kickout`` run on
+``RESULT``, the stash count and a row read, and ``req_tready`` high during
+the table clear failed every run.
 
 Readings of the specification
 -----------------------------
