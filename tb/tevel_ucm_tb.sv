@@ -144,6 +144,7 @@ module tevel_ucm_tb;
   bit monitor_on = 1'b0;
   bit in_core_reset = 1'b1;
   bit axil_lock = 1'b0;
+  bit branch_done [3];
   int seq_desc [MAX_SEQUENCE];
   int seq_first_cycle [MAX_SEQUENCE];
   int seq_last_cycle [MAX_SEQUENCE];
@@ -630,6 +631,7 @@ module tevel_ucm_tb;
   // While the tables are cleared no request is taken
   task automatic check_table_clear(int release_cycle);
     logic [31:0] status;
+    branch_done = '{default: 1'b0};
     fork
       begin
         while (cycle < release_cycle + 256) begin
@@ -640,13 +642,16 @@ module tevel_ucm_tb;
             break;
           end
         end
+        branch_done[0] = 1'b1;
       end
       begin
         expect_write(ADDR_COMMAND, 32'h0, 4'hf, SLVERR);
         axil_read_ok(ADDR_STATUS, status);
         if (status[1] !== 1'b0) fail($sformatf("STATUS %08x shows ready during the table clear", status));
+        branch_done[1] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done[0] && branch_done[1]);
     wait_status(1'b1, 2000, status);
   endtask
 
@@ -771,6 +776,7 @@ module tevel_ucm_tb;
     end
     for (; c < n_commands && cmd_prefill(c); c++) command_run(c, 1'b0);
     traffic_start = cycle;
+    branch_done = '{default: 1'b0};
     fork
       begin
         if (loops > 1) begin
@@ -779,9 +785,14 @@ module tevel_ucm_tb;
         end else begin
           drive_range(0, n_requests, 1);
         end
+        branch_done[0] = 1'b1;
       end
-      run_commands();
-    join
+      begin
+        run_commands();
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
     wait_results(20000);
     if (test_name == "workload") workload_figures();
     for (int k = 0; k < 4; k++) begin
@@ -824,35 +835,51 @@ module tevel_ucm_tb;
 
     // Core reset in mid-traffic
     for (int k = 0; k < a; k++) command_run(k, 1'b0);
+    branch_done = '{default: 1'b0};
     fork
-      drive_range(0, r0, 1);
+      begin
+        drive_range(0, r0, 1);
+        branch_done[0] = 1'b1;
+      end
       begin
         while (first_accepted <= at_request) clk_drive();
         core_reset(6);
+        branch_done[1] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done[0] && branch_done[1]);
     after_core_reset(r0, command_mem[a - 1][31:0]);
 
     // Core reset in mid-command
     for (int k = a; k < b; k++) command_run(k, 1'b0);
+    branch_done = '{default: 1'b0};
     fork
-      drive_range(r0 + 1, r1, 1);
+      begin
+        drive_range(r0 + 1, r1, 1);
+        branch_done[0] = 1'b1;
+      end
       begin
         command_start(b);
         wait_cycles(150);
         axil_read_ok(ADDR_STATUS, status);
         if (status[0] !== 1'b1) fail($sformatf("STATUS %08x: long insert not busy after 150 cycles", status));
         core_reset(6);
+        branch_done[1] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done[0] && branch_done[1]);
     after_core_reset(r1, command_mem[b][31:0]);
     command_check(b, 1'b0);
     cmd_done = b + 1;
 
     // Register reset in mid-command, with traffic running on
     for (int k = b + 1; k < c; k++) command_run(k, 1'b0);
+    branch_done = '{default: 1'b0};
     fork
-      drive_range(r1 + 1, r2, 1);
+      begin
+        drive_range(r1 + 1, r2, 1);
+        branch_done[0] = 1'b1;
+      end
       begin
         command_start(c);
         wait_cycles(100);
@@ -865,8 +892,10 @@ module tevel_ucm_tb;
         expect_write(ADDR_COMMAND, 32'h1, 4'hf, SLVERR);
         command_check(c, 1'b1);
         cmd_done = c + 1;
+        branch_done[1] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done[0] && branch_done[1]);
     if (gate > r2) fail("reset case gate beyond its traffic");
 
     // Register reset with a write response pending
@@ -907,17 +936,20 @@ module tevel_ucm_tb;
   task automatic after_core_reset(int probe, logic [31:0] key_lo);
     int release_cycle = cycle;
     logic [31:0] status;
+    branch_done = '{default: 1'b0};
     fork
       begin
         send_request(probe);
         clk_drive();
         req_tvalid = 1'b0;
+        branch_done[0] = 1'b1;
       end
       begin
         expect_write(ADDR_COMMAND, 32'h0, 4'hf, SLVERR);
         axil_read_ok(ADDR_STATUS, status);
         if (status[1] !== 1'b0) fail($sformatf("STATUS %08x shows ready right after a core reset", status));
         expect_read(ADDR_KEY_LO, key_lo, OKAY);
+        branch_done[1] = 1'b1;
       end
       begin
         while (cycle < release_cycle + 256) begin
@@ -928,8 +960,10 @@ module tevel_ucm_tb;
             break;
           end
         end
+        branch_done[2] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done[0] && branch_done[1] && branch_done[2]);
     wait_status(1'b1, 2000, status);
     if (status[4:2] !== 3'd0) fail($sformatf("STATUS %08x: stash not empty after a core reset", status));
     wait_results(2000);
