@@ -144,13 +144,12 @@ not state in so many words:
 - ``segments`` in the result is the number of path prefixes of a good
   request (0 to 4) whatever the lookup found, and 0 on an error.
 - A kick-out path counts one move for each victim. When the eighth victim
-  finds its other bucket full, it goes to the stash. ``RESULT[7:4]`` is the
-  number of moves, and ``RESULT[8]`` is set when the path ended in the stash.
-  A refused insert reports no moves.
+  finds its other bucket full, it goes to the stash, so ``RESULT[7:4]`` is
+  at most 8.
 - A new stash entry takes the lowest free index. The cases never let two
   stash entries compete for one freed slot, so the drain order is not tested.
-- ``RESULT`` bits above 8 read zero, and the read-back of ``KEY_HI``,
-  ``BUCKET`` and ``DATA`` returns the bits written within their fields.
+- A hit on the engine's entry in flight may or may not set the stash bit of
+  the result.
 
 What is not checked
 -------------------
