@@ -104,3 +104,8 @@ layout-images: $(BANK_BUILD)/ucm_bank_placed.png $(TOP_BUILD)/tevel_ucm_placed.p
 
 # CI: the tile's views, then the top through global placement
 ci-flow: views-bank $(TOP_GPLACE)
+
+# Outline of the top from the synthesized areas
+.PHONY: layout-outline
+layout-outline: $(BANK_BUILD)/synth/ucm_bank.v $(TOP_BUILD)/synth/tevel_ucm.v
+	python3 flow/outline.py --top $(TOP_BUILD)/synth/summary.tsv --bank $(BANK_BUILD)/synth/summary.tsv --platform $(PLATFORM_DIR)

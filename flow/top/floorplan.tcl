@@ -15,14 +15,15 @@ check_constrained
 
 # Outline
 # West region, then ten tiles of 28.08 um in each row; two tile rows of
-# 88.56 um and the channel between them, which keeps the core height on
-# the row pitch (0.27 um). The core keeps a margin of one
-# site grid step (0.432 um, on both the 0.054 site and the 0.048 M5 pitch)
-# at the sides and four rows at the top and bottom for the pins.
+# 88.56 um and the channel between them. The west width and the channel
+# height give 48% utilization at 1.6:1 for the synthesized cell areas, as
+# flow/outline.py computes them; the floorplan note derives them. The core
+# keeps 0.432 um at the sides (on both the 0.054 site and the 0.048 M5
+# pitch) and four rows at the top and bottom for the pins.
 set tile_width 28.08
 set tile_height 88.56
-set west_width 60.048
-set channel_height 36.18
+set west_width 111.456
+set channel_height 68.04
 set core_width [expr {$west_width + 10 * $tile_width}]
 set core_height [expr {2 * $tile_height + $channel_height}]
 set margin_x 0.432
