@@ -116,7 +116,12 @@ puts $summary [format "area_um2\t%.1f" $area]
 puts $summary "lvt\t$by_vt(L)"
 puts $summary "rvt\t$by_vt(R)"
 puts $summary "slvt\t$by_vt(SL)"
-puts $summary [format "wns_ps\t%.1f" [expr {min(0.0, [worst_slack -max])}]]
-puts $summary [format "worst_slack_ps\t%.1f" [worst_slack -max]]
-puts $summary [format "tns_ps\t%.1f" [total_negative_slack -max]]
+# The estimate counts the buffers that layout will add; the netlist's own
+# timing drives high fan-outs unbuffered, so it reads far worse.
+set estimate [open $out/estimate.txt]
+regexp {slack (-?[0-9.]+)} [read $estimate] -> estimate_slack
+close $estimate
+puts $summary [format "estimate_slack_ps\t%.1f" $estimate_slack]
+puts $summary [format "netlist_slack_ps\t%.1f" [worst_slack -max]]
+puts $summary [format "netlist_tns_ps\t%.1f" [total_negative_slack -max]]
 close $summary
