@@ -414,15 +414,16 @@ class Settings:
 # Results and open items
 
 class Report:
-    """Prints each item as PASS or FAIL, and reads the project's open items in signoff/pending for this script's rows."""
+    """Prints each item as PASS or FAIL, and reads the project's list of open items for this script's rows."""
 
     def __init__(self, script):
         self.script = script
         self.failed, self.passed, self.opened = [], [], []
         self.rows = {}
-        pending = ROOT / "signoff" / "pending"
-        if pending.is_file() and os.environ.get("OWN_CHECKS_PENDING", "1") != "0":
-            for line in pending.read_text().splitlines():
+        # The project keeps one list, in either place that sign-off reads
+        lists = [path for path in (ROOT / "tb" / "pending", ROOT / "signoff" / "pending") if path.is_file()]
+        if lists and os.environ.get("OWN_CHECKS_PENDING", "1") != "0":
+            for line in lists[0].read_text().splitlines():
                 parts = line.split(None, 1)
                 if parts and not parts[0].startswith("#") and parts[0].startswith(f"{script}/"):
                     self.rows[parts[0][len(script) + 1:]] = parts[1].strip() if len(parts) > 1 else ""
@@ -443,7 +444,7 @@ class Report:
         reason = self._open_row(name)
         if reason is not None:
             self.opened.append(name)
-            print(f"FAIL  {name}: {text}\n      open in signoff/pending: {reason}")
+            print(f"FAIL  {name}: {text}\n      open in the pending list: {reason}")
         else:
             self.failed.append(name)
             print(f"FAIL  {name}: {text}")
@@ -457,7 +458,7 @@ class Report:
             if not any(re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), item) for item in self.passed):
                 continue
             self.failed.append(f"pending/{pattern}")
-            print(f"FAIL  pending/{pattern}: the row {self.script}/{pattern} in signoff/pending covers no failing item; remove it")
+            print(f"FAIL  pending/{pattern}: the row {self.script}/{pattern} of the pending list covers no failing item; remove it")
         if not self.passed and not self.failed and not self.opened:
             print(f"FAIL  {self.script}: nothing was checked")
             return 1

@@ -16,6 +16,43 @@ sdc = ["constraints/tevel_ucm_func.sdc"]
 name = "shift"
 sdc = ["constraints/tevel_ucm_shift.sdc"]
 
+# Port budgets beyond the locked ones
+# Scan ports are timed on clk in both modes, with the budget that the
+# constraints give them. In shift the functional ports keep their budgets.
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["req_t*"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["req_tready"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["res_t*"]
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["res_tready"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+
 # Memories and the hardened tile
 [[macro]]
 name = "fakeram_256x128"
