@@ -44,8 +44,8 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"; then
     grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"
 fi
 
-# Netlist with its scan outputs as inner wires, and the synthesis stages as hints
-python3 "$here/drop_ports.py" "$level" scan_out < "$netlist" > "$work/in/net.v"
+# Netlist with scan taken off, and the synthesis stages as hints
+python3 "$here/scan_off.py" "$level" < "$netlist" > "$work/in/net.v"
 cp -r "$synth/stages" "$work/in/stages"
 
 sed -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" -e "s|@GOLDEN_X@|$golden_x|" "$here/$level.yaml" > "$work/job.yaml"
