@@ -69,7 +69,7 @@ synth-record: synth
 # Equivalence of the last netlists with the RTL
 EQ_BANK := build/eqcheck/ucm_bank
 EQ_TOP := build/eqcheck/tevel_ucm
-EQ_FILES := tools/eqcheck/prove.sh tools/eqcheck/drop_ports.py
+EQ_FILES := tools/eqcheck/prove.sh tools/eqcheck/scan_off.py
 
 $(EQ_BANK)/inputs.sha256: $(BANK_NETLIST) $(BANK_SYNTH)/ucm_bank.v FORCE
 	$(call stamp,$(BANK_NETLIST) $(BANK_RTL) $(EQ_FILES) tools/eqcheck/ucm_bank.yaml,bank)
