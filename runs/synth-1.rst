@@ -85,16 +85,31 @@ On a copy of the tile's netlist with one ``XOR2`` made an ``XNOR2``, the
 checker found a difference at ``rb_hit`` and exited with 1, so the make
 target fails on a wrong netlist.
 
-``signoff run --early`` on each synthesized netlist passed lock, sdc,
-constrained and exceptions in both modes, once the sign-off configurations
-gave port budgets for the tile (730 ps in and out, the drivers and the load)
-and for the top in shift mode (400 ps). Those entries were in a private copy
-of each configuration; the committed configurations lack them, and the early
-run of the committed ones fails sdc on exactly those ports.
+``signoff run --early`` on each synthesized netlist first failed sdc on
+ports that no port budget covered: every port of the tile, and the top's
+functional ports in shift mode. Once the sign-off configurations gave the
+tile its budgets (730 ps in and out, the drivers and the load) and the top
+its shift-mode budgets, both levels passed lock, sdc, constrained and
+exceptions in both modes (``make early-bank``, 30 s, and ``make early-top``,
+4 minutes).
+
+Through the tiles
+-----------------
+
+A trial of the top's synthesis against the placed tile's slow view
+(``SYNTH_BANK_LIB``) gave 104,033 cells and met the clock by the estimate.
+Before any wire, the worst request path into a tile arrives 591 ps after the
+edge, 322 ps ahead of the view's setup, and the worst response path ends at
+a requester 507 ps ahead of its edge. The crossbar's wires across the bank
+field have to fit in those margins.
 
 Not checked
 -----------
 
-Timing views of the placed tile did not exist yet, so the top was synthesized
-against the black box's default port timing, and no path through a tile was
-timed. The netlist after global placement, which CI proves, was not built.
+CI proves the netlist after global placement. The one in the work tree was
+placed from an older synthesis than this RTL, and the checker found
+registers without partners (``u_path_probe.fin_category`` was a register
+then and is a wire of the current RTL). It also showed that a stitched layout drives each tile's
+``scan_in`` pin, which the RTL ties low; the netlist copy for the check now
+ties that pin as the RTL does. The proof of a placed netlist of the current
+RTL has not been run.
