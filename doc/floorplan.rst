@@ -228,7 +228,11 @@ target                       stage                                             t
 placement, and ``CI_NETLIST`` names the last netlist of that flow. Every
 stage stops on a constraint that matches nothing, an endpoint without a
 constraint, a block that is off the manufacturing grid, outside the core or
-on another block, and a supply pin that no supply net reaches.
+on another block, and a supply pin that no supply net reaches. Each of
+these checks was seen to stop a stage on a bad input: a constraint file with
+an extra port name, one without the output delays of ``resp_*``, a tile moved
+onto its neighbour and one moved out of the core, and a register with its
+VSS pin taken off its net.
 
 Results at placement
 --------------------
@@ -257,7 +261,9 @@ After its clock tree the tile meets setup by 8 ps on the scan enable path
 and 269 ps between registers, and hold by 10 ps at SS and FF. Its tree has
 96 to 178 ps of latency, the SRAM's clock pin being the early one and the
 registers within about 10 ps of each other. 310 hold buffers cover the zero
-minimum delays at its inputs and the scan paths.
+minimum delays at its inputs and the scan paths. Repair sizes the two clock
+gates up (to ``ICGx4`` and ``ICGx5``); held at ``ICGx1`` they stretch the
+tree to 194 ps and the scan enable path misses by 0.4 ps.
 
 The top's clock tree, routing and the finish are not run yet, nor is
 sign-off on the placed levels. The SRAM's figures rest on its typical-only
