@@ -12,20 +12,20 @@ change, until the outline is frozen.
 
 ::
 
-                north: s_axil_*, axil_clk, axil_rst_n (x < 111.9)
+                north: s_axil_*, axil_clk, axil_rst_n (x < 113.2)
      +-----------+----------------------------------------+-------------+
-     |           | D0   D1   D2   D3   D4   D5   D6   D7  | P0    P1    |  y 157.68
-     |  west     |  (R0, ports on the south edge)         |             |  to 246.24
+     |           | D0   D1   D2   D3   D4   D5   D6   D7  | P0    P1    |  y 158.49
+     |  west     |  (R0, ports on the south edge)         |             |  to 247.05
      |  region   +----------------------------------------+-------------+
  req |  req_in,  |            central channel             |  result,    | res
  --> |  normal-  |  requesters, arbiters, resolve, engine |  path probe | -->
      |  izer,    |                                        |             |  y 89.64
-     |  lanes    +----------------------------------------+-------------+  to 157.68
+     |  lanes    +----------------------------------------+-------------+  to 158.49
      |           | D8   D9   D10  D11  D12  D13  D14  D15 | P2    P3    |
      |           |  (MX, ports on the north edge)         |             |  y 1.08
      +-----------+----------------------------------------+-------------+  to 89.64
-       x 0.43      x 111.89                    x 336.53         x 392.69
-                south: clk, rst_n, scan_en, scan_in, scan_out (x < 111.9)
+       x 0.43      x 113.18                    x 337.82         x 393.98
+                south: clk, rst_n, scan_en, scan_in, scan_out (x < 113.2)
 
 Outline
 -------
@@ -37,26 +37,26 @@ those that synthesis reports for its netlists, before scan, taps and repair.
 ============================================ ===========
 item                                         area (um2)
 ============================================ ===========
-cells of the top                             14,703.6
+cells of the top                             15,067.8
 cells of the tiles, 20 x 167.8               3,356.0
 SRAMs, 20 x 16.72 x 84.0 um                  28,089.6
-total                                        46,149.2
-core, total / 0.48                           96,144
+total                                        46,513.4
+core, total / 0.48                           96,903
 ============================================ ===========
 
-A core of 96,144 um2 at 1.6:1 is 392.2 um wide and 245.1 um high. The
+A core of 96,903 um2 at 1.6:1 is 393.8 um wide and 246.1 um high. The
 height is two tile rows and the channel, and the width is the west region
-and ten tiles, so the channel takes 245.1 - 2 x 88.56 = 68.0 um and the west
-region 392.2 - 10 x 28.08 = 111.4 um. The channel is rounded to the row
-pitch (68.04 um, 252 rows) and the west region to 0.432 um, which is on both
+and ten tiles, so the channel takes 246.1 - 2 x 88.56 = 69.0 um and the west
+region 393.8 - 10 x 28.08 = 113.0 um. The channel is rounded to the row
+pitch (68.85 um, 255 rows) and the west region to 0.432 um, which is on both
 the site width (0.054 um) and the M5 pitch (0.048 um), so that every tile
-starts on an M5 track (111.456 um). The core is then 392.256 x 245.16 um
-(96,165 um2, 48.0%, 1.600:1). The die adds 0.432 um at the sides and
-1.08 um at the top and bottom for the pins, 393.12 x 247.32 um.
+starts on an M5 track (112.752 um). The core is then 393.552 x 245.97 um
+(96,802 um2, 48.1%, 1.600:1). The die adds 0.432 um at the sides and
+1.08 um at the top and bottom for the pins, 394.416 x 248.13 um.
 
 The specification's estimate of 6,500 um2 of cells gave 340 x 212 um. The
-trial top has 104,059 cells and 18,399 registers against the 31,000 cells
-planned, so the outline grew by 52 um in width and 33 um in height. Each
+trial top has 107,421 cells and 18,568 registers against the 31,000 cells
+planned, so the outline grew by 54 um in width and 34 um in height. Each
 further 1,000 um2 of cells adds about 2,080 um2 of core, 4.2 um of width and
 2.6 um of height.
 
@@ -115,12 +115,12 @@ The tiles are placed by name, in two rows of ten. Domain tiles take the west
 eight places of each row and path tiles the east two. The north row is in R0
 with its ports on the south edge; the south row is mirrored about the x axis
 (MX), so its ports are on the north edge. Tile ``i`` of a row starts at
-x = 111.888 + 28.08 i um.
+x = 113.184 + 28.08 i um.
 
 =========== =========================== ============ ===========
 row         tiles, west to east         y (um)       orientation
 =========== =========================== ============ ===========
-north       D0 to D7, P0, P1            157.68       R0
+north       D0 to D7, P0, P1            158.49       R0
 south       D8 to D15, P2, P3           1.08         MX
 =========== =========================== ============ ===========
 
@@ -132,32 +132,35 @@ Crossbar routing
 ----------------
 
 The crossbar joins the 16 lanes' requesters with the twenty tiles' ports on
-the channel's edges. Along the channel it runs on M4 and M6 (1,417 and 1,063
-tracks across its 68 um), and from there into each tile's M5 pins. Over the
+the channel's edges. Along the channel it runs on M4 and M6 (1,434 and 1,075
+tracks across its 68.85 um), and from there into each tile's M5 pins. Over the
 tile rows M6 and M7 are free but for the via stacks to the tiles' supply
 straps (below), which take about 5% of the M7 tracks and 3% of the M6 tracks
 over a tile. Repeaters stand only in the channel.
 
-Placement put the requesters at x = 67 to 286 um (mean 147 um), next to the
-lanes and ``ucm_resolve``, which they exchange far wider buses with than with
-any one tile. A trial that fenced the requesters and arbiters into 120 um of
-channel around the domain field's centre (x = 224 um) lengthened those buses:
-the wire grew from 1.78 to 2.54 m, setup went from +49 to -266 ps after
-repair and the global route overflowed, so the crossbar is not fenced.
+Placement put nine in ten of the requesters' registers at x = 74 to 268 um
+(mean 141 um), next to the lanes and ``ucm_resolve``, which they exchange far
+wider buses with than with any one tile. A trial on the first netlist that
+fenced the requesters and arbiters into 120 um of channel around the domain
+field's centre (x = 224 um) lengthened those buses: the wire grew from 1.78
+to 2.54 m, setup went from +49 to -266 ps after repair and the global route
+overflowed, so the crossbar is not fenced. A lower placement density (0.5
+against 0.6) spread the west region without easing the routing.
 
 =============================== ==================== ==================
 path, at placement (SS)         worst slack into     worst slack out of
                                 the tile (ps)        the tile (ps)
 =============================== ==================== ==================
-D0 and D8 (west end)            245, 303             245, 251
-D7 and D15 (east domain tiles)  166, 152             127, 204
-P0 to P3                        210 to 233           104 to 162
+D0 and D8 (west end)            269, 255             270, 287
+D7 and D15 (east domain tiles)  204, 206             135, 159
+P0 to P3                        221 to 259           97 to 149
 =============================== ==================== ==================
 
-At global routing the top uses 21% of its tracks (M4 33%, M6 17%, M7 10%)
-without overflow, with 1.78 m of wire. The global router's estimate puts
-9.2% of the die above what the detailed router can fill, the worst (119%) at
-the channel's west mouth, where the west region's logic meets the channel.
+At global routing the top uses 21% of its tracks (M4 32%, M6 17%, M7 11%)
+without overflow, with 1.79 m of wire. The global router's estimate puts
+8.5% of the die above what the detailed router can fill, the worst (122%) at
+the channel's north edge beside D1's ports, and the next at the channel's
+west mouth, where the west region's logic meets the channel.
 
 Power grid
 ----------
@@ -204,7 +207,7 @@ inverts the shifted data. The tile has one chain of 388 registers. The top
 has sixteen: chain 0 holds the 339 registers on ``axil_clk`` (``scan_in[0]``,
 ``scan_out[0]``), and chains 1 to 15 the registers on ``clk``. The tiles'
 chains are dealt out in turn over chains 1 to 15, so chains 1 to 5 carry two
-tiles and the others one, and the top's registers fill each chain to 1,721.
+tiles and the others one, and the top's registers fill each chain to 1,732.
 
 Flow
 ----
@@ -219,9 +222,9 @@ target                       stage                                             t
 ``place-bank``               global placement, scan chain, repair              4
 ``cts-bank``                 clock tree, setup repair at SS, hold at FF        8
 ``views-bank``               abstract and one timing view a corner             2 a corner
-``floorplan-top``            outline, tiles, scan swap, rows, taps, grid, pins 10
-``gplace-top``               global placement, scan chains                     50
-``place-top``                repair, legal placement                           40
+``floorplan-top``            outline, tiles, scan swap, rows, taps, grid, pins 7
+``gplace-top``               global placement, scan chains                     40
+``place-top``                repair, legal placement                           30
 ============================ ================================================= ==========
 
 ``make ci-flow`` builds the tile's views and the top through global
@@ -245,14 +248,14 @@ worst path at placement runs from it to the SRAM enable.
 =================================== ================ ==============
 figure                              ucm_bank         tevel_ucm
 =================================== ================ ==============
-die (um)                            28.08 x 88.56    393.12 x 247.32
-core (um)                           27.648 x 88.02   392.256 x 245.16
-cells, after repair                 949              127,699
-cell area, after repair (um2)       202.1            18,485
-SLVT share                          18%              11%
+die (um)                            28.08 x 88.56    394.416 x 248.13
+core (um)                           27.648 x 88.02   393.552 x 245.97
+cells, after repair                 949              131,884
+cell area, after repair (um2)       202.1            18,997
+SLVT share                          18%              14%
 cells, taps and blocks / core       66%              71%
 setup worst slack (ps)              +56              +49
-register to register (ps)           +197             +400
+register to register (ps)           +197             +328
 total negative slack (ps)           0                0
 hold worst slack, before repair     -7               -8
 =================================== ================ ==============

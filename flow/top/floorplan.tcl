@@ -22,8 +22,8 @@ check_constrained
 # pitch) and four rows at the top and bottom for the pins.
 set tile_width 28.08
 set tile_height 88.56
-set west_width 111.456
-set channel_height 68.04
+set west_width 112.752
+set channel_height 68.85
 set core_width [expr {$west_width + 10 * $tile_width}]
 set core_height [expr {2 * $tile_height + $channel_height}]
 set margin_x 0.432
