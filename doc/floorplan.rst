@@ -92,7 +92,9 @@ write data, the request registers to the address pins), and M3 and M5 give
 about 500 vertical tracks across the strip and its gap, with M5 also free
 over the SRAM. At
 global routing the tile uses 15% of its tracks (M3 27%, M5 12%) and has no
-overflow.
+overflow. Global placement aims at 50% density, which spreads the logic
+along the SRAM's pins. At 70% it gathers at the ports, and the worst path
+between registers has 147 ps of slack instead of 197 ps.
 
 All 217 ports are on M5 along the south edge, which faces the channel. The
 tile draws nothing above M5. Its abstract blocks M1 to M5 over the whole

@@ -12,8 +12,8 @@ set_flow_dont_use
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # Global placement
-# The strip is mostly empty, so a low density target keeps the registers
-# spread along the SRAM pins instead of heaped at the ports.
+# The strip is mostly empty. A low density target spreads the logic along
+# the SRAM's pins, which shortens the paths to them.
 global_placement -timing_driven -density 0.5
 
 # Scan chain
