@@ -604,12 +604,64 @@ def run_long():
                 name32, name32b, "x." + suffix(name32, 30), suffix(name32, 25),
                 suffix(name32, 24), suffix(name32, 23), suffix(name32, 31), name64,
                 name17, "z." + name17, suffix(name17, 16), "www.example.com", "a.b.c"]
+    # Long names and paths with every kind of byte at every position
+    wide = []
+    for i in range(40):
+        host = wide_host(rnd, rnd.randint(26, 64))
+        if i < 16:
+            slashes = [0, 4 + i, 20 + i, 36 + i, 48 + i]
+        else:
+            slashes = sorted(rnd.sample(range(1, 64), rnd.randint(3, 7)))
+            if rnd.random() < 0.7:
+                slashes = [0] + slashes
+        path = wide_path(rnd, rnd.randint(max(slashes) + 1, 64), slashes)
+        flags = um.FLAG_PATHS if i % 5 else 0
+        run.insert_name(host.lower(), 0x2000 + i, flags, prefill=True)
+        if flags:
+            seed, _ = dkey(host.lower())
+            for d, prefix in enumerate(um.path_prefixes(path.encode()), start=1):
+                if rnd.random() < 0.75:
+                    sig, bucket = pkey(seed, prefix, d)
+                    run.insert(sig, bucket, 0x3000 + 8 * i + d, path=True, prefill=True)
+        wide.append((host, path))
+    run.prefill_done()
     paths = ["/one/two/three", "/deep/er", "", "/x"]
     for i in range(90):
         name = variants[i % len(variants)] if i < 60 else rnd.choice(variants)
         run.request(uppercase_some(rnd, name), rnd.choice(paths))
+    for host, path in wide:
+        run.request(host, path)
+        run.request(host.swapcase(), path[:rnd.randint(1, len(path))])
+        run.request(host, wide_path(rnd, rnd.randint(1, 64), []))
     run.finish()
     return run
+
+
+def wide_host(rnd, length):
+    """A hostname of mixed case, digits, '-', '_' and dots."""
+    chars = "abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789-_"
+    text = []
+    for i in range(length):
+        if 0 < i < length - 1 and text[-1] != "." and rnd.random() < 0.18:
+            text.append(".")
+        else:
+            text.append(rnd.choice(chars if rnd.random() < 0.7 else "0123456789-_"))
+    return "".join(text)
+
+
+def wide_path(rnd, length, slashes):
+    """A path of printable bytes with '/' exactly at the positions given."""
+    chars = "abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789-_.~%=&"
+    text = [rnd.choice(chars) for _ in range(length)]
+    for pos in slashes:
+        if pos < length:
+            text[pos] = "/"
+    if not slashes:
+        for _ in range(rnd.randint(0, 6)):
+            text[rnd.randrange(length)] = "/"
+        if rnd.random() < 0.3:
+            text[rnd.randrange(length)] = rnd.choice("?#")
+    return "".join(text)
 
 
 def run_update():
@@ -921,10 +973,18 @@ def run_reset():
     run.read_row(rows[0])
     run.read_row(rows[8])
     apply_from(c + 1)
+
+    # Phase 3: both resets during an insert, which leaves no trace
+    d = len(run.commands)
+    sig_d, bucket_d = dkey(key_names[0])
+    run.insert(sig_d, bucket_d, 0x0DDD, outcome_only=True)
+    run.commands[d].update(result=0, row=0, stash=0, touched=set())
+    probe()
+    run.read_row(bucket_d)
+    run.apply(um.UcmModel(), run.commands[d + 1])
     for r in run.requests:
         r.setdefault("gap", 0)
-    # Requests index at which the core reset of phase 0 is made
-    run.params["extra"] = [a, b, c, r0, r1, r2, 40, gate]
+    run.params["extra"] = [a, b, c, r0, r1, r2, 40, gate, d, r2]
     for cmd in run.commands:
         cmd["issue_at"] = 0
         cmd["gate"] = None

@@ -121,7 +121,7 @@ module tevel_ucm_tb;
   logic [575:0] string_mem [MAX_STRINGS];
   logic [127:0] request_mem [MAX_REQUESTS];
   logic [415:0] command_mem [MAX_COMMANDS];
-  logic [31:0] info_mem [16];
+  logic [31:0] info_mem [32];
   string test_name = "random";
   int seed = 1;
   string case_base;
@@ -739,6 +739,18 @@ module tevel_ucm_tb;
     expect_read(ADDR_KEY_LO, 32'h1234_5678, OKAY);
     expect_read(ADDR_COMMAND, 32'h0, OKAY);
     expect_write(ADDR_COMMAND, 32'h3, 4'hf, SLVERR);
+
+    // Partial strobes change no register and start no command
+    expect_write(ADDR_KEY_HI, 32'h0000_0123, 4'hf, OKAY);
+    expect_write(ADDR_BUCKET, 32'h0000_0456, 4'hf, OKAY);
+    expect_write(ADDR_DATA, 32'h0007_89ab, 4'hf, OKAY);
+    expect_write(ADDR_KEY_HI, 32'h0000_0fff, 4'he, SLVERR);
+    expect_write(ADDR_BUCKET, 32'h0000_0fff, 4'h7, SLVERR);
+    expect_write(ADDR_DATA, 32'h000f_ffff, 4'hb, SLVERR);
+    expect_write(ADDR_COMMAND, 32'h0, 4'h1, SLVERR);
+    expect_read(ADDR_KEY_HI, 32'h0000_0123, OKAY);
+    expect_read(ADDR_BUCKET, 32'h0000_0456, OKAY);
+    expect_read(ADDR_DATA, 32'h0007_89ab, OKAY);
     expect_read(ADDR_RESULT, 32'h0, OKAY);
     axil_read_ok(ADDR_STATUS, data);
     if (data[4:0] !== 5'b00010) fail($sformatf("STATUS %08x after reset, expected ready and idle", data));
@@ -829,6 +841,8 @@ module tevel_ucm_tb;
     int r2 = info_mem[13];
     int at_request = info_mem[14];
     int gate = info_mem[15];
+    int d = info_mem[16];
+    int probe_both = info_mem[17];
     logic [31:0] status;
     bit aw_done;
     bit w_done;
@@ -928,8 +942,58 @@ module tevel_ucm_tb;
     expect_read(ADDR_RESULT, 32'h0, OKAY);
     expect_read(ADDR_ROW0, 32'h0, OKAY);
     expect_read(ADDR_KEY_LO, 32'h1234, OKAY);
-    for (int k = c + 1; k < n_commands; k++) command_run(k, 1'b0);
+    for (int k = c + 1; k < d; k++) command_run(k, 1'b0);
     wait_results(20000);
+
+    // Both resets during an insert: no command is left and RESULT is 0
+    command_start(d);
+    wait_cycles(3);
+    both_reset(6);
+    branch_done = '{default: 1'b0};
+    fork
+      begin
+        send_request(probe_both);
+        clk_drive();
+        req_tvalid = 1'b0;
+        branch_done[0] = 1'b1;
+      end
+      begin
+        axil_read_ok(ADDR_STATUS, status);
+        if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08x right after both resets, expected not ready and idle", status));
+        expect_read(ADDR_RESULT, 32'h0, OKAY);
+        branch_done[1] = 1'b1;
+      end
+    join_none
+    wait (branch_done[0] && branch_done[1]);
+    command_check(d, 1'b0);
+    for (int k = d + 1; k < n_commands; k++) command_run(k, 1'b0);
+    wait_results(20000);
+  endtask
+
+  task automatic both_reset(int hold);
+    @(posedge axil_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    abort_traffic = 1'b1;
+    wait_cycles(4);
+    in_core_reset = 1'b1;
+    dropped += sent_count - recv_count;
+    recv_count = sent_count;
+    repeat (hold) begin
+      clk_drive();
+      settle();
+      if (req_tready !== 1'b0 || res_tvalid !== 1'b0) fail("stream handshake high while both resets are asserted");
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0) begin
+        fail("AXI4-Lite ready high while both resets are asserted");
+      end
+    end
+    @(posedge axil_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    abort_traffic = 1'b0;
+    in_core_reset = 1'b0;
   endtask
 
   // After a core reset: a request and a register access in the first cycle
@@ -970,7 +1034,7 @@ module tevel_ucm_tb;
   endtask
 
   task automatic load_cases();
-    for (int i = 0; i < 16; i++) info_mem[i] = '0;
+    for (int i = 0; i < 32; i++) info_mem[i] = '0;
     $readmemh({case_base, ".info.hex"}, info_mem);
     $readmemh({case_base, ".str.hex"}, string_mem, 0, info_mem[0] - 1);
     $readmemh({case_base, ".req.hex"}, request_mem, 0, info_mem[1] - 1);
