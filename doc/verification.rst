@@ -91,15 +91,19 @@ run              what it checks
 ``long``         Names of 17, 19 and 32 labels and a 64-byte name, with keys at
                  the pass boundaries (8, 9, 16, 17, 24, 25 and 32 labels), the
                  exact flag on a 32-label name and path keys seeded by a long
-                 suffix.
+                 suffix. Then 40 names of 26 to 64 bytes in mixed case with
+                 digits, ``-``, ``_`` and dots anywhere, and paths of up to 64
+                 bytes with ``/`` at every position from 1 to 63, with their
+                 path keys, whole, cut short and swapped for another path.
 ``reset``        ``rst_n`` alone in mid-traffic and during an eight-move insert
                  (the insert reads aborted, the tables are clear, the register
                  file keeps its contents), ``axil_rst_n`` alone during an insert
                  with traffic running (no result lost, the insert ends and
                  reports, registers read zero, busy holds off a new command),
-                 and ``axil_rst_n`` with a write response pending. After each, a
-                 request and a register access start in the first cycle after
-                 the reset ends.
+                 ``axil_rst_n`` with a write response pending, and both resets
+                 during an insert (no command left, ``RESULT`` 0, tables clear).
+                 After each, a request and a register access start in the first
+                 cycle after the reset ends.
 ``update``       Two rounds of updates of twelve keys, two of them in the stash:
                  every update reports updated, the stash count stays at two,
                  rows hold one copy and lookups follow the new category and
@@ -110,9 +114,11 @@ run              what it checks
 ``errors``       Every error code, their priority, ``req_tlast`` early on each
                  beat and missing, keep holes in each field, and legal edge
                  cases. The register map: ``ID``, ``SLVERR`` for unlisted
-                 addresses, read-only registers and partial strobes, writes
-                 with the address first and with the data first, and a
-                 ``COMMAND`` write while busy that changes nothing.
+                 and inexact addresses, read-only registers and partial strobes
+                 on every register, bits outside the fields, reads of
+                 ``COMMAND``, operation 3, writes with the address first and
+                 with the data first, and a ``COMMAND`` write while busy that
+                 changes nothing.
 ``stash``        Four keys pushed into the stash, a fifth kick-out refused with
                  its rows unchanged, an update of a stashed key, drains after
                  deletes, stash hits flagged in the result, and path keys
@@ -161,4 +167,3 @@ What is not checked
 - A command written just before ``rst_n`` that the engine has not yet taken.
 - Scan: ``scan_en`` and ``scan_in`` are held at 0.
 - Throughput of names of more than eight labels, which take further passes.
-- Reads of ``COMMAND``, which is write-only.
