@@ -216,7 +216,7 @@ class Run:
         for r in self.requests:
             req = r["req"]
             refs.append((self.string(req.host, req.host_keep), self.string(req.path, req.path_keep)))
-        assert len(self.strings) <= 1024 and len(self.requests) <= 4096 and len(self.commands) <= 512
+        assert len(self.strings) <= 1024 and len(self.requests) <= 4096 and len(self.commands) <= 1024
 
         words = [len(self.strings), len(self.requests), len(self.commands),
                  self.params.get("loops", 1), self.params.get("pool", len(self.requests)),
@@ -399,6 +399,15 @@ def run_banks():
             run.insert(rnd.getrandbits(44), k["bucket0"], rnd.randint(1, 0xFFFF), prefill=True)
         run.insert_name(name, 0x200 + b, 0, prefill=True)
         names.append(name)
+    # A winner found through bucket 1 on every lane, and in the second pass
+    lane_names = []
+    for m in list(range(1, 9)) + [9, 12, 16]:
+        name = ".".join(make_label(rnd, 1, 4).replace("-", "a").replace("_", "b") for _ in range(m))
+        sig, bucket = dkey(name)
+        for _ in range(2):
+            run.insert(rnd.getrandbits(44), bucket, rnd.randint(1, 0xFFFF), prefill=True)
+        run.insert(sig, bucket, 0x600 + m, 0, prefill=True)
+        lane_names.append(name)
     misses = [one_label(lambda k: True)[0] for _ in range(4)]
     # Path hits in every path bank, each from its own domain
     path = "/alpha/beta/gamma/delta/x.html"
@@ -431,6 +440,9 @@ def run_banks():
     rnd.shuffle(order)
     for name in order:
         run.request(name, path if name in path_domains else "")
+    for name in lane_names:
+        run.request(name, "")
+        run.request("x." + name, "/a")
     run.finish()
     return run
 
@@ -624,11 +636,35 @@ def run_long():
                     sig, bucket = pkey(seed, prefix, d)
                     run.insert(sig, bucket, 0x3000 + 8 * i + d, path=True, prefill=True)
         wide.append((host, path))
+    # Every prefix length at every depth, each the deepest path key present;
+    # a quarter of them pushed to their second row
+    sweep = "sweep.paths"
+    seed, _ = dkey(sweep)
+    run.insert_name(sweep, 0x4000, um.FLAG_PATHS, prefill=True)
+    sweep_paths = []
+    for d in range(1, 5):
+        for length in range(d, 65):
+            inner = sorted(rnd.sample(range(1, length), d - 1)) if d > 1 else []
+            prefix = list(wide_path(rnd, length, [0] + inner).replace("/", "x"))
+            for pos in [0] + inner:
+                prefix[pos] = "/"
+            prefix = "".join(prefix).replace("?", "q").replace("#", "h")
+            path = prefix if length == 64 else prefix + "/" + wide_path(rnd, 63 - length, [])
+            path = path[:64]
+            assert um.path_prefixes(path.encode())[d - 1] == prefix.encode()
+            sig, bucket = pkey(seed, prefix, d)
+            if rnd.random() < 0.25:
+                for _ in range(2):
+                    run.insert(rnd.getrandbits(44), bucket, 0x0F0F, path=True, prefill=True)
+            run.insert(sig, bucket, 0x4000 + 0x100 * d + length, path=True, prefill=True)
+            sweep_paths.append(path)
     run.prefill_done()
     paths = ["/one/two/three", "/deep/er", "", "/x"]
     for i in range(90):
         name = variants[i % len(variants)] if i < 60 else rnd.choice(variants)
         run.request(uppercase_some(rnd, name), rnd.choice(paths))
+    for path in sweep_paths:
+        run.request(sweep, path)
     for host, path in wide:
         run.request(host, path)
         run.request(host.swapcase(), path[:rnd.randint(1, len(path))])
@@ -652,6 +688,8 @@ def wide_host(rnd, length):
 def wide_path(rnd, length, slashes):
     """A path of printable bytes with '/' exactly at the positions given."""
     chars = "abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789-_.~%=&"
+    if length == 0:
+        return ""
     text = [rnd.choice(chars) for _ in range(length)]
     for pos in slashes:
         if pos < length:
@@ -779,6 +817,14 @@ def run_errors():
         run.request(host, path, **case)
         if i % 3 == 2:
             run.request(*good)
+    # An invalid byte at every position of a long name
+    bad = [0x0D, 0x0E, 0x10, 0x19, 0x1F, 0x2F, 0x3A, 0x40, 0x5B, 0x60, 0x7B, 0x7F,
+           0x80, 0xC1, 0x00, 0x20, 0x2C, 0x5C]
+    for pos in range(64):
+        length = rnd.randint(pos + 1, 64)
+        host = bytearray(wide_host(rnd, length).encode())
+        host[pos] = bad[pos % len(bad)]
+        run.request(bytes(host), "/news")
     # Legal edge cases
     run.request("WWW.EXAMPLE.COM", "/news?x=/a/b")
     run.request("-._-.example.com".replace("._", ".x"), "/news#frag")

@@ -5,7 +5,7 @@ module tevel_ucm_tb;
 
   localparam int MAX_STRINGS = 1024;
   localparam int MAX_REQUESTS = 4096;
-  localparam int MAX_COMMANDS = 512;
+  localparam int MAX_COMMANDS = 1024;
   localparam int MAX_SEQUENCE = 8192;
   localparam int NO_GATE = -1;
   localparam int MOVE_MARGIN = 80;
