@@ -79,7 +79,8 @@ run              what it checks
 ``banks``        A hit through bucket 0 and one through bucket 1 in each of the
                  sixteen domain banks, a hit in each of the four path banks,
                  and misses, first isolated under the latency rule above, then
-                 back to back.
+                 back to back. Then a winner found through bucket 1 on each of
+                 the eight lanes and in a second pass.
 ``conflict``     Names whose three suffixes put all six probes of a slot on one
                  bank, and six-label names whose six bucket-0 probes share a
                  bank, back to back, alternated and repeated.
@@ -94,7 +95,9 @@ run              what it checks
                  suffix. Then 40 names of 26 to 64 bytes in mixed case with
                  digits, ``-``, ``_`` and dots anywhere, and paths of up to 64
                  bytes with ``/`` at every position from 1 to 63, with their
-                 path keys, whole, cut short and swapped for another path.
+                 path keys, whole, cut short and swapped for another path. And a
+                 path key at every prefix length of every depth, each the
+                 deepest present, a quarter of them in their second row.
 ``reset``        ``rst_n`` alone in mid-traffic and during an eight-move insert
                  (the insert reads aborted, the tables are clear, the register
                  file keeps its contents), ``axil_rst_n`` alone during an insert
@@ -112,8 +115,8 @@ run              what it checks
 ``backpressure`` Random ``res_tready`` with a long stall every 512 cycles, and
                  gaps inside requests, with a few inserts.
 ``errors``       Every error code, their priority, ``req_tlast`` early on each
-                 beat and missing, keep holes in each field, and legal edge
-                 cases. The register map: ``ID``, ``SLVERR`` for unlisted
+                 beat and missing, keep holes in each field, an invalid byte at
+                 every hostname position, and legal edge cases. The register map: ``ID``, ``SLVERR`` for unlisted
                  and inexact addresses, read-only registers and partial strobes
                  on every register, bits outside the fields, reads of
                  ``COMMAND``, operation 3, writes with the address first and
