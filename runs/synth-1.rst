@@ -103,13 +103,30 @@ edge, 322 ps ahead of the view's setup, and the worst response path ends at
 a requester 507 ps ahead of its edge. The crossbar's wires across the bank
 field have to fit in those margins.
 
-Not checked
------------
+The placed netlist
+------------------
 
-CI proves the netlist after global placement. The one in the work tree was
-placed from an older synthesis than this RTL, and the checker found
-registers without partners (``u_path_probe.fin_category`` was a register
-then and is a wire of the current RTL). It also showed that a stitched layout drives each tile's
-``scan_in`` pin, which the RTL ties low; the netlist copy for the check now
-ties that pin as the RTL does. The proof of a placed netlist of the current
-RTL has not been run.
+CI proves the netlist after the top's global placement. The one in the
+shared work tree was placed from an older synthesis than the RTL of the
+moment, and the checker found registers without partners there
+(``u_path_probe.fin_category`` was a register then and is a wire now). It
+also showed that a stitched layout drives each tile's ``scan_in`` pin, which
+the RTL ties low; the netlist copy for the check now ties that pin as the RTL
+does.
+
+To see the CI step end to end, ``make ci-flow eqcheck`` ran on a snapshot of
+the RTL (commit 6d9c117 with the work tree's RTL) with every build folder
+moved under ``build/eqcheck/trial``. Synthesis, the tile's layout and views,
+and the top's floorplan and global placement took under two minutes, and the
+checker proved the placed top, with its 18,621 scan flops stitched and 7,316
+tap cells dropped, equal to the snapshot's RTL in 52 s.
+
+That placement also gives the first count as placed:
+
+========================================  =======
+placed top, without tap cells             130,236
+  of them buffers                          22,917
+  SLVT share                                 9.7%
+tile after clock tree, without tap cells    1,286
+total, top + 20 tiles                     155,956
+========================================  =======
