@@ -419,6 +419,22 @@ module tevel_ucm_tb;
     last_progress = cycle;
   endtask
 
+  // Commands first to last, one after another. The next command's registers
+  // are written while the engine is busy with the current one, which they
+  // must not disturb.
+  task automatic command_sequence(int first, int last);
+    logic [1:0] resp;
+    if (first >= last) return;
+    command_registers(first);
+    for (int c = first; c < last; c++) begin
+      axil_write(ADDR_COMMAND, command_mem[c][159:128], resp);
+      if (resp !== OKAY) fail($sformatf("command %0d: COMMAND write answered %b", c, resp));
+      if (c + 1 < last) command_registers(c + 1);
+      command_check(c, 1'b0);
+      cmd_done = c + 1;
+    end
+  endtask
+
   task automatic command_run(int c, bit in_traffic);
     command_start(c);
     command_check(c, in_traffic);
@@ -781,12 +797,15 @@ module tevel_ucm_tb;
 
   task automatic run_generic();
     int c = 0;
+    int first;
     if (test_name == "errors") begin
       register_checks();
       busy_command_check();
       c = 1;
     end
-    for (; c < n_commands && cmd_prefill(c); c++) command_run(c, 1'b0);
+    first = c;
+    while (c < n_commands && cmd_prefill(c)) c++;
+    command_sequence(first, c);
     traffic_start = cycle;
     branch_done = '{default: 1'b0};
     fork
@@ -848,7 +867,7 @@ module tevel_ucm_tb;
     bit w_done;
 
     // Core reset in mid-traffic
-    for (int k = 0; k < a; k++) command_run(k, 1'b0);
+    command_sequence(0, a);
     branch_done = '{default: 1'b0};
     fork
       begin
@@ -865,7 +884,7 @@ module tevel_ucm_tb;
     after_core_reset(r0, command_mem[a - 1][31:0]);
 
     // Core reset in mid-command
-    for (int k = a; k < b; k++) command_run(k, 1'b0);
+    command_sequence(a, b);
     branch_done = '{default: 1'b0};
     fork
       begin
@@ -887,7 +906,7 @@ module tevel_ucm_tb;
     cmd_done = b + 1;
 
     // Register reset in mid-command, with traffic running on
-    for (int k = b + 1; k < c; k++) command_run(k, 1'b0);
+    command_sequence(b + 1, c);
     branch_done = '{default: 1'b0};
     fork
       begin
@@ -942,7 +961,7 @@ module tevel_ucm_tb;
     expect_read(ADDR_RESULT, 32'h0, OKAY);
     expect_read(ADDR_ROW0, 32'h0, OKAY);
     expect_read(ADDR_KEY_LO, 32'h1234, OKAY);
-    for (int k = c + 1; k < d; k++) command_run(k, 1'b0);
+    command_sequence(c + 1, d);
     wait_results(20000);
 
     // Both resets during an insert: no command is left and RESULT is 0
@@ -966,7 +985,7 @@ module tevel_ucm_tb;
     join_none
     wait (branch_done[0] && branch_done[1]);
     command_check(d, 1'b0);
-    for (int k = d + 1; k < n_commands; k++) command_run(k, 1'b0);
+    command_sequence(d + 1, n_commands);
     wait_results(20000);
   endtask
 
