@@ -665,6 +665,7 @@ def run_long():
         run.request(uppercase_some(rnd, name), rnd.choice(paths))
     for path in sweep_paths:
         run.request(sweep, path)
+    run.params["ready_mode"] = 1
     for host, path in wide:
         run.request(host, path)
         run.request(host.swapcase(), path[:rnd.randint(1, len(path))])
@@ -818,13 +819,17 @@ def run_errors():
         if i % 3 == 2:
             run.request(*good)
     # An invalid byte at every position of a long name
-    bad = [0x0D, 0x0E, 0x10, 0x19, 0x1F, 0x2F, 0x3A, 0x40, 0x5B, 0x60, 0x7B, 0x7F,
-           0x80, 0xC1, 0x00, 0x20, 0x2C, 0x5C]
+    # Control bytes come first: one that is taken for a letter becomes '-',
+    # '.' or a digit when lowercased.
+    control = [0x0D, 0x0E] + list(range(0x10, 0x1A))
+    bad = [0x1F, 0x2F, 0x3A, 0x40, 0x5B, 0x60, 0x7B, 0x7F, 0x80, 0xC1, 0x00, 0x20,
+           0x2C, 0x5C, 0x01, 0x0F]
     for pos in range(64):
-        length = rnd.randint(pos + 1, 64)
-        host = bytearray(wide_host(rnd, length).encode())
-        host[pos] = bad[pos % len(bad)]
-        run.request(bytes(host), "/news")
+        for value in (control[pos % len(control)], bad[pos % len(bad)]):
+            length = rnd.randint(pos + 1, 64)
+            host = bytearray(wide_host(rnd, length).encode())
+            host[pos] = value
+            run.request(bytes(host), "/news")
     # Legal edge cases
     run.request("WWW.EXAMPLE.COM", "/news?x=/a/b")
     run.request("-._-.example.com".replace("._", ".x"), "/news#frag")
