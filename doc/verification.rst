@@ -97,7 +97,8 @@ run              what it checks
                  bytes with ``/`` at every position from 1 to 63, with their
                  path keys, whole, cut short and swapped for another path. And a
                  path key at every prefix length of every depth, each the
-                 deepest present, a quarter of them in their second row.
+                 deepest present, a quarter of them in their second row. The
+                 results leave under random ``res_tready``.
 ``reset``        ``rst_n`` alone in mid-traffic and during an eight-move insert
                  (the insert reads aborted, the tables are clear, the register
                  file keeps its contents), ``axil_rst_n`` alone during an insert
@@ -115,8 +116,9 @@ run              what it checks
 ``backpressure`` Random ``res_tready`` with a long stall every 512 cycles, and
                  gaps inside requests, with a few inserts.
 ``errors``       Every error code, their priority, ``req_tlast`` early on each
-                 beat and missing, keep holes in each field, an invalid byte at
-                 every hostname position, and legal edge cases. The register map: ``ID``, ``SLVERR`` for unlisted
+                 beat and missing, keep holes in each field, a control byte and
+                 another invalid byte at every hostname position, and legal
+                 edge cases. The register map: ``ID``, ``SLVERR`` for unlisted
                  and inexact addresses, read-only registers and partial strobes
                  on every register, bits outside the fields, reads of
                  ``COMMAND``, operation 3, writes with the address first and
