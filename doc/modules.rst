@@ -147,12 +147,30 @@ six gate levels).
 ucm_probe_xbar to ucm_resolve
 -----------------------------
 
-Each requester returns its results in the order its probes were queued. For
-each requester r: ``probe_done[r]``, a one-cycle pulse with ``probe_hit[r]``,
-``probe_slot[r]``, ``probe_category[r]`` (16) and ``probe_flags[r]`` (4).
+Each requester returns its results in the order its probes were queued.
 Requester ``2k`` probes lane k's bucket 0, ``2k+1`` its bucket 1. An inactive
-lane queues no probe and returns nothing. ``ucm_resolve`` counts the results
-of each pass against ``pass_active``.
+lane queues no probe and returns nothing. ``ucm_resolve`` keeps a record for
+each pass that has not finished, at most four, indexed by the pass number
+modulo four, and counts each record's results against its ``pass_active``.
+The crossbar tags every probe with that index and arbitrates by it, so
+``ucm_resolve`` also tells it which records are in use. ``pass_room`` is
+``resolve_room`` and a free queue entry in every requester.
+
+=================== ===== ===== ===============================================
+signal              dir   width meaning
+=================== ===== ===== ===============================================
+probe_done[r]       out   1     a result of requester r, one cycle
+probe_hit[r]        out   1     with it: hit
+probe_category[r]   out   16    category of the hit
+probe_flags[r]      out   4     flags of the hit (entry bits 63 to 60)
+probe_pass[r]       out   2     record index of the probe's pass
+resolve_room        in    1     ``ucm_resolve`` can take one more pass
+pass_head           in    2     record index of the oldest pass not finished
+pass_tail           in    2     record index that the next pass will take
+=================== ===== ===== ===============================================
+
+Directions are those of ``ucm_probe_xbar``. ``pass_head`` and ``pass_tail``
+come from flops, and ``resolve_room`` falls only through ``pass_valid``.
 
 Tiles
 -----
@@ -203,7 +221,9 @@ the cycle after the grant, as it takes a requester's. ``eng_entry`` goes to
 every tile's ``wr_entry``. The twenty tiles' read-back outputs are ORed into
 ``tile_rb_*`` for the engine. A domain bank's arbiter grants the engine a
 cycle that no probe wants, or any cycle after 16 cycles of waiting. A path
-bank grants it in slot cycles 1 and 3.
+bank grants it in every cycle that no path probe takes. The path probes of a
+request take cycles 0 and 2 of a four-cycle slot, so cycles 1 and 3 are
+always the engine's, and between slots every cycle is.
 
 During the table clear ``eng_op`` is 3 and each bank's ``eng_req`` bit
 falls once that bank is granted, until every bank has been granted for the
