@@ -71,6 +71,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL ties scan_out low"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[61]", "res_tdata[62]", "res_tdata[63]"]
+reason = "result bits 63 to 61 are zero in the result format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_arprot", "s_axil_awprot"]
+reason = "the AXI4-Lite protection bits are ignored, as the port table of the interface states"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"
