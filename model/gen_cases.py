@@ -905,11 +905,11 @@ def run_stash():
 def run_workload():
     run = Run("workload", 41)
     rnd = run.rnd
-    uni = Universe(rnd, sites=60, max_labels=8)
+    uni = Universe(rnd, sites=60, max_labels=um.LANES)
     uni.key_commands(run, 110)
-    # A repeated name of eight labels, five of whose bucket 0 probes share a bank
+    # A repeated name of LANES labels, five of whose bucket 0 probes share a bank
     parts = []
-    for level in range(8):
+    for level in range(um.LANES):
         tail = "." + ".".join(parts) if parts else ""
         if level < 5:
             label, _ = find_name(rnd, lambda: make_label(rnd, 2, 5) + tail,
@@ -924,7 +924,7 @@ def run_workload():
     pool = 256
     for i in range(pool):
         name = uni.pick_name()
-        while name.count(".") >= 8:
+        while name.count(".") >= um.LANES:
             name = uni.pick_name()
         run.request(uppercase_some(rnd, name), uni.pick_path())
     for i in range(320):

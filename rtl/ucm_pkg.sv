@@ -2,7 +2,7 @@
 package ucm_pkg;
 
   // Lanes and passes
-  parameter int LANES = 8;
+  parameter int LANES = 6;
   parameter int MAX_LABELS = 32;
   parameter int PASSES = (MAX_LABELS + LANES - 1) / LANES;
   parameter int PASS_BITS = (PASSES > 1) ? $clog2(PASSES) : 1;
