@@ -28,7 +28,7 @@ Hierarchy
 ucm_pkg
 -------
 
-``LANES`` (8), ``IV_D``, ``IV_P``, ``K1``, ``K2``, and the functions
+``LANES`` (6), ``IV_D``, ``IV_P``, ``K1``, ``K2``, and the functions
 ``hash_round(s[63:0], c[127:0])``, ``hash_finish_1(s)`` and
 ``hash_finish_2(t)`` (the two rounds of ``finish``, so that each can take a
 cycle), ``alt12(sig[43:0])`` and ``alt8(sig[43:0])``, exactly as the

@@ -19,7 +19,7 @@ Parameters
 =============== ======= =====================================================
 name            value   meaning
 =============== ======= =====================================================
-``LANES``       8       suffix lanes, and labels looked up per pass
+``LANES``       6       suffix lanes, and labels looked up per pass
 ``KICK_LIMIT``  8       longest chain of kick-outs in one insert
 ``STASH``       4       stash entries, held in flops
 ``MOVE_GAP``    64      core cycles between two dependent table writes
@@ -27,6 +27,11 @@ name            value   meaning
                         its stash compare, in core cycles (asserted)
 ``OUT_DEPTH``   8       result buffer entries
 =============== ======= =====================================================
+
+The first synthesis set ``LANES``. Eight lanes gave a top of about 108,000
+cells, over the 96,000 that its planned size allows, and six lanes came
+nearest the planned total, so a hostname of up to six labels takes one pass
+and the four-cycle rate holds for those.
 
 Request
 -------
