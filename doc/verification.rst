@@ -80,7 +80,7 @@ run              what it checks
                  sixteen domain banks, a hit in each of the four path banks,
                  and misses, first isolated under the latency rule above, then
                  back to back. Then a winner found through bucket 1 on each of
-                 the eight lanes and in a second pass.
+                 the lanes and in a second pass.
 ``conflict``     Names whose three suffixes put all six probes of a slot on one
                  bank, and six-label names whose six bucket-0 probes share a
                  bank, back to back, alternated and repeated.
@@ -128,9 +128,9 @@ run              what it checks
                  its rows unchanged, an update of a stashed key, drains after
                  deletes, stash hits flagged in the result, and path keys
                  seeded by a winner from the stash.
-``workload``     Names of up to eight labels back to back (2,048 requests) with
+``workload``     Names of up to ``LANES`` labels back to back (2,048 requests) with
                  an insert every 1,000 cycles, then 320 requests of one
-                 eight-label name whose five bucket-0 probes share a bank.
+                 name of ``LANES`` labels whose five bucket-0 probes share a bank.
                  Prints ``FIGURE cycles_per_request`` from the first part,
                  measured between the first beats of requests 64 and 2,047,
                  and fails when either part is above 4.0.
@@ -171,4 +171,4 @@ What is not checked
   of an aborted command.
 - A command written just before ``rst_n`` that the engine has not yet taken.
 - Scan: ``scan_en`` and ``scan_in`` are held at 0.
-- Throughput of names of more than eight labels, which take further passes.
+- Throughput of names of more than ``LANES`` labels, which take further passes.
