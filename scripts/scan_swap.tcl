@@ -1,4 +1,5 @@
-# Swap every register but the synchronizers' for its scan twin
+# Swap every register but the synchronizers' for its scan twin, and open
+# every clock gate in shift
 #
 # DFFHQNxN becomes SDFHxN of the same Vt and keeps its name, D, CLK and QN
 # nets. SE goes to scan_en, and SI is left for the stitch after placement.
@@ -60,3 +61,44 @@ puts "scan swap: $swapped registers swapped, [llength $kept] kept by name"
 foreach name $kept {
   puts "  kept $name"
 }
+
+# Clock gates
+# Synthesis ties the test enable of the gates that it infers low, so their
+# registers would hold still in shift. Every gate's SE goes to scan_en, and a
+# tie cell that then drives nothing is removed with its net.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set opened 0
+set freed_nets {}
+foreach cell $gates {
+  set test_enable [[sta::sta_to_db_inst $cell] findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+    lappend freed_nets $net
+  }
+  $test_enable connect $scan_enable
+  incr opened
+}
+
+set removed_ties 0
+foreach net [lsort -unique $freed_nets] {
+  set drivers {}
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength $drivers] == 1 &&
+      [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
+    odb::dbInst_destroy [lindex $drivers 0]
+    odb::dbNet_destroy $net
+    incr removed_ties
+  }
+}
+puts "scan swap: [llength $gates] clock gates on scan_en, $opened of them moved there, $removed_ties tie cells removed"
