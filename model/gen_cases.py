@@ -473,10 +473,15 @@ def run_conflict():
         heavy.append(".".join(parts))
     for name in heavy:
         labels = name.split(".")
-        for m in range(1, len(labels) + 1):
+        for m in range(1, len(labels)):
             if rnd.random() < 0.5:
                 run.insert_name(".".join(labels[-m:]), rnd.randint(1, 0xFFFF),
                                 rnd.choice([0, 0, um.FLAG_EXACT]), prefill=True)
+        # The whole name has path keys, so path results follow conflicting probes
+        run.insert_name(name, rnd.randint(1, 0xFFFF), um.FLAG_PATHS, prefill=True)
+        for d, prefix in enumerate(um.path_prefixes(b"/a/b/c/d"), start=1):
+            if rnd.random() < 0.6:
+                run.insert_path(name, prefix, d, rnd.randint(1, 0xFFFF), prefill=True)
     uni = Universe(rnd, sites=12)
     uni.key_commands(run, 20)
     run.prefill_done()
@@ -489,7 +494,8 @@ def run_conflict():
             name = rnd.choice(heavy)
         else:
             name = uni.pick_name()
-        run.request(uppercase_some(rnd, name), uni.pick_path())
+        path = "/a/b/c/d"[:rnd.choice([2, 4, 6, 8])] if name in heavy else uni.pick_path()
+        run.request(uppercase_some(rnd, name), path)
     run.finish()
     return run
 
