@@ -194,3 +194,40 @@ proc place_row_taps {master_name distance} {
   }
   puts "taps: $count $master_name"
 }
+
+# Clock arrival at the registers and the blocks, late and early, with the
+# spread of the registers about their mean
+proc report_clock_arrivals {file} {
+  set channel [open $file w]
+  foreach {side property} {late arrival_max_rise early arrival_min_rise} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set arrival [get_property $pin $property]
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        puts $channel [format "%-5s %-40s %8.1f ps (block)" $side [get_full_name $pin] $arrival]
+        puts [format "clock: %s arrival at %s %.1f ps" $side [get_full_name $pin] $arrival]
+        continue
+      }
+      lappend arrivals $arrival
+      puts $channel [format "%-5s %-40s %8.1f ps" $side [get_full_name $pin] $arrival]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "clock: %s arrival at %d registers %.1f to %.1f ps, mean %.1f ps, at most %.1f ps from it" \
+      $side [llength $arrivals] $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
+  }
+  close $channel
+}
+
+# Stops on violations that the detailed router left in its report
+proc check_violations {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "routing: $count violations left"
+  if {$count > 0} {
+    error "the detailed route left $count violations, see $file"
+  }
+}

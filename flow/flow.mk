@@ -38,30 +38,95 @@ endef
 FLOW_COMMON := flow/common.tcl flow/flow.mk
 
 # Bank tile
+# Each stage has a stamp with the sha256 of its inputs, its command and the
+# stamp of the stage before it, and runs again only when that changes. The
+# tile's stages run on 4 threads, whatever the caller gives, so that its runs
+# repeat exactly.
+BANK_THREADS   := 4
+BANK_STAGE_RUN = threads $(BANK_THREADS) $(shell $(PNR) -version 2>&1 | head -1)
+BANK_SDC_FILES := $(LAYOUT_BANK_SDC) constraints/ucm_bank_common.sdc /opt/signoff/sdc.tcl
 BANK_FLOORPLAN := $(BANK_BUILD)/floorplan/ucm_bank.odb
 BANK_PLACE     := $(BANK_BUILD)/place/ucm_bank.odb
 BANK_CTS       := $(BANK_BUILD)/cts/ucm_bank.odb
+BANK_GROUTE    := $(BANK_BUILD)/groute/ucm_bank.odb
+BANK_DROUTE    := $(BANK_BUILD)/droute/ucm_bank.odb
+BANK_FINAL     := $(BANK_BUILD)/final/ucm_bank.odb
+BANK_FINAL_GDS := $(BANK_BUILD)/final/ucm_bank.gds
+BANK_GDS       := $(BANK_BUILD)/views/ucm_bank.gds
 BANK_LEF       := $(BANK_BUILD)/views/ucm_bank.lef
 BANK_LIBS      := $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/views/ucm_bank_$(corner).lib)
+BANK_PICTURE   := $(BANK_BUILD)/ucm_bank_routed.png
 
-$(BANK_FLOORPLAN): $(LAYOUT_BANK_NETLIST) $(LAYOUT_BANK_SDC) constraints/ucm_bank_common.sdc flow/bank/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
+$(BANK_FLOORPLAN) $(BANK_PLACE) $(BANK_CTS) $(BANK_GROUTE) $(BANK_DROUTE) $(BANK_FINAL) $(BANK_LIBS): \
+	override FLOW_THREADS = $(BANK_THREADS)
+
+$(BANK_BUILD)/floorplan/inputs.sha256: $(LAYOUT_BANK_NETLIST) FORCE
+	$(call stamp,$(LAYOUT_BANK_NETLIST) $(BANK_SDC_FILES) flow/common.tcl flow/bank/floorplan.tcl scripts/scan_swap.tcl,floorplan $(BANK_STAGE_RUN))
+
+$(BANK_FLOORPLAN): $(BANK_BUILD)/floorplan/inputs.sha256
 	@rm -f $@
 	$(call run_stage,flow/bank/floorplan.tcl,$(BANK_BUILD)/floorplan/floorplan.log)
 
-$(BANK_PLACE): $(BANK_FLOORPLAN) flow/bank/place.tcl scripts/scan_stitch.tcl
-	@rm -f $@
-	$(call run_stage,flow/bank/place.tcl,$(BANK_BUILD)/place/place.log)
+# One stage after the floorplan: $(call bank_stage,NAME,PREVIOUS,INPUTS)
+define bank_stage
+$(BANK_BUILD)/$(1)/inputs.sha256: $(BANK_BUILD)/$(2)/ucm_bank.odb FORCE
+	$$(call stamp,$(BANK_BUILD)/$(2)/inputs.sha256 $(BANK_SDC_FILES) flow/common.tcl flow/bank/$(1).tcl $(3),$(1) $$(BANK_STAGE_RUN))
 
-$(BANK_CTS): $(BANK_PLACE) flow/bank/cts.tcl
-	@rm -f $@
-	$(call run_stage,flow/bank/cts.tcl,$(BANK_BUILD)/cts/cts.log)
+$(BANK_BUILD)/$(1)/ucm_bank.odb: $(BANK_BUILD)/$(1)/inputs.sha256
+	@rm -f $$@
+	$$(call run_stage,flow/bank/$(1).tcl,$(BANK_BUILD)/$(1)/$(1).log)
+endef
 
-# Each corner's timing view is written in a session of its own
-$(BANK_BUILD)/views/ucm_bank_%.lib: $(BANK_CTS) $(LAYOUT_BANK_VIEW_SDC) flow/bank/views.tcl
+$(eval $(call bank_stage,place,floorplan,scripts/scan_stitch.tcl))
+$(eval $(call bank_stage,cts,place))
+$(eval $(call bank_stage,groute,cts))
+$(eval $(call bank_stage,droute,groute))
+$(eval $(call bank_stage,final,droute))
+
+# GDS: the routed tile with the kit's cells. The SRAM has no layout in the
+# kit and stays an empty cell, which sign-off takes as a black box.
+BANK_GDS_INPUTS = $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_BUILD)/final/gds_inputs.sha256: $(BANK_FINAL) FORCE
+	$(call stamp,$(BANK_BUILD)/final/inputs.sha256 flow/bank/gds.py $(BANK_GDS_INPUTS),gds $(PYTHON_EXE))
+
+$(BANK_FINAL_GDS): $(BANK_BUILD)/final/gds_inputs.sha256
+	@rm -f $@
+	$(PYTHON_EXE) flow/bank/gds.py --def $(BANK_BUILD)/final/ucm_bank.def --top ucm_bank \
+	  --technology $(filter %.lyt,$(BANK_GDS_INPUTS)) --lef $(filter %.lef,$(BANK_GDS_INPUTS)) \
+	  --gds $(filter %.gds,$(BANK_GDS_INPUTS)) --allow-empty 'fakeram_*' --out $@ \
+	  > $(BANK_BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BANK_BUILD)/final/gds.log; exit 1; }
+	@tail -n 1 $(BANK_BUILD)/final/gds.log
+
+# Views for the top, from the routed tile. Each corner's timing view is
+# written in a session of its own; the SS session also writes the abstract
+# and the netlist. The top's copy of the GDS is the one that sign-off judged.
+$(BANK_BUILD)/views/inputs.sha256: $(BANK_FINAL) FORCE
+	$(call stamp,$(BANK_BUILD)/final/inputs.sha256 $(LAYOUT_BANK_VIEW_SDC) constraints/ucm_bank_common.sdc /opt/signoff/sdc.tcl flow/common.tcl flow/bank/views.tcl,views $(BANK_STAGE_RUN))
+
+$(BANK_BUILD)/views/ucm_bank_%.lib: $(BANK_BUILD)/views/inputs.sha256
 	@rm -f $@
 	$(call run_stage,flow/bank/views.tcl,$(BANK_BUILD)/views/views_$*.log,VIEW_CORNER=$*)
 
 $(BANK_LEF): $(BANK_BUILD)/views/ucm_bank_SS.lib
+
+$(BANK_GDS): $(BANK_FINAL_GDS)
+	cp $< $@
+
+$(BANK_PICTURE): $(BANK_FINAL_GDS) flow/bank/picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/bank/picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --width 300 --out $@ > $(BANK_BUILD)/picture.log 2>&1 || { tail -n 20 $(BANK_BUILD)/picture.log; exit 1; }
+
+.PHONY: groute-bank droute-bank final-bank gds-bank picture-bank layout-bank
+groute-bank: $(BANK_GROUTE)
+droute-bank: $(BANK_DROUTE)
+final-bank: $(BANK_FINAL)
+gds-bank: $(BANK_FINAL_GDS)
+picture-bank: $(BANK_PICTURE)
+layout-bank: $(BANK_FINAL_GDS) $(BANK_LEF) $(BANK_LIBS) $(BANK_GDS) $(BANK_PICTURE)
+views-bank: $(BANK_GDS)
 
 # Top
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/tevel_ucm.odb

@@ -11,12 +11,41 @@ read_wire_values
 set_flow_dont_use
 set_routing_layers -signal M2-M5 -clock M2-M5
 
+# SRAM clock pin
+# The tree builder would give the SRAM a branch of its own and clock it
+# wherever that branch ends. Its clock pin is taken off the net for the
+# tree and hung on the register tree's trunk afterwards.
+set block [ord::get_db_block]
+set sram [sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]]
+set sram_clock_pin [$sram findITerm clk]
+set clock_net [$sram_clock_pin getNet]
+$sram_clock_pin disconnect
+
 # Clock tree
 # Clock wires are priced as M5, which has a third of the resistance that
 # the platform's clock wire figure assumes.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# SRAM clock
+# A buffer beside the SRAM's clock pin, fed from the tree's root net at the
+# clock port, clocks the SRAM ahead of the registers. Its address, data and
+# enable pins need 55 ps of hold, which the early clock covers with few hold
+# buffers, and the request register to the SRAM has over 600 ps of setup
+# slack to give for it.
+set sram_clock_net [odb::dbNet_create $block sram_clk]
+$sram_clock_net setSigType CLOCK
+$sram_clock_pin connect $sram_clock_net
+set sram_clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_buffer]
+[$sram_clock_buffer findITerm A] connect $clock_net
+[$sram_clock_buffer findITerm Y] connect $sram_clock_net
+set pin_box [$sram_clock_pin getBBox]
+$sram_clock_buffer setLocation [expr {[$pin_box xMin] - [[$sram_clock_buffer getMaster] getWidth] - 1080}] \
+  [expr {[$pin_box yMin] - 1080}]
+$sram_clock_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival at the port registers, which the
@@ -29,6 +58,11 @@ check_constrained
 # Repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
+
+# Hold takes the kit's delay cells, which the flow bars elsewhere. Every
+# input has a 0 ps minimum delay from the mean clock arrival, and delay
+# cells cover its 25 to 40 ps at FF with a third fewer cells than buffers.
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
@@ -36,5 +70,6 @@ check_supplies 0
 
 estimate_parasitics -placement
 report_clock_skew > $stage_dir/skew.rpt
+report_clock_arrivals $stage_dir/arrivals.rpt
 report_stage_timing $stage_dir/timing.rpt
 write_stage $stage_dir ucm_bank

@@ -20,6 +20,11 @@ global_placement -timing_driven -density 0.5
 source scripts/scan_stitch.tcl
 check_constrained
 
+# Port buffers
+# Every port meets a buffer, which its budget counts, so that the top sees
+# the same small load and drive at every pin of the tile.
+buffer_ports -inputs -outputs
+
 # Repair
 estimate_parasitics -placement
 repair_design

@@ -1,4 +1,4 @@
-# ucm_bank abstract and timing view of one corner (VIEW_CORNER)
+# ucm_bank abstract and timing view of one corner (VIEW_CORNER), from the routed tile
 #
 # Each corner gets a session of its own: with several corners loaded, every
 # view would carry the slow clock-to-output. The constraints have no port
@@ -11,12 +11,11 @@ set corner $::env(VIEW_CORNER)
 file mkdir $stage_dir
 
 read_platform $corner
-read_db $build_dir/cts/ucm_bank.odb
-read_wire_values
+read_db $build_dir/final/ucm_bank.odb
 set ::clock_tree_built 1
 read_constraints $::env(BANK_VIEW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $build_dir/final/ucm_bank.spef
 
 write_timing_model -library_name ucm_bank_$corner $stage_dir/ucm_bank_$corner.lib
 
@@ -25,5 +24,5 @@ write_timing_model -library_name ucm_bank_$corner $stage_dir/ucm_bank_$corner.li
 # which leaves M6 and up to the top.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/ucm_bank.lef
-  write_verilog $stage_dir/ucm_bank.v
+  write_verilog -remove_cells {TAPCELL_* FILLER*} $stage_dir/ucm_bank.v
 }
