@@ -14,7 +14,7 @@ module ucm_arbiter #(
   output logic                       eng_grant
 );
 
-  // Oldest pass present
+  // Oldest pass present, the age being a one-hot count of passes
   logic [3:0]            age_present;
   logic [3:0]            oldest;
   logic [REQUESTERS-1:0] eligible;

@@ -2,10 +2,8 @@
 // two-entry queue in pass order, and a grant from the bank's arbiter loads the
 // head into the request register, whose one-hot bank select drives the
 // crossbar. The tile's response lands in the result register four cycles
-// later. A probe that finds the queue empty asks in the same cycle unless its
-// bucket is that of the last probe, and a head equal to the last probe, whose
-// result is back with no write to its row since, reports that result again
-// without a bank cycle.
+// later. A head equal to the last probe, whose result is back with no write to
+// its row since, reports that result again without a bank cycle.
 module ucm_requester (
   input  logic        clk,
   input  logic        core_rst,
@@ -79,49 +77,37 @@ module ucm_requester (
   logic [1:0]  flight_pass_2;
   logic [1:0]  flight_pass_3;
 
-  // Push compares and age. Ages count from pass_head, and the stored ones
-  // are a cycle behind it when a pass retires.
+  // Push compares and age. Ages count from seen_head, a cycle behind
+  // pass_head, so that the arbiters see only stored ages, which shift down
+  // as seen_head follows pass_head.
   logic       push_is_head;
   logic       push_is_last;
-  logic       push_new_bucket;
   logic [1:0] push_age;
   logic       retire;
-  logic [3:0] head_age;
 
-  assign push_is_head    = {push_sig, push_bucket} == {head_sig, head_bucket};
-  assign push_is_last    = {push_sig, push_bucket} == {req_sig, last_bank, req_row};
-  assign push_new_bucket = push_bucket != {last_bank, req_row};
-  assign push_age        = push_pass - pass_head;
-  assign retire          = pass_head != seen_head;
-  assign head_age        = retire ? queue_age[read_ptr] >> 1 : queue_age[read_ptr];
+  assign push_is_head = {push_sig, push_bucket} == {head_sig, head_bucket};
+  assign push_is_last = {push_sig, push_bucket} == {req_sig, last_bank, req_row};
+  assign push_age     = push_pass - pass_head;
+  assign retire       = pass_head != seen_head;
 
-  // Reuse decision, and the same-cycle request of a probe that cannot be a
-  // repeat because its bucket differs from the last one
-  logic        in_flight;
-  logic        same_as_last;
-  logic        reuse;
-  logic        bypass;
-  logic        wants;
-  logic        pop;
-  logic [43:0] next_sig;
-  logic [11:0] next_bucket;
-  logic [1:0]  next_pass;
+  // Reuse decision
+  logic in_flight;
+  logic same_as_last;
+  logic reuse;
+  logic wants;
+  logic pop;
 
   assign in_flight    = req_valid | flight_valid_1 | flight_valid_2 | return_valid;
   assign same_as_last = head_valid & queue_match[read_ptr] & last_valid & ~last_stale;
   assign reuse        = same_as_last & ~in_flight;
-  assign bypass       = push & ~head_valid & (push_new_bucket | ~last_valid | last_stale);
-  assign wants        = (head_valid & ~same_as_last) | bypass;
-  assign pop          = (grant & head_valid) | reuse;
+  assign wants        = head_valid & ~same_as_last;
+  assign pop          = grant | reuse;
   assign room         = ~&queue_valid;
-  assign next_sig     = head_valid ? head_sig : push_sig;
-  assign next_bucket  = head_valid ? head_bucket : push_bucket;
-  assign next_pass    = head_valid ? head_pass : push_pass;
-  assign want_age     = head_valid ? head_age : 4'b0001 << push_age;
+  assign want_age     = queue_age[read_ptr];
 
   always_comb begin
     bank_want = '0;
-    bank_want[next_bucket[11:8]] = wants;
+    bank_want[head_bucket[11:8]] = wants;
   end
 
   always_ff @(posedge clk) begin
@@ -135,7 +121,7 @@ module ucm_requester (
         queue_valid[read_ptr] <= 1'b0;
         read_ptr <= ~read_ptr;
       end
-      if (push && !(bypass && grant)) begin
+      if (push) begin
         queue_valid[write_ptr] <= 1'b1;
         write_ptr <= ~write_ptr;
       end
@@ -168,7 +154,7 @@ module ucm_requester (
       req_valid  <= grant;
       req_select <= '0;
       if (grant) begin
-        req_select[next_bucket[11:8]] <= 1'b1;
+        req_select[head_bucket[11:8]] <= 1'b1;
         last_valid <= 1'b1;
         last_stale <= 1'b0;
       end else if (write_banks[last_bank] && write_row == req_row) begin
@@ -179,10 +165,10 @@ module ucm_requester (
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      req_row   <= next_bucket[7:0];
-      req_sig   <= next_sig;
-      last_bank <= next_bucket[11:8];
-      req_pass  <= next_pass;
+      req_row   <= head_bucket[7:0];
+      req_sig   <= head_sig;
+      last_bank <= head_bucket[11:8];
+      req_pass  <= head_pass;
     end
   end
 
