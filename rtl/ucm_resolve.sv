@@ -60,7 +60,9 @@ module ucm_resolve
   // Pass records
   logic [RECORDS-1:0][LANES-1:0]        rec_active;
   logic [RECORDS-1:0][LANES-1:0][43:0]  rec_sig;
-  logic [RECORDS-1:0][PASS_BITS-1:0]    rec_index;
+  logic [RECORDS-1:0][5:0]              rec_base;
+  logic [RECORDS-1:0]                   rec_first;
+  logic [RECORDS-1:0][LANES-1:0]        rec_whole;
   logic [RECORDS-1:0]                   rec_last;
   logic [RECORDS-1:0][5:0]              rec_labels;
   logic [RECORDS-1:0][15:0]             rec_tag;
@@ -82,6 +84,34 @@ module ucm_resolve
   assign pass_head    = head_ptr[1:0];
   assign pass_tail    = tail_ptr[1:0];
 
+  // Record that the next pass takes, decoded a cycle ahead because its
+  // enable reaches every register of the record
+  logic [RECORDS-1:0] tail_select;
+  logic [RECORDS-1:0] allocate;
+
+  assign allocate = {RECORDS{pass_valid}} & tail_select;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      tail_select <= RECORDS'(1);
+    end else if (pass_valid) begin
+      tail_select <= {tail_select[RECORDS-2:0], tail_select[RECORDS-1]};
+    end
+  end
+
+  // Labels before the pass's first lane, and the lane whose suffix is the
+  // whole name, which alone may hit an exact entry
+  logic [5:0]       new_base;
+  logic [LANES-1:0] new_whole;
+
+  assign new_base = 6'(LANES * int'(pass_index));
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      new_whole[k] = req_labels == new_base + 6'(k + 1);
+    end
+  end
+
   // Results arriving for each record
   logic [RECORDS-1:0][REQUESTERS-1:0] arrive;
 
@@ -96,10 +126,12 @@ module ucm_resolve
   // New record
   always_ff @(posedge clk) begin
     for (int e = 0; e < RECORDS; e++) begin
-      if (pass_valid && tail_ptr[1:0] == 2'(e)) begin
+      if (allocate[e]) begin
         rec_active[e]     <= pass_active;
         rec_sig[e]        <= pass_sig;
-        rec_index[e]      <= pass_index;
+        rec_base[e]       <= new_base;
+        rec_first[e]      <= pass_index == '0;
+        rec_whole[e]      <= new_whole;
         rec_last[e]       <= pass_last;
         rec_labels[e]     <= req_labels;
         rec_tag[e]        <= req_tag;
@@ -114,7 +146,7 @@ module ucm_resolve
   // both buckets of a lane hit in one cycle, bucket 0 is kept.
   always_ff @(posedge clk) begin
     for (int e = 0; e < RECORDS; e++) begin
-      if (pass_valid && tail_ptr[1:0] == 2'(e)) begin
+      if (allocate[e]) begin
         for (int k = 0; k < LANES; k++) begin
           rec_done[e][2*k]   <= ~pass_active[k];
           rec_done[e][2*k+1] <= ~pass_active[k];
@@ -137,16 +169,70 @@ module ucm_resolve
     end
   end
 
+  // The oldest record, selected one-hot
+  logic [RECORDS-1:0]                 head_select;
+  logic [LANES-1:0]                   head_active;
+  logic [LANES-1:0][43:0]             head_sig;
+  logic [5:0]                         head_base;
+  logic                               head_first;
+  logic [LANES-1:0]                   head_whole;
+  logic                               head_last;
+  logic [5:0]                         head_labels;
+  logic [15:0]                        head_tag;
+  logic [3:0]                         head_error;
+  logic [2:0]                         head_segments;
+  logic [3:0][63:0]                   head_path_state;
+  logic [REQUESTERS-1:0]              head_done;
+  logic [LANES-1:0]                   head_hit;
+  logic [LANES-1:0][15:0]             head_category;
+  logic [LANES-1:0][3:0]              head_flags;
+  logic [REQUESTERS-1:0]              head_arrive;
+
+  always_comb begin
+    head_active     = '0;
+    head_sig        = '0;
+    head_base       = '0;
+    head_first      = 1'b0;
+    head_whole      = '0;
+    head_last       = 1'b0;
+    head_labels     = '0;
+    head_tag        = '0;
+    head_error      = '0;
+    head_segments   = '0;
+    head_path_state = '0;
+    head_done       = '0;
+    head_hit        = '0;
+    head_category   = '0;
+    head_flags      = '0;
+    for (int e = 0; e < RECORDS; e++) begin
+      head_active     = head_active | ({LANES{head_select[e]}} & rec_active[e]);
+      head_sig        = head_sig | ({LANES*44{head_select[e]}} & rec_sig[e]);
+      head_base       = head_base | ({6{head_select[e]}} & rec_base[e]);
+      head_first      = head_first | (head_select[e] & rec_first[e]);
+      head_whole      = head_whole | ({LANES{head_select[e]}} & rec_whole[e]);
+      head_last       = head_last | (head_select[e] & rec_last[e]);
+      head_labels     = head_labels | ({6{head_select[e]}} & rec_labels[e]);
+      head_tag        = head_tag | ({16{head_select[e]}} & rec_tag[e]);
+      head_error      = head_error | ({4{head_select[e]}} & rec_error[e]);
+      head_segments   = head_segments | ({3{head_select[e]}} & rec_segments[e]);
+      head_path_state = head_path_state | ({256{head_select[e]}} & rec_path_state[e]);
+      head_done       = head_done | ({REQUESTERS{head_select[e]}} & rec_done[e]);
+      head_hit        = head_hit | ({LANES{head_select[e]}} & rec_hit[e]);
+      head_category   = head_category | ({LANES*16{head_select[e]}} & rec_category[e]);
+      head_flags      = head_flags | ({LANES*4{head_select[e]}} & rec_flags[e]);
+    end
+    for (int r = 0; r < REQUESTERS; r++) begin
+      head_arrive[r] = probe_done[r] & head_select[probe_pass[r]];
+    end
+  end
+
   // Stash and in-flight compare of the oldest record, the first stash entry
   // first. It runs every cycle and is used one cycle later, when the last
   // result of the pass has landed, so it always follows the pass's reads.
-  logic [1:0]             head_index;
   logic [LANES-1:0]       stash_hit;
   logic [LANES-1:0][15:0] stash_category;
   logic [LANES-1:0][3:0]  stash_flags;
   logic [LANES-1:0]       stash_found;
-
-  assign head_index = head_ptr[1:0];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -155,44 +241,49 @@ module ucm_resolve
       stash_flags[k]    = '0;
       stash_found[k]    = 1'b0;
       if (flight_valid && !flight_path && flight_entry[60]
-          && flight_entry[43:0] == rec_sig[head_index][k]) begin
+          && flight_entry[43:0] == head_sig[k]) begin
         stash_hit[k]      = 1'b1;
         stash_category[k] = flight_entry[59:44];
         stash_flags[k]    = flight_entry[63:60];
       end
       for (int s = 3; s >= 0; s--) begin
         if (stash_valid[s] && !stash_path[s] && stash_entry[s][60]
-            && stash_entry[s][43:0] == rec_sig[head_index][k]) begin
+            && stash_entry[s][43:0] == head_sig[k]) begin
           stash_hit[k]      = 1'b1;
           stash_category[k] = stash_entry[s][59:44];
           stash_flags[k]    = stash_entry[s][63:60];
           stash_found[k]    = 1'b1;
         end
       end
-      stash_hit[k] = stash_hit[k] & rec_active[head_index][k];
+      stash_hit[k] = stash_hit[k] & head_active[k];
     end
   end
 
-  logic [2:0]             held_ptr;
+  logic                   held_fresh;
   logic [LANES-1:0]       held_hit;
   logic [LANES-1:0][15:0] held_category;
   logic [LANES-1:0][3:0]  held_flags;
   logic [LANES-1:0]       held_found;
 
+  logic final_go;
+
   always_ff @(posedge clk) begin
-    held_ptr      <= head_ptr;
+    if (core_rst) begin
+      held_fresh <= 1'b0;
+    end else begin
+      held_fresh <= ~final_go;
+    end
     held_hit      <= stash_hit;
     held_category <= stash_category;
     held_flags    <= stash_flags;
     held_found    <= stash_found;
   end
 
-  // The oldest record is final once its last result arrives
+  // The oldest record is final once its last result arrives, and once the
+  // held compare is its own
   logic head_ready;
-  logic final_go;
 
-  assign head_ready = (head_ptr != tail_ptr) & (held_ptr == head_ptr)
-                    & &(rec_done[head_index] | arrive[head_index]);
+  assign head_ready = (head_ptr != tail_ptr) & held_fresh & &(head_done | head_arrive);
 
   // Results arriving now count with those already in
   logic [LANES-1:0]       table_hit;
@@ -201,16 +292,16 @@ module ucm_resolve
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      if (rec_hit[head_index][k]) begin
+      if (head_hit[k]) begin
         table_hit[k]      = 1'b1;
-        table_category[k] = rec_category[head_index][k];
-        table_flags[k]    = rec_flags[head_index][k];
-      end else if (arrive[head_index][2*k] && probe_hit[2*k]) begin
+        table_category[k] = head_category[k];
+        table_flags[k]    = head_flags[k];
+      end else if (head_arrive[2*k] && probe_hit[2*k]) begin
         table_hit[k]      = 1'b1;
         table_category[k] = probe_category[2*k];
         table_flags[k]    = probe_flags[2*k];
       end else begin
-        table_hit[k]      = arrive[head_index][2*k+1] & probe_hit[2*k+1];
+        table_hit[k]      = head_arrive[2*k+1] & probe_hit[2*k+1];
         table_category[k] = probe_category[2*k+1];
         table_flags[k]    = probe_flags[2*k+1];
       end
@@ -218,15 +309,10 @@ module ucm_resolve
   end
 
   // Table hits first, then the stash; exact entries need the whole name
-  logic [5:0]             pass_base;
-  logic [5:0]             whole_lane;
   logic [LANES-1:0]       lane_hit;
   logic [LANES-1:0][15:0] lane_category;
   logic [LANES-1:0][3:0]  lane_flags;
   logic [LANES-1:0]       lane_stash;
-
-  assign pass_base  = 6'(LANES * int'(rec_index[head_index]));
-  assign whole_lane = rec_labels[head_index] - pass_base - 6'd1;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -239,7 +325,7 @@ module ucm_resolve
         lane_flags[k]    = held_flags[k];
         lane_stash[k]    = held_found[k];
       end
-      lane_hit[k] = (table_hit[k] | held_hit[k]) & (~lane_flags[k][2] | (whole_lane == 6'(k)));
+      lane_hit[k] = (table_hit[k] | held_hit[k]) & (~lane_flags[k][2] | head_whole[k]);
     end
   end
 
@@ -261,10 +347,10 @@ module ucm_resolve
     for (int k = 0; k < LANES; k++) begin
       if (lane_hit[k]) begin
         pass_hit      = 1'b1;
-        pass_match    = pass_base + 6'(k + 1);
+        pass_match    = head_base + 6'(k + 1);
         pass_category = lane_category[k];
         pass_flags    = lane_flags[k];
-        pass_sig_won  = rec_sig[head_index][k];
+        pass_sig_won  = head_sig[k];
         pass_stash    = lane_stash[k];
       end
     end
@@ -285,7 +371,7 @@ module ucm_resolve
   logic        keep_stash;
   logic        first_pass;
 
-  assign first_pass = rec_index[head_index] == '0;
+  assign first_pass = head_first;
 
   always_comb begin
     if (pass_hit) begin
@@ -312,7 +398,7 @@ module ucm_resolve
     end
   end
 
-  assign final_go = head_ready & (~rec_last[head_index] | ~dom_valid | dom_ready);
+  assign final_go = head_ready & (~head_last | ~dom_valid | dom_ready);
 
   always_ff @(posedge clk) begin
     if (final_go) begin
@@ -329,17 +415,17 @@ module ucm_resolve
   always_ff @(posedge clk) begin
     if (core_rst) begin
       dom_valid <= 1'b0;
-    end else if (final_go && rec_last[head_index]) begin
+    end else if (final_go && head_last) begin
       dom_valid <= 1'b1;
     end else if (dom_ready) begin
       dom_valid <= 1'b0;
     end
-    if (final_go && rec_last[head_index]) begin
-      dom_tag        <= rec_tag[head_index];
-      dom_error      <= rec_error[head_index];
-      dom_labels     <= rec_labels[head_index];
-      dom_segments   <= rec_segments[head_index];
-      dom_path_state <= rec_path_state[head_index];
+    if (final_go && head_last) begin
+      dom_tag        <= head_tag;
+      dom_error      <= head_error;
+      dom_labels     <= head_labels;
+      dom_segments   <= head_segments;
+      dom_path_state <= head_path_state;
       dom_hit        <= keep_hit;
       dom_match      <= keep_match;
       dom_category   <= keep_category;
@@ -353,13 +439,15 @@ module ucm_resolve
   always_ff @(posedge clk) begin
     if (core_rst) begin
       tail_ptr <= '0;
-      head_ptr <= '0;
+      head_ptr    <= '0;
+      head_select <= RECORDS'(1);
     end else begin
       if (pass_valid) begin
         tail_ptr <= tail_ptr + 3'd1;
       end
       if (final_go) begin
-        head_ptr <= head_ptr + 3'd1;
+        head_ptr    <= head_ptr + 3'd1;
+        head_select <= {head_select[RECORDS-2:0], head_select[RECORDS-1]};
       end
     end
   end
@@ -371,7 +459,7 @@ module ucm_resolve
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < RECORDS; e++) begin
-      if (pass_valid && tail_ptr[1:0] == 2'(e)) begin
+      if (allocate[e]) begin
         rec_span[e] <= 6'd1;
       end else if (rec_span[e] != 6'd63) begin
         rec_span[e] <= rec_span[e] + 6'd1;
@@ -380,8 +468,10 @@ module ucm_resolve
   end
 
   assert property (@(posedge clk) disable iff (core_rst)
-    final_go |-> rec_span[head_index] <= 6'(LOOKUP_SPAN));
+    final_go |-> rec_span[head_ptr[1:0]] <= 6'(LOOKUP_SPAN));
   assert property (@(posedge clk) disable iff (core_rst) pass_valid |-> resolve_room);
+  assert property (@(posedge clk) disable iff (core_rst) tail_select == RECORDS'(1) << tail_ptr[1:0]);
+  assert property (@(posedge clk) disable iff (core_rst) head_select == RECORDS'(1) << head_ptr[1:0]);
   for (genvar e = 0; e < RECORDS; e++) begin : g_record_check
     assert property (@(posedge clk) disable iff (core_rst) (arrive[e] & rec_done[e]) == '0);
   end
