@@ -1,11 +1,10 @@
 // Path stage. A request whose domain winner has path rules finishes its path
-// prefix states with the winner's signature, and every active depth d probes
-// path bank d-1 twice: row 0 in cycle 0 and row 1 in cycle 2 of a four-cycle
-// slot. A slot starts as soon as such a request is ready and the last slot has
-// ended, and the engine takes every cycle of a path bank that no probe takes,
-// cycles 1 and 3 of every slot included. The deepest prefix found in a bank or
-// in the stash wins. Requests leave in order through a short queue, which a
-// request without path lookups passes through without a slot.
+// prefix states with the winner's signature, and each active depth d probes
+// path bank d-1 in cycles 0 and 2 of a four-cycle slot, which starts as soon
+// as the request is ready and the last slot has ended. The engine takes every
+// cycle of a path bank that no probe takes, and the deepest prefix found in a
+// bank or in the stash wins. Requests leave in order through a short queue,
+// which those without path lookups pass without a slot.
 module ucm_path_probe
   import ucm_pkg::*;
 (
@@ -347,8 +346,8 @@ module ucm_path_probe
   end
 
   // Order queue entries. A request without path lookups is done when it
-  // enters; one with path lookups when its slot's winner is chosen, which
-  // may also let it leave in that same cycle.
+  // enters, and one with path lookups when its slot's winner is chosen,
+  // which may also let it leave in that same cycle.
   logic        head_decided;
   logic        head_done;
   logic        head_path_hit;
