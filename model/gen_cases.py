@@ -1039,6 +1039,9 @@ def run_reset():
     probe()
     run.read_row(bucket_d)
     run.apply(um.UcmModel(), run.commands[d + 1])
+    # A short pulse of both resets after that read must not start a command
+    run.read_row(0)
+    run.apply(um.UcmModel(), run.commands[d + 2])
     for r in run.requests:
         r.setdefault("gap", 0)
     run.params["extra"] = [a, b, c, r0, r1, r2, 40, gate, d, r2]

@@ -985,7 +985,26 @@ module tevel_ucm_tb;
     join_none
     wait (branch_done[0] && branch_done[1]);
     command_check(d, 1'b0);
-    command_sequence(d + 1, n_commands);
+    command_sequence(d + 1, d + 2);
+    wait_results(2000);
+
+    // Both resets for the shortest time allowed, after an odd number of
+    // commands, leave the handshake without an edge
+    @(posedge axil_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    repeat (2) @(posedge axil_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    wait_status(1'b1, 2000, status);
+    for (int k = 0; k < 20; k++) begin
+      axil_read_ok(ADDR_STATUS, status);
+      if (status[0] !== 1'b0) fail($sformatf("STATUS %08x: a command started after a short reset of both domains", status));
+    end
+    expect_read(ADDR_RESULT, 32'h0, OKAY);
+    command_sequence(d + 2, n_commands);
     wait_results(20000);
   endtask
 
