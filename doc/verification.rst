@@ -104,8 +104,10 @@ run              what it checks
                  file keeps its contents), ``axil_rst_n`` alone during an insert
                  with traffic running (no result lost, the insert ends and
                  reports, registers read zero, busy holds off a new command),
-                 ``axil_rst_n`` with a write response pending, and both resets
-                 during an insert (no command left, ``RESULT`` 0, tables clear).
+                 ``axil_rst_n`` with a write response pending, both resets
+                 during an insert (no command left, ``RESULT`` 0, tables clear),
+                 and both resets for the shortest allowed time after an odd
+                 number of commands (no command starts).
                  After each, a request and a register access start in the first
                  cycle after the reset ends.
 ``update``       Two rounds of updates of twelve keys, two of them in the stash:
