@@ -187,7 +187,6 @@ module ucm_bank (
     end
   end
 
-`ifndef SYNTHESIS
   // Engine order checks. Every write must merge into the row that the last
   // engine read of this tile loaded, and must reach the SRAM at least two
   // cycles after that read did, when the row register holds it.
@@ -242,6 +241,5 @@ module ucm_bank (
       end
     end
   end
-`endif
 
 endmodule
