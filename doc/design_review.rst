@@ -178,11 +178,11 @@ The plan as corrected above was worked through again, with these results.
        name that puts five on one bank holds every request to five cycles.
      - medium
      - A requester whose queue head equals its last probe (signature and
-       bucket), with that result back and no table write since, reuses the
+       bucket), with that result back and no write to that row since, reuses the
        result without a bank cycle. After 16 cycles of waiting at a bank the
        engine takes the next cycle (Pipeline, step 4, and Domain probe).
      - The second part of the ``workload`` run, 320 requests of one
-       eight-label name whose five bucket-0 probes share a bank, held to 4.0
+       ``LANES``-label name whose five bucket-0 probes share a bank, held to 4.0
        cycles per request with inserts running.
    * - S4
      - Both toggles are 0. Insert 1 sets the request toggle to 1 and the

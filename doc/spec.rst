@@ -262,9 +262,12 @@ A request passes through these stages, one request at a time in each:
    entry in flight, keeps the longest hit over the passes, and after the
    last pass seeds the path keys.
 7. ``ucm_path_probe`` finishes the four path keys and probes each path bank
-   twice, in slot cycles 0 and 2. Cycles 1 and 3 are the engine's.
+   twice, in cycles 0 and 2 of a four-cycle slot that starts when the request
+   is ready. The engine is granted every path bank cycle that no path probe
+   takes, cycles 1 and 3 of every slot among them. A request with no path
+   lookup takes no slot and still leaves in order.
 8. ``ucm_result`` formats the result and queues it in an ``OUT_DEPTH``-entry
-   buffer. ``res_tvalid`` and ``res_tdata`` are flops at the east pins, and
+   buffer ahead of the output register. ``res_tvalid`` and ``res_tdata`` are flops at the east pins, and
    ``res_tready`` drives their load enable and the buffer's read pointer
    through one level of logic. A request is accepted only when the buffer
    has room for it and every request ahead of it.
@@ -289,8 +292,10 @@ bits) returns to every requester, and each takes the one from the bank it
 selected three cycles earlier.
 
 A requester that sees its queue head equal to its last probe (signature and
-bucket), with the result of that probe back and no table write since, takes
-the last result again without a bank cycle. Without this, a client that
+bucket), with the result of that probe back and no engine write to that bank
+and row since, takes the last result again without a bank cycle. A write
+elsewhere cannot change that row, so the reused result always equals a fresh
+read. Without this, a client that
 repeats one hostname whose probes put five on one bank would hold every
 request to five cycles.
 
