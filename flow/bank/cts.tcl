@@ -30,10 +30,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 
 # SRAM clock
 # A buffer beside the SRAM's clock pin, fed from the tree's root net at the
-# clock port, clocks the SRAM ahead of the registers. Its address, data and
-# enable pins need 55 ps of hold, which the early clock covers with few hold
-# buffers, and the request register to the SRAM has over 600 ps of setup
-# slack to give for it.
+# clock port, clocks the SRAM about 40 ps ahead of the registers at SS. The
+# tree then keeps three levels, where the tree builder's own branch for the
+# SRAM made the registers 75 ps later. Hold at the SRAM's inputs (55 ps) is
+# met by delay cells in the strip beside its pins, and the request register
+# to the SRAM has over 600 ps of setup slack to give for the early clock.
 set sram_clock_net [odb::dbNet_create $block sram_clk]
 $sram_clock_net setSigType CLOCK
 $sram_clock_pin connect $sram_clock_net
