@@ -2,9 +2,12 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 
 import klayout.db as db
+
+BOUNDARY = db.LayerInfo(100, 0)
 
 
 def read_def(path, technology, lefs):
@@ -27,7 +30,18 @@ def read_def(path, technology, lefs):
     return layout
 
 
-def merge(layout, top_name, files, allow_empty):
+def block_sizes(lefs):
+    """{macro: (width, height)} in microns, from the LEFs' SIZE statements."""
+    sizes = {}
+    for path in lefs:
+        with open(path) as lef:
+            text = lef.read()
+        for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def merge(layout, top_name, files, allow_empty, sizes):
     top = layout.cell(top_name)
     if top is None:
         sys.exit(f"gds: the DEF has no cell {top_name}")
@@ -42,8 +56,15 @@ def merge(layout, top_name, files, allow_empty):
         cell = layout.cell(index)
         if cell.is_ghost_cell():
             cell.ghost_cell = False
-        if cell.is_empty() and not any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in allow_empty):
+        if not cell.is_empty():
+            continue
+        if not any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in allow_empty):
             empty.append(cell.name)
+        elif cell.name in sizes:
+            # A block with no layout keeps its outline on the boundary layer,
+            # which no rule reads, so that its place shows in the GDS.
+            width, height = sizes[cell.name]
+            cell.shapes(layout.layer(BOUNDARY)).insert(db.DBox(0, 0, width, height))
     return top, empty
 
 
@@ -59,7 +80,7 @@ def main():
     arguments = parser.parse_args()
 
     layout = read_def(arguments.def_file, arguments.technology, arguments.lef)
-    top, empty = merge(layout, arguments.top, arguments.gds, arguments.allow_empty)
+    top, empty = merge(layout, arguments.top, arguments.gds, arguments.allow_empty, block_sizes(arguments.lef))
     if empty:
         sys.exit(f"gds: {len(empty)} cells have no layout in the GDS files: {', '.join(sorted(empty)[:8])}")
     layout.write(arguments.out)

@@ -6,9 +6,22 @@ import klayout.db as db
 import klayout.lay as lay
 
 # Metals that the picture shows, by GDS layer number, each in a solid colour;
-# the die is drawn as an outline
+# the die is drawn as an outline, and blocks with no layout in grey
 METALS = {20: 0x4060ff, 30: 0xe04040, 40: 0x30a030, 50: 0xa040c0}
 DIE = 235
+BOUNDARY = db.LayerInfo(100, 0)
+BLOCKS = db.LayerInfo(1000, 0)
+
+
+def mark_blocks(layout, top):
+    """Copies the outline of each placed block that has no layout but its boundary to a layer of the top."""
+    boundary = layout.find_layer(BOUNDARY)
+    blocks = layout.layer(BLOCKS)
+    for instance in top.each_inst():
+        cell = instance.cell
+        drawn = [index for index in layout.layer_indexes() if not cell.shapes(index).is_empty()]
+        if cell.is_leaf() and drawn == [boundary]:
+            top.shapes(blocks).insert(instance.bbox())
 
 
 def main():
@@ -21,9 +34,18 @@ def main():
 
     view = lay.LayoutView()
     view.load_layout(arguments.gds)
+    cellview = view.active_cellview()
+    mark_blocks(cellview.layout(), cellview.cell)
     view.load_layer_props(arguments.layers)
+    block_layer = lay.LayerPropertiesNode()
+    block_layer.source = f"{BLOCKS.layer}/{BLOCKS.datatype}@1"
+    block_layer.fill_color = block_layer.frame_color = 0xc8c8c8
+    block_layer.dither_pattern = 0
+    view.insert_layer(view.begin_layers(), block_layer)
     view.max_hier()
     for layer in view.each_layer():
+        if layer.source_layer == BLOCKS.layer:
+            continue
         metal = layer.source_layer in METALS and layer.source_datatype in (0, 251)
         layer.visible = metal or layer.source_layer == DIE
         layer.dither_pattern = 0 if metal else 1
