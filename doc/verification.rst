@@ -129,7 +129,10 @@ run              what it checks
 ``stash``        Four keys pushed into the stash, a fifth kick-out refused with
                  its rows unchanged, an update of a stashed key, drains after
                  deletes, stash hits flagged in the result, and path keys
-                 seeded by a winner from the stash.
+                 seeded by a winner from the stash. Then waves of four keys
+                 that put a key of every label count up to ``LANES`` in every
+                 stash entry, so that each lane's compare with each entry
+                 decides a result.
 ``workload``     Names of up to ``LANES`` labels back to back (2,048 requests) with
                  an insert every 1,000 cycles, then 320 requests of one
                  name of ``LANES`` labels whose five bucket-0 probes share a bank.

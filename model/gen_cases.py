@@ -853,25 +853,42 @@ def run_errors():
 def run_stash():
     run = Run("stash", 37)
     rnd = run.rnd
+    used = set()
+
+    def stashable(make, category, flags=0):
+        """A real key placed in slot 1 of its bucket 1, beside a key that a
+        later insert moves into that slot, so the real key goes to the stash."""
+        name, k = find_name(rnd, make, lambda k: not {k["bucket0"], k["bucket1"]} & used)
+        r0, r1 = k["bucket0"], k["bucket1"]
+        used.update((r0, r1))
+        sig_a, _ = new_key_into(rnd, r0, r1)
+        fill_c = rnd.getrandbits(44)
+        run.insert(sig_a, r0, 0x0A00, prefill=True)
+        run.insert(rnd.getrandbits(44), r0, 0x0B00, prefill=True)
+        run.insert(fill_c, r1, 0x0C00, prefill=True)
+        run.insert_name(name, category, flags, prefill=True)
+        return name, (r0, r1, fill_c)
+
+    # Four real keys go to the stash, each from its own pair of rows
     names = []
     pairs = []
-    used = set()
-    # Four real keys go to the stash, each from its own pair of rows
     for j in range(4):
-        name, k = find_name(rnd, lambda: make_label(rnd, 4, 8) + ".stash",
-                            lambda k: not {k["bucket0"], k["bucket1"]} & used)
-        r0, r1 = k["bucket0"], k["bucket1"]
-        used |= {r0, r1}
-        sig_a, _ = new_key_into(rnd, r0, r1)
-        fill_b = rnd.getrandbits(44)
-        fill_c = rnd.getrandbits(44)
-        run.insert(sig_a, r0, 0x0A00 + j, prefill=True)
-        run.insert(fill_b, r0, 0x0B00 + j, prefill=True)
-        run.insert(fill_c, r1, 0x0C00 + j, prefill=True)
-        run.insert_name(name, 0x0D00 + j, um.FLAG_PATHS if j == 1 else 0, prefill=True)
+        name, pair = stashable(lambda: make_label(rnd, 4, 8) + ".stash", 0x0D00 + j,
+                               um.FLAG_PATHS if j == 1 else 0)
         names.append(name)
-        pairs.append((r0, r1, fill_c))
+        pairs.append(pair)
     run.insert_path(names[1], "/in/stash", 2, 0x0E01, prefill=True)
+
+    # Waves that put a key of every label count in every stash entry, so each
+    # lane compares each entry
+    waves = []
+    for w in range(um.LANES):
+        wave = []
+        for entry in range(4):
+            m = (entry + w) % um.LANES + 1
+            wave.append(stashable(lambda m=m: ".".join(make_label(rnd, 2, 5) for _ in range(m)),
+                                  0x1000 + 0x10 * w + entry))
+        waves.append(wave)
     run.prefill_done()
     assert run.model.stash_count() == 0
 
@@ -895,16 +912,43 @@ def run_stash():
     traffic.append(run.delete_name(names[3]))
     traffic.append(run.insert(sig_x, pairs[2][0], 0x0F10))
     traffic.append(run.read_row(pairs[0][1]))
+    part_a = len(traffic)
+
+    # Empty the stash, then the waves: four pushes, then four deletes
+    model = run.model.copy()
+    for c in traffic:
+        run.apply(model, c)
+    for entry in model.stash:
+        if entry:
+            traffic.append(run.delete(um.entry_sig(entry["entry"]), 0))
+    phase_of = []
+    for w, wave in enumerate(waves):
+        phase_of.append(len(traffic))
+        for name, (r0, r1, _) in wave:
+            sig_n, _ = new_key_into(rnd, r0, r1)
+            traffic.append(run.insert(sig_n, r0, 0x0F20 + w))
+        for name, _ in wave:
+            traffic.append(run.delete_name(name))
     schedule(run, traffic, 10, 0, gate_after=8)
+    starts = [traffic[k]["issue_at"] for k in phase_of]
     total = traffic[-1]["gate"] + 30
     for i in range(total):
-        name = names[i % 4] if i % 5 else rnd.choice(names + ["free.stash", "x." + names[0]])
+        w = sum(1 for start in starts if start - WINDOW <= i) - 1
+        if w < 0:
+            name = names[i % 4] if i % 5 else rnd.choice(names + ["free.stash", "x." + names[0]])
+        else:
+            name = waves[w][i % 4][0]
+            if i % 9 == 0:
+                name = "y." + name
         run.request(name, "/in/stash/now" if i % 7 == 0 else "")
     run.finish()
     outcomes = [c["result"] & 0xF for c in traffic]
     stash = [c["stash"] for c in traffic]
     assert outcomes[:5] == [1, 1, 1, 1, 5] and stash[3] == 4, (outcomes, stash)
-    assert stash[-1] < 4
+    assert stash[part_a - 1] < 4
+    for k in phase_of:
+        assert [c["result"] >> 8 & 1 for c in traffic[k:k + 4]] == [1, 1, 1, 1]
+        assert stash[k + 3] == 4 and stash[k + 7] == 0
     return run
 
 

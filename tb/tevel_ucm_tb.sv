@@ -26,8 +26,8 @@ module tevel_ucm_tb;
   // Clocks, resets and ports
   logic clk = 1'b0;
   logic axil_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axil_rst_n = 1'b1;
   real period_ns = 1.0;
 
   logic req_tvalid = 1'b0;
@@ -622,8 +622,11 @@ module tevel_ucm_tb;
   end
 
   // Resets
+  // Both resets fall before the first clock edge, so that flops with an
+  // asynchronous reset see an edge whatever their power-up state.
   task automatic start_from_reset();
     int release_cycle;
+    #(period_ns * 0.1);
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
     in_core_reset = 1'b1;
