@@ -136,9 +136,12 @@ run              what it checks
 ``workload``     Names of up to ``LANES`` labels back to back (2,048 requests) with
                  an insert every 1,000 cycles, then 320 requests of one
                  name of ``LANES`` labels whose five bucket-0 probes share a bank.
+                 Then 128 names that take two passes and 128 that take three.
                  Prints ``FIGURE cycles_per_request`` from the first part,
                  measured between the first beats of requests 64 and 2,047,
-                 and fails when either part is above 4.0.
+                 and fails when the first two parts are above 4.0 cycles per
+                 request, or the names of two and three passes above 8.0 and
+                 12.0 (one slot for each pass).
 ================ ==============================================================
 
 A run is started with ``+test=NAME``. ``+test=random +seed=N`` is the same
@@ -176,4 +179,3 @@ What is not checked
   of an aborted command.
 - A command written just before ``rst_n`` that the engine has not yet taken.
 - Scan: ``scan_en`` and ``scan_in`` are held at 0.
-- Throughput of names of more than ``LANES`` labels, which take further passes.

@@ -154,6 +154,7 @@ class Run:
                 gap=0, isolated=False, latency_class=0):
         host_b = host.encode() if isinstance(host, str) else bytes(host)
         path_b = path.encode() if isinstance(path, str) else bytes(path)
+        assert len(host_b) <= 64 and len(path_b) <= 64, "%s: field over 64 bytes" % self.name
         req = um.Request(host_b, path_b, 0, host_keep, path_keep, last_beat)
         r = {"req": req, "gap": gap, "isolated": isolated, "class": latency_class,
              "index": len(self.requests)}
@@ -979,13 +980,28 @@ def run_workload():
         run.request(uppercase_some(rnd, name), uni.pick_path())
     for i in range(320):
         run.request(repeated, "/r/s")
+    phase_ends = [len(run.requests)]
+    # Names that take two and three passes, one slot for each
+    for passes in (2, 3):
+        for i in range(128):
+            labels = rnd.randint((passes - 1) * um.LANES + 1, passes * um.LANES)
+            name = uni.pick_name().split(".")
+            while len(name) < labels:
+                name.insert(0, make_label(rnd, 1, 2))
+            name = name[-labels:]
+            while len(".".join(name)) > 64:
+                longest = max(range(labels), key=lambda k: len(name[k]))
+                name[longest] = name[longest][:1]
+            run.request(uppercase_some(rnd, ".".join(name)), uni.pick_path())
+        phase_ends.append(len(run.requests))
     # Inserts of keys that no request looks up, one every thousand cycles
-    for c in range(10):
+    for c in range(12):
         sig = rnd.getrandbits(44)
         bucket = rnd.getrandbits(12)
         run.insert(sig, bucket, 0x0900 + c, cycle=500 + 1000 * c)
     run.params["loops"] = 8
     run.params["pool"] = pool
+    run.params["extra"] = phase_ends
     run.finish()
     return run
 

@@ -837,18 +837,31 @@ module tevel_ucm_tb;
     end
   endtask
 
+  // Cycles per request between the first beats of two requests
+  function automatic real request_rate(int first, int last);
+    return real'(seq_first_cycle[last] - seq_first_cycle[first]) / real'(last - first);
+  endfunction
+
+  // Requests of one pass each come every four cycles, and a name that takes
+  // more passes holds the stream for one slot a pass.
   task automatic workload_figures();
     int main_end = pool * loops;
-    int main_first = 64;
-    int rep_first = main_end + 32;
-    real main_rate;
-    real rep_rate;
-    main_rate = real'(seq_first_cycle[main_end - 1] - seq_first_cycle[main_first]) / real'(main_end - 1 - main_first);
-    rep_rate = real'(seq_first_cycle[sent_count - 1] - seq_first_cycle[rep_first]) / real'(sent_count - 1 - rep_first);
-    $display("repeated hostname: %0.2f cycles per request over %0d requests", rep_rate, sent_count - 1 - rep_first);
+    int offset = main_end - pool;
+    int rep_end = offset + info_mem[8];
+    int two_end = offset + info_mem[9];
+    int three_end = offset + info_mem[10];
+    real main_rate = request_rate(64, main_end - 1);
+    real rep_rate = request_rate(main_end + 32, rep_end - 1);
+    real two_rate = request_rate(rep_end + 16, two_end - 1);
+    real three_rate = request_rate(two_end + 16, three_end - 1);
+    $display("repeated hostname: %0.2f cycles per request", rep_rate);
+    $display("names of two passes: %0.2f cycles per request", two_rate);
+    $display("names of three passes: %0.2f cycles per request", three_rate);
     $display("FIGURE cycles_per_request %0.2f", main_rate);
     if (main_rate > 4.0) fail($sformatf("workload: %0.2f cycles per request, above 4.0", main_rate));
     if (rep_rate > 4.0) fail($sformatf("repeated hostname: %0.2f cycles per request, above 4.0", rep_rate));
+    if (two_rate > 8.0) fail($sformatf("names of two passes: %0.2f cycles per request, above 8.0", two_rate));
+    if (three_rate > 12.0) fail($sformatf("names of three passes: %0.2f cycles per request, above 12.0", three_rate));
   endtask
 
   // Reset run: core reset in mid-traffic, core reset in mid-command, register
