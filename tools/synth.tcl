@@ -47,8 +47,8 @@ close $listing
 
 # Cells the flow must not meet
 # Every flop must be DFFHQN, whose scan twin SDFH the layout swaps in. The
-# weak xp cells are barred as in the kit's own flow, and clock gates come
-# only from the RTL's ucm_clock_gate.
+# weak xp cells are barred as in the kit's own flow, and every clock gate,
+# inferred or from the RTL's ucm_clock_gate, is an ICGx1 until layout sizes it.
 set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
     *x1p*_ASAP7* *xp*_ASAP7*
@@ -84,7 +84,14 @@ foreach cell [get_cells -hierarchical *] {
 puts "synth.tcl: [llength $gates] clock gates held"
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Inferred clock gates
+# Words of 16 bits or more that share a load enable get an ICGx1 for every
+# 16 bits or fewer, in place of a multiplexer on each bit. Their SE pins are
+# tied low here, and the layout must connect them to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
+
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # Reports and netlist
 report_results > $out/results.txt
@@ -98,6 +105,7 @@ write_netlist $out/$top.v
 # Summary for the run table
 set count 0
 set flops 0
+set clock_gates 0
 set area 0.0
 array set by_vt {L 0 R 0 SL 0}
 foreach cell [get_cells *] {
@@ -107,11 +115,13 @@ foreach cell [get_cells *] {
     incr by_vt($vt)
     set area [expr {$area + [get_property $cell area]}]
     if {[string match DFF* $master] || [string match SDF* $master]} { incr flops }
+    if {[string match ICG* $master]} { incr clock_gates }
 }
 set summary [open $out/summary.tsv w]
 puts $summary "top\t$top"
 puts $summary "cells\t$count"
 puts $summary "flops\t$flops"
+puts $summary "clock_gates\t$clock_gates"
 puts $summary [format "area_um2\t%.1f" $area]
 puts $summary "lvt\t$by_vt(L)"
 puts $summary "rvt\t$by_vt(R)"

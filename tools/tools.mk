@@ -22,6 +22,9 @@ synthesize = $(SYNTH) tools/synth.tcl -top $(1) -sdc $(2) -out $(3) -threads $(T
 bank_synth_options = -macro $(SRAM_VIEWS)
 top_synth_options = -blackbox ucm_bank $(if $(SYNTH_BANK_LIB),-macro $(SYNTH_BANK_LIB) $(SYNTH_BANK_LEF))
 
+# The log line with the cell count and the estimated slack: $(call synth_headline,LOG)
+synth_headline = grep -h 'Note: \[FLOW-040\]' $(1)
+
 # Equivalence of a netlist with the RTL: $(call prove,LEVEL,NETLIST,SYNTH_DIR,WORK_DIR,RTL)
 prove = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) $(5)
 

@@ -2,7 +2,7 @@
 # Prove a gate netlist of one level equal to its RTL with eqcheck
 #   prove.sh LEVEL NETLIST SYNTH_DIR WORK_DIR RTL..
 # LEVEL names the job template beside this script. SYNTH_DIR holds the
-# libraries list and the stages of that level's synthesis. Exit 0 only on a pass.
+# libraries list and the hints of that level's synthesis. Exit 0 only on a pass.
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 level=$1
@@ -44,9 +44,21 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"; then
     grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"
 fi
 
-# Netlist with scan taken off, and the synthesis stages as hints
+# Netlist with scan taken off, and the synthesis hints with their stages
 python3 "$here/scan_off.py" "$level" < "$netlist" > "$work/in/net.v"
-cp -r "$synth/stages" "$work/in/stages"
+cp -r "$synth/hints" "$work/in/hints"
+
+# The hints name the job keys they rely on (clock_gates: as_enables where
+# synthesis inferred gates), and the template must already hold each one.
+sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec" | tr ',' '\n' |
+    sed 's/^ *//; s/ *$//; /^$/d' > "$work/in/keys.txt"
+while read -r key; do
+    if ! grep -qx "$key" "$here/$level.yaml"; then
+        echo "prove.sh: the hints need '$key', which $level.yaml lacks" >&2
+        exit 1
+    fi
+    echo "prove.sh: the hints need '$key'"
+done < "$work/in/keys.txt"
 
 sed -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$THREADS|" -e "s|@GOLDEN_X@|$golden_x|" "$here/$level.yaml" > "$work/job.yaml"
 cd "$work"
