@@ -37,10 +37,10 @@ $(BANK_SYNTH)/inputs.sha256: FORCE
 	$(call stamp,$(BANK_RTL) $(BANK_SDC) /opt/signoff/sdc.tcl tools/synth.tcl,$(BANK_SYNTH_COMMAND))
 
 $(BANK_SYNTH)/ucm_bank.v: $(BANK_SYNTH)/inputs.sha256
-	rm -rf $(BANK_SYNTH)/stages
+	rm -rf $(BANK_SYNTH)/stages $(BANK_SYNTH)/hints
 	$(BANK_SYNTH_COMMAND)
 	cp $(BANK_SDC) $(BANK_SYNTH)/
-	@grep -h 'Note: \[FLOW-040\]' $(BANK_SYNTH)/synth.log
+	@$(call synth_headline,$(BANK_SYNTH)/synth.log)
 
 # Synthesis of the top, each tile a black box
 TOP_SYNTH := build/tevel_ucm/synth
@@ -51,10 +51,10 @@ $(TOP_SYNTH)/inputs.sha256: FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_BANK_LIB) $(SYNTH_BANK_LEF) /opt/signoff/sdc.tcl tools/synth.tcl,$(TOP_SYNTH_COMMAND))
 
 $(TOP_SYNTH)/tevel_ucm.v: $(TOP_SYNTH)/inputs.sha256
-	rm -rf $(TOP_SYNTH)/stages
+	rm -rf $(TOP_SYNTH)/stages $(TOP_SYNTH)/hints
 	$(TOP_SYNTH_COMMAND)
 	cp $(TOP_SDC) $(TOP_SYNTH)/
-	@grep -h 'Note: \[FLOW-040\]' $(TOP_SYNTH)/synth.log
+	@$(call synth_headline,$(TOP_SYNTH)/synth.log)
 
 .PHONY: synth synth-bank synth-top synth-record
 synth-bank: $(BANK_SYNTH)/ucm_bank.v
