@@ -404,8 +404,11 @@ Scan
 Every flop but the synchronizers' is a scan flop. The top has sixteen chains,
 which pass through the tiles' own chains, and each tile has one. No chain
 mixes ``clk`` and ``axil_clk``, and none ends on a synchronizer. Clock gates
-are ``ICGx1`` cells behind ``ucm_clock_gate``, with the test enable on
-``scan_en``.
+are ``ICGx1`` cells, behind ``ucm_clock_gate`` where the RTL places them.
+Synthesis also turns every register word with a load enable into gated
+flops, one gate for each 16 bits or fewer (905 gates at the top). The
+layout's scan swap puts the test enable of every gate on ``scan_en``, so
+that every flop shifts.
 
 Sizes and margins
 -----------------
