@@ -83,7 +83,11 @@ def main():
     top, empty = merge(layout, arguments.top, arguments.gds, arguments.allow_empty, block_sizes(arguments.lef))
     if empty:
         sys.exit(f"gds: {len(empty)} cells have no layout in the GDS files: {', '.join(sorted(empty)[:8])}")
-    layout.write(arguments.out)
+    # No timestamps, so that the same layout gives the same file, by which
+    # sign-off finds the tile's own run from the top
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     cells = sum(1 for _ in top.each_inst())
     print(f"gds: {arguments.out}, top cell {top.name}, {cells} instances, {layout.cells()} cells")
 
