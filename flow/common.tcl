@@ -231,3 +231,30 @@ proc check_violations {file} {
     error "the detailed route left $count violations, see $file"
   }
 }
+
+# As check_constrained, but the input ports named in unread, which nothing
+# reads, may stand as unconstrained endpoints. The timer lists such a port
+# once its input delay counts from a reference pin, after the clock tree.
+proc check_constrained_but_unread {unread} {
+  set report ""
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+  puts $report
+  set kept {}
+  set excused 0
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {[lsearch -exact $unread $name] >= 0 && [get_property [get_ports $name] direction] eq "input"} {
+      incr excused
+      continue
+    }
+    lappend kept $line
+  }
+  set rest [join $kept \n]
+  if {[regexp {There are ([0-9]+) unconstrained endpoints} $rest -> listed] && $listed == $excused} {
+    regsub -all -line {^.*There are [0-9]+ unconstrained endpoints\.\s*$} $rest {} rest
+  }
+  if {[regexp -nocase {unconstrained|unclocked|no clock|loop} $rest]} {
+    error "timing setup is incomplete"
+  }
+  puts "timing setup: $excused unread inputs listed as unconstrained endpoints"
+}

@@ -129,21 +129,53 @@ layout-bank: $(BANK_FINAL_GDS) $(BANK_LEF) $(BANK_LIBS) $(BANK_GDS) $(BANK_PICTU
 views-bank: $(BANK_GDS)
 
 # Top
+# Each stage has a stamp with the sha256 of its inputs and its command, and
+# runs again only when that changes. The tile's views are inputs of the
+# floorplan and of every stage that times the top.
+TOP_STAGE_ENV = $(FLOW_ENV) LAYOUT_OPTIONS=tools/layout_top.tcl $(shell $(PNR) -version 2>&1 | head -1)
+TOP_COMMON    := flow/common.tcl tools/layout_top.tcl
+TOP_VIEWS     = $(BANK_LEF) $(BANK_LIBS)
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/tevel_ucm.odb
 TOP_GPLACE    := $(TOP_BUILD)/gplace/tevel_ucm.odb
 TOP_PLACE     := $(TOP_BUILD)/place/tevel_ucm.odb
+TOP_CTS       := $(TOP_BUILD)/cts/tevel_ucm.odb
+TOP_GROUTE    := $(TOP_BUILD)/groute/tevel_ucm.odb
+TOP_ROUTE     := $(TOP_BUILD)/route/tevel_ucm.odb
+TOP_FINAL     := $(TOP_BUILD)/final/tevel_ucm.odb
+TOP_GDS       := $(TOP_BUILD)/final/tevel_ucm.gds
 
-$(TOP_FLOORPLAN): $(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SDC) constraints/tevel_ucm_common.sdc $(BANK_LEF) $(BANK_LIBS) flow/top/floorplan.tcl scripts/scan_swap.tcl $(FLOW_COMMON)
-	@rm -f $@
-	$(call run_stage,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
+# One stage of the top: $(call top_stage,NAME,INPUTS)
+define top_stage
+$(TOP_BUILD)/$(1)/inputs.sha256: $(2) flow/top/$(1).tcl $(TOP_COMMON) FORCE
+	$$(call stamp,$(2) flow/top/$(1).tcl $(TOP_COMMON),$(1) $$(TOP_STAGE_ENV))
 
-$(TOP_GPLACE): $(TOP_FLOORPLAN) flow/top/gplace.tcl scripts/scan_stitch.tcl
-	@rm -f $@
-	$(call run_stage,flow/top/gplace.tcl,$(TOP_BUILD)/gplace/gplace.log)
+$(TOP_BUILD)/$(1)/tevel_ucm.odb: $(TOP_BUILD)/$(1)/inputs.sha256
+	@rm -f $$@
+	$$(call run_stage,flow/top/$(1).tcl,$(TOP_BUILD)/$(1)/$(1).log,LAYOUT_OPTIONS=tools/layout_top.tcl)
+endef
 
-$(TOP_PLACE): $(TOP_GPLACE) flow/top/place.tcl
+$(eval $(call top_stage,floorplan,$(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SDC) constraints/tevel_ucm_common.sdc $(TOP_VIEWS) flow/top/outline.tcl scripts/scan_swap.tcl))
+$(eval $(call top_stage,gplace,$(TOP_FLOORPLAN) $(TOP_VIEWS) scripts/scan_stitch.tcl))
+$(eval $(call top_stage,place,$(TOP_GPLACE) $(TOP_VIEWS)))
+$(eval $(call top_stage,cts,$(TOP_PLACE) $(TOP_VIEWS)))
+$(eval $(call top_stage,groute,$(TOP_CTS) $(TOP_VIEWS)))
+$(eval $(call top_stage,route,$(TOP_GROUTE) $(TOP_VIEWS)))
+$(eval $(call top_stage,final,$(TOP_ROUTE) $(TOP_VIEWS)))
+
+# GDS of the top with the kit's cells and the tile's own GDS
+$(TOP_GDS): $(TOP_FINAL) $(BANK_GDS) flow/top/merge_gds.py
 	@rm -f $@
-	$(call run_stage,flow/top/place.tcl,$(TOP_BUILD)/place/place.log)
+	$(PYTHON_EXE) flow/top/merge_gds.py --def $(TOP_BUILD)/final/tevel_ucm.def --platform $(PLATFORM_DIR) \
+	  --lef $(BANK_LEF) --gds $(BANK_GDS) --out $@ > $(TOP_BUILD)/final/merge_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/final/merge_gds.log; exit 1; }
+
+# Clock insertion and skew over both levels, after the tree and after routing
+TOP_CLOCK_REPORT = $(FLOW_ENV) REPORT_DB=$(1) REPORT_CORNER=$(2) REPORT_FILE=$(3) \
+	$(PNR) -no_init -exit -threads $(FLOW_THREADS) flow/top/clock_report.tcl > $(3:.rpt=.log) 2>&1 \
+	|| { tail -n 20 $(3:.rpt=.log); exit 1; }
+
+$(TOP_BUILD)/cts/clock_%.rpt: $(TOP_CTS) flow/top/clock_report.tcl
+	$(call TOP_CLOCK_REPORT,$(TOP_CTS),$*,$@)
 
 # Pictures
 IMAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR)
@@ -156,7 +188,12 @@ $(TOP_BUILD)/tevel_ucm_placed.png: $(TOP_PLACE) flow/image.tcl
 	$(IMAGE_ENV) IMAGE_LEFS=$(BANK_LEF) IMAGE_DEF=$(TOP_BUILD)/place/tevel_ucm.def IMAGE_PNG=$@ IMAGE_WIDTH=800 \
 	  $(OPENROAD) -no_init -exit -threads 4 flow/image.tcl > $(TOP_BUILD)/image.log 2>&1
 
-.PHONY: floorplan-bank place-bank cts-bank views-bank floorplan-top gplace-top place-top ci-flow layout-images
+$(TOP_BUILD)/tevel_ucm_routed.png: $(TOP_FINAL) flow/image.tcl
+	$(IMAGE_ENV) IMAGE_LEFS=$(BANK_LEF) IMAGE_DEF=$(TOP_BUILD)/final/tevel_ucm.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
+	  $(OPENROAD) -no_init -exit -threads 4 flow/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+.PHONY: floorplan-bank place-bank cts-bank views-bank floorplan-top gplace-top place-top cts-top groute-top route-top \
+	final-top gds-top clock-report-top ci-flow layout-images
 
 floorplan-bank: $(BANK_FLOORPLAN)
 place-bank: $(BANK_PLACE)
@@ -165,6 +202,12 @@ views-bank: $(BANK_LEF) $(BANK_LIBS)
 floorplan-top: $(TOP_FLOORPLAN)
 gplace-top: $(TOP_GPLACE)
 place-top: $(TOP_PLACE)
+cts-top: $(TOP_CTS)
+groute-top: $(TOP_GROUTE)
+route-top: $(TOP_ROUTE)
+final-top: $(TOP_FINAL)
+gds-top: $(TOP_GDS)
+clock-report-top: $(foreach corner,SS TT FF,$(TOP_BUILD)/cts/clock_$(corner).rpt)
 layout-images: $(BANK_BUILD)/ucm_bank_placed.png $(TOP_BUILD)/tevel_ucm_placed.png
 
 # CI: the tile's views, then the top through global placement
@@ -173,4 +216,5 @@ ci-flow: views-bank $(TOP_GPLACE)
 # Outline of the top from the synthesized areas
 .PHONY: layout-outline
 layout-outline: $(BANK_BUILD)/synth/ucm_bank.v $(TOP_BUILD)/synth/tevel_ucm.v
-	python3 flow/outline.py --top $(TOP_BUILD)/synth/summary.tsv --bank $(BANK_BUILD)/synth/summary.tsv --platform $(PLATFORM_DIR)
+	python3 flow/outline.py --top $(TOP_BUILD)/synth/summary.tsv --bank $(BANK_BUILD)/synth/summary.tsv --platform $(PLATFORM_DIR) \
+	  --tcl flow/top/outline.tcl

@@ -14,20 +14,15 @@ read_constraints $::env(TOP_SDC)
 check_constrained
 
 # Outline
-# West region, then ten tiles of 28.08 um in each row; two tile rows of
-# 88.56 um and the channel between them. The west width and the channel
-# height give 48% utilization at 1.6:1 for the synthesized cell areas, as
-# flow/outline.py computes them; the floorplan note derives them. The core
-# keeps 0.432 um at the sides (on both the 0.054 site and the 0.048 M5
-# pitch) and four rows at the top and bottom for the pins.
-set tile_width 28.08
-set tile_height 88.56
-set west_width 112.752
-set channel_height 68.85
+# West region, then ten tiles in each row; two tile rows and the channel
+# between them. flow/outline.py sizes the west region and the channel for
+# 48% utilization at 1.6:1 from the synthesized cell areas, and the
+# floorplan note derives them. The core keeps 0.432 um at the sides (on both
+# the 0.054 site and the 0.048 M5 pitch) and four rows at the top and bottom
+# for the pins.
+source flow/top/outline.tcl
 set core_width [expr {$west_width + 10 * $tile_width}]
 set core_height [expr {2 * $tile_height + $channel_height}]
-set margin_x 0.432
-set margin_y 1.08
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -98,26 +93,48 @@ define_pdn_grid -name tiles -macro -cells ucm_bank -voltage_domains CORE -grid_o
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 2
 pdngen
 
-# The M6 straps end at the west region, so that no strap crosses a tile row.
-# Only the stacks' own pads remain on M6 there.
+# The M6 straps end at the west region, with their vias to M5. Over the
+# tile rows they would block the crossbar's M6 tracks, and in the channel
+# the crossbar needs every horizontal track: there the global route
+# overfilled M6 with the straps in place. The M5 straps reach M8 through the
+# via stacks, which keep only their own pads on M6.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set west_edge [expr {round(($core_x0 + $west_width) * $units)}]
-set tile_bands [list [list $core_y0 $channel_y0] [list $channel_y1 $core_y1]]
+set strap_length [expr {2 * $units}]
 set trimmed 0
 foreach net_name {VDD VSS} {
+  set cut_boxes {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMax] <= $west_edge} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box xMax] <= $west_edge ||
+          [$box xMax] - [$box xMin] < $strap_length} {
         continue
       }
-      foreach band $tile_bands {
-        if {[$box yMin] >= round([lindex $band 0] * $units) && [$box yMax] <= round([lindex $band 1] * $units)} {
-          if {[$box xMin] < $west_edge} {
-            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] $west_edge [$box yMax] STRIPE
-          }
+      if {[$box xMin] < $west_edge} {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] $west_edge [$box yMax] STRIPE
+      }
+      lappend cut_boxes [list [expr {max([$box xMin], $west_edge)}] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMin] < $west_edge} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getTopLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach cut $cut_boxes {
+        lassign $cut x0 y0 x1 y1
+        if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
           odb::dbSBox_destroy $box
-          incr trimmed
           break
         }
       }

@@ -15,7 +15,11 @@ set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Global placement
-global_placement -timing_driven -density 0.6
+# The crossbar's buses run the length of the channel, and at a density of
+# 0.6 the global route overfilled its west half by about 5,700 tracks. A
+# density of 0.4 and a site of room on either side of every cell spread the
+# channel's logic east and leave about a third of that.
+global_placement -timing_driven -density 0.4 -pad_left 1 -pad_right 1
 
 # Scan chains
 # Fifteen chains on clk, each holding one or two tiles' chains whole, and

@@ -15,9 +15,11 @@ set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Repair
+# Legalization keeps the site of room that global placement gave each cell.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 check_macros

@@ -1,0 +1,50 @@
+# tevel_ucm global route, its congestion map and the timing on its wires
+
+source flow/common.tcl
+set build_dir $::env(TOP_BUILD)
+set stage_dir $build_dir/groute
+file mkdir $stage_dir
+set bank_views $::env(BANK_BUILD)/views
+
+read_platform {SS FF}
+read_lef $bank_views/ucm_bank.lef
+read_liberty -corner SS $bank_views/ucm_bank_SS.lib
+read_liberty -corner FF $bank_views/ucm_bank_FF.lib
+read_db $build_dir/cts/tevel_ucm.odb
+read_wire_values
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+
+# Layers
+# Signals and clocks on M2 to M7, with M8 and M9 left to the supply mesh.
+# The tiles block M1 to M5 over their whole area, so the top crosses the
+# tile rows on M6 and M7 alone.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global route
+# The route stops on overflow; the congestion report is written either way.
+global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
+
+# Repair on the routes' wires
+# The routes are updated where repair moved or added cells. Hold keeps a
+# margin for the tiles' routed views.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -verbose
+write_guides $stage_dir/tevel_ucm.guide
+check_placement -verbose
+check_macros
+check_supplies 0
+
+estimate_parasitics -global_routing
+report_clock_skew > $stage_dir/skew.rpt
+report_stage_timing $stage_dir/timing.rpt
+write_stage $stage_dir tevel_ucm
