@@ -215,10 +215,11 @@ bits    field           meaning
 33:32   kind            0 none, 1 domain, 2 path
 39:34   labels          ``m`` of the domain winner, or 0
 42:40   depth           ``d`` of the path winner, or 0
-43      stash           the domain winner was found in the stash
+43      stash           the domain winner is a stash entry (not the engine's
+                        entry in flight)
 47:44   error           error code, 0 for a good request
 53:48   total labels    labels in the hostname, or 0 on an error
-56:54   segments        path prefixes found, 0 to 4
+56:54   segments        prefixes in the path, 0 to 4, or 0 on an error
 60:57   flags           bits 63 to 60 of the domain winner's entry, or 0
 63:61   zero
 ======  ==============  ======================================================
@@ -334,6 +335,11 @@ stash, then each earlier victim is written over the slot of the victim
 copied before it, and last the new key over the first victim. Dependent writes are at least ``MOVE_GAP`` cycles apart, and from the
 first write of a move until ``MOVE_GAP`` cycles after its last, the entry
 being moved is the engine's entry in flight.
+
+**Counts and order.** Each victim moved counts one kick-out, so ``RESULT``
+shows at most ``KICK_LIMIT`` (8). A new stash entry takes the lowest free
+index. A command that the engine has not yet taken when ``rst_n`` is asserted
+is dropped and reads as aborted, like one in progress.
 
 **Delete.** The engine reads both buckets and compares the stash, clears the
 slot or stash entry (deleted) or reports not found, and then drains the
