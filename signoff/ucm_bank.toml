@@ -42,3 +42,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL ties scan_out low"
+
+# Tile testbench
+# The top's testbench reaches one tile only through the crossbar, which takes
+# a response only from the bank it selected, so it cannot see a tile answer
+# out of turn. This testbench checks every output of the tile in every cycle.
+[[extra_bench]]
+top = "ucm_bank_tb"
+files = ["tb/ucm_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
