@@ -3,10 +3,11 @@ bank-1: the tile from placement to GDS
 
 The first full layout of ``ucm_bank``, from the synthesized netlist to a GDS,
 its views for the top, and a whole sign-off run. The flow is ``make
-layout-bank`` at commit df49b5d (the layout itself is unchanged since
+layout-bank`` at commit 60a3eed (the layout itself is unchanged since
 6637cfa), on 4 threads, and takes about 40 s. Sign-off ran as ``signoff run
-signoff/ucm_bank.toml --out build/signoff_runs/bank -j 4 --record`` in 16
-minutes. Figures per stage are in ``runs/runs.csv``.
+signoff/ucm_bank.toml --out build/signoff_runs/bank -j 4 --record`` in 19
+minutes, on a clean export of that commit with the same build folder, and
+ends ``SIGNOFF OPEN``. Figures per stage are in ``runs/runs.csv``.
 
 Stages
 ------
@@ -113,8 +114,9 @@ its LEF pins), DRC (no marker beyond the 4,468 in the nine rules that stock
 blocks break too, 2,700 of them ``V4.M5.AUX.2`` in the grid's via arrays),
 equivalence of the routed netlist, setup and hold in both modes at SS, TT
 and FF, clocks (port registers within 3.4 ps of the mean, clock slew
-25 ps), electrical limits and port buffers, power (6.22 mW, 5.83 of it the
-SRAM with its 3 mW) and IR drop (0.37% against the tile's 1%).
+25 ps), electrical limits and port buffers, power (6.23 mW, 5.83 of it the
+SRAM with its 3 mW) and IR drop (0.37% against the tile's 1%). The bench,
+the netlist simulations and the RTL checks passed too.
 
 ::
 
@@ -124,11 +126,15 @@ SRAM with its 3 mW) and IR drop (0.37% against the tile's 1%).
     PASS  drc          3 of 3 items passed
             note: 4468 markers lie in 9 rules that stock blocks break too, and are not judged
     PASS  ir           2 of 2 items passed
-    figures: ... cell_area_um2=232.51 wire_length_um=16929 power_mw=6.2203 period_ns=1
+    OPEN  mutants      1 of 2 items passed
+    figures: ... cell_area_um2=232.51 wire_length_um=16929 power_mw=6.2271 period_ns=1
              setup_slack_ns=0.045051 hold_slack_ns=0.009393
+    SIGNOFF OPEN ucm_bank (not signed off): 25 passed; open: mutants
 
-The run wrote its figures to ``runs/signoff.csv``. What failed is outside the
-layout; see the end of this record.
+The run wrote its figures to ``runs/signoff.csv``. The GDS is written
+without timestamps, so the same layout gives the same file, by whose digest
+the top's sign-off finds this run. The lock check had nothing to compare in
+the export and was not run there; it passed in the work tree.
 
 Failed or not checked
 ---------------------
@@ -138,7 +144,7 @@ result stage's outstanding-count assertion fired at 1 ns from a random or
 all-ones power-up, with the tile's RTL in place of its netlist too, because
 the bench's ``rst_n`` started low and the asynchronously reset synchronizers
 never saw an edge. The bench now drops its resets just after time zero, and
-on commit e405cb4 ``bench`` and ``gatesim`` (24 runs, synthesized and routed
+at commit 60a3eed ``bench`` and ``gatesim`` (24 runs, synthesized and routed
 netlists) pass on this layout.
 
 ``mutants`` fails: 25 of 30 mutants of the tile are caught (83.3%, 85%

@@ -7,7 +7,7 @@ ucm_bank,excepted_endpoints,0
 ucm_bank,exceptions,2
 ucm_bank,hold_slack_ns,0.009393
 ucm_bank,period_ns,1
-ucm_bank,power_mw,6.22027
+ucm_bank,power_mw,6.22713
 ucm_bank,setup_slack_ns,0.045051
 ucm_bank,synth_cells,902
 ucm_bank,timed_endpoints,2017
