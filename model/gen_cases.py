@@ -393,13 +393,25 @@ def run_banks():
         name, k = one_label(lambda k, b=b: bank(k["bucket0"]) == b)
         run.insert_name(name, 0x100 + b, rnd.choice([0, um.FLAG_SPARE]), prefill=True)
         names.append(name)
-    # A hit through bucket 1 in every domain bank: bucket 0 is filled first
+    # A hit through bucket 1 in every domain bank: bucket 0 is filled first.
+    # Row reads of each bank's full rows check that the second write merged
+    # into the row that the engine read.
+    full_rows = []
     for b in range(16):
         name, k = one_label(lambda k, b=b: bank(k["bucket1"]) == b)
         for _ in range(2):
             run.insert(rnd.getrandbits(44), k["bucket0"], rnd.randint(1, 0xFFFF), prefill=True)
         run.insert_name(name, 0x200 + b, 0, prefill=True)
         names.append(name)
+        full_rows.append(k["bucket0"])
+    for b in range(16):
+        name, k = one_label(lambda k, b=b: bank(k["bucket0"]) == b and k["bucket0"] not in full_rows)
+        run.insert(rnd.getrandbits(44), k["bucket0"], rnd.randint(1, 0xFFFF), prefill=True)
+        run.insert_name(name, 0x700 + b, 0, prefill=True)
+        names.append(name)
+        full_rows.append(k["bucket0"])
+    for bucket in full_rows:
+        run.read_row(bucket, prefill=True)
     # A winner found through bucket 1 on every lane, and in the second pass
     lane_names = []
     for m in list(range(1, 9)) + [9, 12, 16]:
@@ -444,6 +456,13 @@ def run_banks():
     for name in lane_names:
         run.request(name, "")
         run.request("x." + name, "/a")
+    # A name of each label count up to LANES, looked up twice, the second
+    # time isolated. Every requester then takes its last result again, so the
+    # second lookups all take one number of cycles.
+    for m in range(1, um.LANES + 1):
+        name = ".".join(make_label(rnd, 2, 5).replace("-", "r").replace("_", "u") for _ in range(m))
+        run.request(name, "")
+        run.request(name, "", isolated=True, latency_class=2)
     run.finish()
     return run
 
