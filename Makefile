@@ -112,3 +112,8 @@ early-top: $(TOP_SYNTH)/tevel_ucm.v
 .PHONY: clean
 clean::
 	rm -rf $(BANK_SYNTH) $(TOP_SYNTH) build/eqcheck build/lint build/signoff_early_bank build/signoff_early_top
+
+# The landing check that CI runs (see README)
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh

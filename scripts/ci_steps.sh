@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Steps of the landing check, each counted once; the closing line gives the counts
+set -euo pipefail
+cd "$(dirname "$0")/.."
+threads=8
+
+# Each step counts once. Long sign-off runs go in the background beside the
+# layout and the equivalence check, and are counted when they are joined.
+passed=0
+failed=0
+failures=()
+declare -A running=()
+trap 'for entry in "${running[@]}"; do kill "${entry%% *}" 2>/dev/null || true; done' INT TERM
+
+count() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "==== $name: passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAILED (exit $status) after $seconds s"
+  fi
+}
+
+step() {
+  local name=$1 minutes=$2 status=0 start=$SECONDS
+  shift 2
+  echo
+  echo "==== $name"
+  timeout --kill-after=60 "$((minutes * 60))" "$@" || status=$?
+  count "$name" "$status" "$((SECONDS - start))"
+}
+
+start() {
+  local name=$1 minutes=$2
+  shift 2
+  local log
+  log="build/ci/$(tr -c 'a-zA-Z0-9\n' '_' <<< "$name" | tr -s '_').log"
+  echo
+  echo "==== $name: started in the background (log $log)"
+  timeout --kill-after=60 "$((minutes * 60))" "$@" > "$log" 2>&1 &
+  running[$name]="$! $SECONDS $log"
+}
+
+finish() {
+  local name=$1 status=0
+  local pid started log
+  read -r pid started log <<< "${running[$name]}"
+  wait "$pid" || status=$?
+  echo
+  echo "==== $name"
+  cat "$log"
+  count "$name" "$status" "$((SECONDS - started))"
+}
+
+step "own checks fail their bad inputs" 5 \
+  python3 scripts/test_own_checks.py
+
+start "sign-off design, bench, coverage and mutants, top" 45 \
+  signoff run signoff/tevel_ucm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_top
+
+start "sign-off design, bench and mutants, tile" 45 \
+  signoff run signoff/ucm_bank.toml --only lock,design,bench,mutants -j 3 --out build/signoff_runs/ci_bank
+
+step "layout through global placement of the top" 60 \
+  make ci-flow FLOW_THREADS="$threads"
+
+start "early sign-off, top" 30 \
+  signoff run signoff/tevel_ucm.toml --early build/tevel_ucm/gplace/tevel_ucm.def -j 6 --out build/signoff_runs/ci_early_top
+
+step "equivalence of the placed top with the RTL" 30 \
+  make eqcheck
+
+step "early sign-off, tile" 15 \
+  signoff run signoff/ucm_bank.toml --early build/ucm_bank/place/ucm_bank.def -j 4 --out build/signoff_runs/ci_early_bank
+
+step "floorplan and scan, tile" 5 \
+  python3 scripts/check_floorplan.py tile
+
+step "floorplan and scan, top" 5 \
+  python3 scripts/check_floorplan.py top
+
+step "Vt mix" 5 \
+  python3 scripts/check_vt_mix.py
+
+step "outline" 5 \
+  python3 scripts/check_outline.py
+
+finish "sign-off design, bench, coverage and mutants, top"
+finish "sign-off design, bench and mutants, tile"
+finish "early sign-off, top"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
