@@ -170,12 +170,16 @@ $(TOP_GDS): $(TOP_FINAL) $(BANK_GDS) flow/top/merge_gds.py
 	  || { tail -n 20 $(TOP_BUILD)/final/merge_gds.log; exit 1; }
 
 # Clock insertion and skew over both levels, after the tree and after routing
-TOP_CLOCK_REPORT = $(FLOW_ENV) REPORT_DB=$(1) REPORT_CORNER=$(2) REPORT_FILE=$(3) \
+# $(call TOP_CLOCK_REPORT,DATABASE,CORNER,REPORT[,SPEF])
+TOP_CLOCK_REPORT = $(FLOW_ENV) REPORT_DB=$(1) REPORT_CORNER=$(2) REPORT_FILE=$(3) $(if $(4),REPORT_SPEF=$(4)) \
 	$(PNR) -no_init -exit -threads $(FLOW_THREADS) flow/top/clock_report.tcl > $(3:.rpt=.log) 2>&1 \
 	|| { tail -n 20 $(3:.rpt=.log); exit 1; }
 
 $(TOP_BUILD)/cts/clock_%.rpt: $(TOP_CTS) flow/top/clock_report.tcl
 	$(call TOP_CLOCK_REPORT,$(TOP_CTS),$*,$@)
+
+$(TOP_BUILD)/final/clock_%.rpt: $(TOP_FINAL) flow/top/clock_report.tcl
+	$(call TOP_CLOCK_REPORT,$(TOP_FINAL),$*,$@,$(TOP_BUILD)/final/tevel_ucm.spef)
 
 # Pictures
 IMAGE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR)
@@ -207,7 +211,7 @@ groute-top: $(TOP_GROUTE)
 route-top: $(TOP_ROUTE)
 final-top: $(TOP_FINAL)
 gds-top: $(TOP_GDS)
-clock-report-top: $(foreach corner,SS TT FF,$(TOP_BUILD)/cts/clock_$(corner).rpt)
+clock-report-top: $(foreach stage,cts final,$(foreach corner,SS TT FF,$(TOP_BUILD)/$(stage)/clock_$(corner).rpt))
 layout-images: $(BANK_BUILD)/ucm_bank_placed.png $(TOP_BUILD)/tevel_ucm_placed.png
 
 # CI: the tile's views, then the top through global placement

@@ -102,7 +102,8 @@ lappend lines ""
 
 # Port registers
 # Registers reached from a data input, or reaching an output, through at
-# most ten levels of logic; the clock, reset and scan ports are left out.
+# most 24 levels of logic and hold buffers; the clock, reset and scan ports
+# are left out.
 proc port_registers {pattern direction} {
   set block [ord::get_db_block]
   set found {}
@@ -113,7 +114,7 @@ proc port_registers {pattern direction} {
       lappend nets [$bterm getNet]
     }
   }
-  for {set depth 0} {$depth < 10 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -156,7 +157,7 @@ foreach clock [all_clocks] {
   set top {}
   set top_middle {}
   set ports {}
-  set gates 0
+  set slew 0.0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
@@ -164,9 +165,9 @@ foreach clock [all_clocks] {
       continue
     }
     if {[string match ICG* $master]} {
-      incr gates
       continue
     }
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
     set late [arrival $pin max]
     set middle [expr {($late + [arrival $pin min]) / 2.0}]
     lappend top $late
@@ -182,6 +183,7 @@ foreach clock [all_clocks] {
     if {[lsearch -exact [lmap one [get_property $pin clocks] {get_name $one}] $clock_name] < 0} {
       continue
     }
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
     set at [arrival $pin max]
     lappend tile_pins $at
     lappend tiles [expr {$at + [table_value [dict get $tables max] [get_property $pin slew_max_rise]]}]
@@ -189,8 +191,12 @@ foreach clock [all_clocks] {
   if {![llength $top] && ![llength $tiles]} {
     error "clock report: $clock_name reaches no register"
   }
-  if {[tcl::mathfunc::max {*}$top] == 0.0} {
-    error "clock report: $clock_name has no tree, every register is clocked at 0 ps"
+  foreach source [get_property $clock sources] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $source] -filter "direction == input"] {
+      if {[get_property $load is_register_clock]} {
+        error "clock report: $clock_name has no tree, its port drives [get_full_name $load]"
+      }
+    }
   }
 
   set all [concat $top $tiles]
@@ -211,7 +217,7 @@ foreach clock [all_clocks] {
     lassign [statistics $top] -> -> top_mean
     lappend lines [format "  tile registers against top registers: %+.1f ps on the mean" [expr {$tile_mean - $top_mean}]]
   }
-  lappend lines "  clock gates: $gates, not counted as registers"
+  lappend lines [format "  largest slew at a register or tile clock pin: %.1f ps" $slew]
 
   # Port registers against the mean of the clock's own registers, each
   # midway between its early and late arrival as the port budgets take it

@@ -17,16 +17,19 @@ read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # Fill
-# Every row is filled with plain fillers; decap cells put in after the route
-# could break spacing to its wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every row is filled with plain fillers of each threshold, next to cells of
+# their own implant; decap cells put in after the route could break spacing
+# to its wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 check_supplies
 
 # The database and DEF are written ahead of extraction, which drops the
-# router's patches
-write_stage $stage_dir tevel_ucm
+# router's patches. The netlist leaves out the taps and fillers.
+write_db $stage_dir/tevel_ucm.odb
+write_def $stage_dir/tevel_ucm.def
+write_verilog -remove_cells {TAPCELL_* FILLER*} $stage_dir/tevel_ucm.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

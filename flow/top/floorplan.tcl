@@ -62,7 +62,11 @@ set scan_exclude {*sync*}
 source scripts/scan_swap.tcl
 
 # Rows and taps
-cut_rows -halo_width_x 0.54 -halo_width_y 0.54
+# Each tile has its 217 ports in 28 um of its channel edge. The rows stop
+# six rows short of that edge, so that the wires into the ports do not
+# compete with cells for the tracks there; the tiles abut each other and
+# the core's edges elsewhere.
+cut_rows -halo_width_x 0.54 -halo_width_y 1.62
 place_row_taps TAPCELL_ASAP7_75t_L 25
 
 # Power grid
@@ -142,6 +146,59 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "grid: $trimmed M6 straps cut back to the west region"
+
+# The M5 straps in the channel stop 1.08 um short of the tile rows, inside
+# the rows' keep-out. Run to the tile edge, they took the M5 tracks above
+# about ten ports of every tile, which the router then reached from M6 with
+# pads too close to their neighbours' to pass the end-of-line rules.
+set keep_out [expr {round(1.08 * $units)}]
+set low_end [expr {round($channel_y0 * $units)}]
+set high_end [expr {round($channel_y1 * $units)}]
+set shortened 0
+foreach net_name {VDD VSS} {
+  set cut_boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box xMin] < $west_edge ||
+          [$box yMax] <= $low_end || [$box yMin] >= $high_end} {
+        continue
+      }
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if {$y0 < $low_end + $keep_out} {
+        lappend cut_boxes [list [$box xMin] $y0 [$box xMax] [expr {$low_end + $keep_out}]]
+        set y0 [expr {$low_end + $keep_out}]
+      }
+      if {$y1 > $high_end - $keep_out} {
+        lappend cut_boxes [list [$box xMin] [expr {$high_end - $keep_out}] [$box xMax] $y1]
+        set y1 [expr {$high_end - $keep_out}]
+      }
+      if {$y0 == [$box yMin] && $y1 == [$box yMax]} {
+        continue
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1 STRIPE
+      odb::dbSBox_destroy $box
+      incr shortened
+    }
+  }
+  # The via stacks on the cut ends go too, with their pads on M6 and M7
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && ([[$box getTechLayer] getName] ni {M6 M7} ||
+                            max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) >= $strap_length)} {
+        continue
+      }
+      foreach cut $cut_boxes {
+        lassign $cut x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+puts "grid: $shortened M5 straps shortened at the tile rows"
 check_supplies
 
 # Pins

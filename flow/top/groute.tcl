@@ -29,13 +29,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
 
 # Repair on the routes' wires
-# The routes are updated where repair moved or added cells. Hold keeps a
-# margin for the tiles' routed views.
+# The routes are updated where repair moved or added cells. The tiles'
+# views are those of the routed tile, so hold keeps a small margin only.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -verbose
