@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/flow.mk
+-include checks.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:

@@ -179,3 +179,60 @@ What is not checked
   of an aborted command.
 - A command written just before ``rst_n`` that the engine has not yet taken.
 - Scan: ``scan_en`` and ``scan_in`` are held at 0.
+
+Own checks beyond sign-off
+--------------------------
+
+Sign-off does not trace scan chains, and its testbenches start every run
+with a reset, so two checks of our own cover what it leaves out. Both run
+in the simulator with ``make check-scan`` and ``make check-reset``, and each
+has a bad case (``make check-scan-bad``, ``make check-reset-bad``) that passes
+only when its check fails.
+
+**Scan shift.** The top's latest netlist (``final``, else ``gplace``) runs
+with the tile's netlist in all twenty tile instances, the SRAM model and the
+kit's functional cell models, from an unknown state. The kit ships RVT
+models only, so the check writes a copy under ``build/checks`` with each
+model renamed for the LVT and SLVT cells, and gives each flop 20 ps from
+clock to output so that no flop behind a deeper clock branch takes its
+neighbour's new value. ``ICGx1_ASAP7_75t_L`` has a latch model of our own in
+``tests/scan``. With ``scan_en`` at 1 and both clocks at the 10 ns shift
+period, each ``scan_in`` takes its own 31-bit pseudo-random stream for twice
+the longest chain plus 200 cycles. The check then looks for the first offset
+at which ``scan_out`` repeats its input, straight or inverted, over every
+later cycle. That offset must equal the length in the stitch report, and the
+polarity must follow the length's parity, since each ``SDFH`` inverts. The
+scan flops counted in each netlist must also match the stitch report (16,732
+at the top, 388 in the tile).
+
+=====================  ==========  ======  ======  =========  =======
+chains                 clock       tiles   length  inverted   result
+=====================  ==========  ======  ======  =========  =======
+0                      axil_clk    0       339     yes        pass
+1, 2, 4, 5             clk         2       1,610   no         pass
+3                      clk         2       1,611   yes        pass
+6, 7, 9 to 12, 14, 15  clk         1       1,610   no         pass
+8, 13                  clk         1       1,611   yes        pass
+=====================  ==========  ======  ======  =========  =======
+
+The bad case bypasses one scan flop of the top's netlist (its neighbour's
+``SI`` takes the bypassed flop's own input), and the check then fails chain
+12 at 1,609 against 1,610.
+
+**Unknowns after reset.** The RTL runs in four states with every register
+unknown. Both resets fall just after time zero and are held for exactly two
+cycles of ``axil_clk``, the minimum of the specification. After that, on
+every cycle of ``clk``, ``req_tready``, ``res_tvalid``, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and
+``s_axil_rvalid`` must be known, and ``s_axil_bresp`` and ``s_axil_rresp``
+whenever their valid is set. A register write and a read follow each reset,
+so that both responses are seen. Then ``rst_n`` alone and ``axil_rst_n``
+alone are applied in turn, each with a read response left waiting on
+``rready``. Every phase checks about 320 cycles and saw no unknown output.
+The bad case takes the reset of ``s_axil_bvalid`` out of a copy of the
+register file, and every phase then fails on ``s_axil_bvalid``.
+
+Not checked here: capture (``scan_en`` low between shifts) and any test
+pattern, the netlist at its real delays, a reset alone from an unknown state
+(the other domain's outputs are then rightly unknown), a reset with a request
+in flight, and ``res_tdata`` and ``s_axil_rdata``.

@@ -1,0 +1,48 @@
+# Own checks beyond sign-off: scan shift on the laid-out netlists, unknown
+# outputs after reset on the RTL. Included by the Makefile.
+
+CHECKS_BUILD := build/checks
+CHECK_SIMULATE := tools/simulate.sh
+CHECK_MODELS := --model tests/scan/ICGx1_ASAP7_75t_L.v --model tb/fakeram_256x128.sv
+
+# Scan shift
+# The latest netlist of each level; the stitch reports come from the stages
+# that stitch, since later stages only add buffers on the chains.
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/final/tevel_ucm.v) $(TOP_BUILD)/gplace/tevel_ucm.v)
+SCAN_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_BUILD)/final/ucm_bank.v) $(BANK_BUILD)/views/ucm_bank.v)
+SCAN_TOP_STITCH := $(TOP_BUILD)/gplace/gplace.log
+SCAN_BANK_STITCH := $(BANK_BUILD)/place/place.log
+
+# $(call scan_shift,TOP_NETLIST,BUILD)
+scan_shift = python3 scripts/check_scan_shift.py --top-netlist $(1) --bank-netlist $(SCAN_BANK_NETLIST) \
+	--stitch-log $(SCAN_TOP_STITCH) --bank-stitch-log $(SCAN_BANK_STITCH) \
+	--kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(CHECK_MODELS) \
+	--bench tests/scan/scan_shift_tb.sv --simulate $(CHECK_SIMULATE) --build $(2)
+
+# Reset
+# $(call reset_x,RTL,BUILD)
+reset_x = python3 scripts/check_reset_x.py --rtl $(1) $(CHECK_MODELS) \
+	--bench tests/scan/reset_x_tb.sv --simulate $(CHECK_SIMULATE) --build $(2)
+
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad checks
+check-scan:
+	$(call scan_shift,$(SCAN_TOP_NETLIST),$(CHECKS_BUILD)/scan)
+
+# Each bad case passes only when its check fails
+check-scan-bad:
+	@mkdir -p $(CHECKS_BUILD)/bad_scan
+	python3 tests/cases/bad_scan/make_bad_netlist.py $(SCAN_TOP_NETLIST) $(CHECKS_BUILD)/bad_scan/tevel_ucm.v
+	@if $(call scan_shift,$(CHECKS_BUILD)/bad_scan/tevel_ucm.v,$(CHECKS_BUILD)/bad_scan); then \
+	  echo "check-scan-bad: the check passed a broken chain"; exit 1; \
+	else echo "check-scan-bad: the broken chain was caught"; fi
+
+check-reset:
+	$(call reset_x,$(TOP_RTL),$(CHECKS_BUILD)/reset)
+
+check-reset-bad:
+	python3 tests/cases/bad_reset/make_bad_rtl.py rtl $(CHECKS_BUILD)/bad_reset/rtl
+	@if $(call reset_x,$(patsubst rtl/%,$(CHECKS_BUILD)/bad_reset/rtl/%,$(TOP_RTL)),$(CHECKS_BUILD)/bad_reset); then \
+	  echo "check-reset-bad: the check passed an unreset flop"; exit 1; \
+	else echo "check-reset-bad: the unreset flop was caught"; fi
+
+checks: check-scan check-scan-bad check-reset check-reset-bad
