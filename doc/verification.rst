@@ -64,7 +64,12 @@ the same number of cycles from the transfer of their last beat to
 it is found through bucket 0 or bucket 1, and when it misses. All isolated
 lookups with four path prefixes likewise take one number of cycles, whichever
 of the four path banks holds the hit. A bank that took longer would show as
-a different count. The run prints both numbers.
+a different count. A name looked up a second time, isolated, is answered from
+every requester's last result without a bank cycle, so such repeats take one
+number of cycles too, whatever the name's label count up to ``LANES``, and
+fewer than a fresh lookup (17 against 21 on the current RTL). A requester
+that probed again would show as a longer count for the names whose lanes
+reach it. The run prints the three numbers.
 
 Runs
 ----
@@ -77,10 +82,13 @@ run              what it checks
                  while inserts, updates, deletes, path inserts and row reads run
                  over AXI4-Lite.
 ``banks``        A hit through bucket 0 and one through bucket 1 in each of the
-                 sixteen domain banks, a hit in each of the four path banks,
-                 and misses, first isolated under the latency rule above, then
-                 back to back. Then a winner found through bucket 1 on each of
-                 the lanes and in a second pass.
+                 sixteen domain banks, a hit in slot 1 of bucket 0 in each, a
+                 hit in each of the four path banks, and misses, first isolated
+                 under the latency rule above, then back to back. Every row
+                 that holds two entries is read back, so a write that merged
+                 into anything but the row that the engine read shows. Then a
+                 winner found through bucket 1 on each of the lanes and in a
+                 second pass, and the isolated repeats of the latency rule.
 ``conflict``     Names whose three suffixes put all six probes of a slot on one
                  bank, and six-label names whose six bucket-0 probes share a
                  bank, back to back, alternated and repeated.
@@ -153,6 +161,45 @@ with one fault planted at a time: a stash bit stuck at 0 failed the ``stash``
 run, kick-out victims always taken from slot 0 failed the ``kickout`` run on
 ``RESULT``, the stash count and a row read, and ``req_tready`` high during
 the table clear failed every run.
+
+Tile testbench
+--------------
+
+The top's testbench reaches a tile only through the crossbar, which takes a
+response only from the bank that it selected three cycles earlier, so a tile
+that answers out of turn or sets a field of an idle output is not seen there.
+``tb/ucm_bank_tb.sv`` therefore tests ``ucm_bank`` alone, with the SRAM model
+``tb/fakeram_256x128.sv``. It is a second testbench of the tile's sign-off
+configuration, run with ``+seed=1``, ``+seed=2`` and ``+seed=3``.
+
+The testbench drives the tile as the top does. After reset it clears every
+row, then fills a small set of rows through reads and writes, and then sends
+random probes, reads, writes, clears and idle cycles. Every write of a row
+follows a read of that row by at least two cycles, with only probes and idle
+cycles between them, as the insert engine does. Signatures come from a pool
+of twelve, so probes often hit and a row can hold one signature in both
+slots. Idle cycles carry random values on every input except ``req_valid``.
+About once in 340 cycles ``rst_n`` falls for one to three cycles in the
+middle of this traffic.
+
+A cycle model of the tile follows every request and checks every output in
+every cycle:
+
+- A probe or read at the ports in cycle ``k`` is answered in cycle ``k+3``
+  with ``resp_valid`` set. The hit is the valid entry with an equal
+  signature, slot 0 winning when both slots hit, and ``resp_slot``,
+  ``resp_category`` and ``resp_flags`` are those of the winner.
+- A read also sets ``rb_valid`` in that cycle, with ``rb_hit``,
+  ``rb_hit_slot`` (the winner's slot), ``rb_used`` (the valid flags of
+  slots 1 and 0) and ``rb_entry`` (the entry of ``req_slot``), and loads the
+  row that the next write merges its entry into.
+- In every other cycle all of ``resp_*`` and ``rb_*`` are zero, and
+  ``scan_out`` is always zero.
+- A request is answered only when ``rst_n`` is high in its own cycle and in
+  the next. A write or clear taken with ``rst_n`` high changes the row.
+
+The run fails unless it has seen hits in each slot, a hit in both slots and
+at least one reset. Each seed runs 20,000 cycles in well under a second.
 
 Readings of the specification
 -----------------------------
