@@ -210,6 +210,13 @@ read-back (cycle 3). A read also loads the row register, and a write writes
 the row register with ``req_slot`` replaced by ``wr_entry``. A clear writes
 zeros.
 
+A request at the ports in cycle k is answered in cycle k+3 when ``rst_n`` is
+high in cycles k and k+1. Otherwise, and in every cycle without a response,
+each ``resp_*`` and ``rb_*`` output is zero. A write or clear changes the row,
+and a read loads the row register, only when ``rst_n`` is high in its own
+cycle. When both slots hit, slot 0 wins and ``resp_slot`` and ``rb_hit_slot``
+give it.
+
 Engine and arbiters
 -------------------
 
