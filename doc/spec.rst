@@ -420,26 +420,28 @@ Sizes and margins
 -----------------
 
 **Outline.** The core holds the standard cells of both levels and the twenty
-SRAMs at a starting utilization of 48%, with a side ratio of 1.6:1:
+SRAMs at a starting utilization of 48%, with a side ratio of 1.6:1. The cell
+areas are those of the second synthesis (six lanes, clock gating), before
+scan, taps and repair:
 
 =========================================== ============
 item                                        area (um2)
 =========================================== ============
+cells of the top                            11,513
+cells of the tiles, 20 x 167.8              3,356
 SRAMs, 20 x 16.72 x 84.0 um                 28,090
-standard cells of the top and the tiles     6,500 (estimate)
-total                                       34,590
-core, total / 0.48                          72,060
+total                                       42,958
+core, total / 0.48                          89,497
 =========================================== ============
 
-A core of 72,060 um2 at 1.6:1 is 340 um wide and 212 um high. The height is
-two tile rows and the channel (88 + 36 + 88 um) and the width is the west
-region and ten tiles (60 + 10 x 28 um). The cell area is the plan's estimate
-and is replaced by the synthesized area of the top and the twenty tiles
-before the outline is frozen. Each 1,000 um2 of cells adds about 2,080 um2 of
-core, or about 4 um of width and 3 um of height. Note that the estimate is
-likely low. The tile's 388 flops alone take 141 um2 as ``SDFHx1`` cells, or
-2,830 um2 for twenty tiles, which leaves less than 3,700 um2 for the whole
-top.
+A core of 89,497 um2 at 1.6:1 is 378.4 um wide and 236.5 um high. Rounded to
+the rows and tracks, the core is 378.432 x 236.52 um (48.0%, 1.600:1) and
+the die 379.296 x 238.68 um. This outline was frozen with the RTL. The height
+is two tile rows and the channel (2 x 88.56 + 59.40 um) and the width is the
+west region and ten tiles (97.632 + 10 x 28.08 um). The plan's estimate of
+6,500 um2 of cells had given 340 x 212 um. Each 1,000 um2 of cells adds
+about 2,080 um2 of core. The floorplan note (tevel-ucm floorplan) gives the
+placement of every region.
 
 **Bank tile.** The SRAM is 16.72 x 84.0 um. It blocks M1 to M4 over its whole
 area and has all its pins on one long edge, on M4, so the tile's logic sits
@@ -463,9 +465,10 @@ pin access on M3 and for the supply straps on M5. The tile is then about
 short edge that faces the channel. It draws nothing above M5, so the top can
 route M6 and M7 across it.
 
-**Channel.** The core height less two tile rows leaves 212 - 2 x 88 = 36 um.
-Across that height M4 (48 nm) gives 750 horizontal tracks and M6 (64 nm)
-gives 562. The busiest cut is next to the crossbar's centre, where the wires
+**Channel.** The plan's core height less two tile rows left 212 - 2 x 88 =
+36 um, and the frozen outline leaves 59.4 um. Across the planned 36 um M4
+(48 nm) gives 750 horizontal tracks and M6 (64 nm) gives 562, and the frozen
+channel has 1.65 times that. The busiest cut is next to the crossbar's centre, where the wires
 of eight domain tiles pass (four of each row). Each tile has 56 request bits
 (valid, operation, row, signature and slot) and 23 response bits, 632 in all,
 and the engine's write data and read-back buses add 133, so about 765 wires
