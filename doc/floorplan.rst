@@ -6,59 +6,65 @@ bank tiles. The tiles stand in two rows of ten with their ports facing a
 central channel. Requests enter at the west edge into the west region, where
 the capture flops, the normalizer and the lanes sit. The requesters, the
 crossbar and the result logic fill the channel, and results leave at the
-east end of the channel. Every size below comes from the trial synthesis of
-both levels and is recomputed by ``flow/outline.py`` whenever the cell areas
-change, until the outline is frozen.
+east end of the channel. The outline below is frozen. ``flow/outline.py``
+computed it from the synthesized areas of synth-2 and wrote its sizes to
+``flow/top/outline.tcl``, which the floorplan reads.
 
 ::
 
-                north: s_axil_*, axil_clk, axil_rst_n (x < 113.2)
+                north: s_axil_*, axil_clk, axil_rst_n (x < 98.1)
      +-----------+----------------------------------------+-------------+
-     |           | D0   D1   D2   D3   D4   D5   D6   D7  | P0    P1    |  y 158.49
-     |  west     |  (R0, ports on the south edge)         |             |  to 247.05
+     |           | D0   D1   D2   D3   D4   D5   D6   D7  | P0    P1    |  y 149.04
+     |  west     |  (R0, ports on the south edge)         |             |  to 237.60
      |  region   +----------------------------------------+-------------+
  req |  req_in,  |            central channel             |  result,    | res
  --> |  normal-  |  requesters, arbiters, resolve, engine |  path probe | -->
      |  izer,    |                                        |             |  y 89.64
-     |  lanes    +----------------------------------------+-------------+  to 158.49
+     |  lanes    +----------------------------------------+-------------+  to 149.04
      |           | D8   D9   D10  D11  D12  D13  D14  D15 | P2    P3    |
      |           |  (MX, ports on the north edge)         |             |  y 1.08
      +-----------+----------------------------------------+-------------+  to 89.64
-       x 0.43      x 113.18                    x 337.82         x 393.98
-                south: clk, rst_n, scan_en, scan_in, scan_out (x < 113.2)
+       x 0.43      x 98.06                     x 322.70         x 378.86
+                south: clk, rst_n, scan_en, scan_in, scan_out (x < 98.1)
 
 Outline
 -------
 
 The core holds the standard cells of both levels and the twenty SRAMs at a
 starting utilization of 48%, with a side ratio of 1.6:1. The cell areas are
-those that synthesis reports for its netlists, before scan, taps and repair.
+those that synthesis reports for the netlists of synth-2, before scan, taps
+and repair.
 
 ============================================ ===========
 item                                         area (um2)
 ============================================ ===========
-cells of the top                             15,067.8
+cells of the top                             11,512.7
 cells of the tiles, 20 x 167.8               3,356.0
 SRAMs, 20 x 16.72 x 84.0 um                  28,089.6
-total                                        46,513.4
-core, total / 0.48                           96,903
+total                                        42,958.3
+core, total / 0.48                           89,497
 ============================================ ===========
 
-A core of 96,903 um2 at 1.6:1 is 393.8 um wide and 246.1 um high. The
+A core of 89,497 um2 at 1.6:1 is 378.4 um wide and 236.5 um high. The
 height is two tile rows and the channel, and the width is the west region
-and ten tiles, so the channel takes 246.1 - 2 x 88.56 = 69.0 um and the west
-region 393.8 - 10 x 28.08 = 113.0 um. The channel is rounded to the row
-pitch (68.85 um, 255 rows) and the west region to 0.432 um, which is on both
-the site width (0.054 um) and the M5 pitch (0.048 um), so that every tile
-starts on an M5 track (112.752 um). The core is then 393.552 x 245.97 um
-(96,802 um2, 48.1%, 1.600:1). The die adds 0.432 um at the sides and
-1.08 um at the top and bottom for the pins, 394.416 x 248.13 um.
+and ten tiles, so the channel takes 236.5 - 2 x 88.56 = 59.4 um and the west
+region 378.4 - 10 x 28.08 = 97.6 um. The channel is rounded to the row pitch
+(59.40 um, 220 rows) and the west region to 0.432 um, which is on both the
+site width (0.054 um) and the M5 pitch (0.048 um), so that every tile starts
+on an M5 track (97.632 um). The die adds 0.432 um at the sides and 1.08 um at
+the top and bottom for the pins.
 
-The specification's estimate of 6,500 um2 of cells gave 340 x 212 um. The
-trial top has 107,421 cells and 18,568 registers against the 31,000 cells
-planned, so the outline grew by 54 um in width and 34 um in height. Each
-further 1,000 um2 of cells adds about 2,080 um2 of core, 4.2 um of width and
-2.6 um of height.
+=========== ======================= ===========
+outline     size (um)               area (um2)
+=========== ======================= ===========
+core        378.432 x 236.52        89,507 (48.0%, 1.600:1)
+die         379.296 x 238.68        90,530
+=========== ======================= ===========
+
+The specification's estimate of 6,500 um2 of cells gave 340 x 212 um. With
+six lanes and clock gating the top has 75,085 cells and 16,740 registers, so
+the outline is 38 um wider and 24 um higher than planned. Each 1,000 um2 of
+cells adds about 2,080 um2 of core, 4.2 um of width and 2.6 um of height.
 
 Bank tile
 ---------
@@ -117,52 +123,104 @@ The tiles are placed by name, in two rows of ten. Domain tiles take the west
 eight places of each row and path tiles the east two. The north row is in R0
 with its ports on the south edge; the south row is mirrored about the x axis
 (MX), so its ports are on the north edge. Tile ``i`` of a row starts at
-x = 113.184 + 28.08 i um.
+x = 98.064 + 28.08 i um.
 
 =========== =========================== ============ ===========
 row         tiles, west to east         y (um)       orientation
 =========== =========================== ============ ===========
-north       D0 to D7, P0, P1            158.49       R0
+north       D0 to D7, P0, P1            149.04       R0
 south       D8 to D15, P2, P3           1.08         MX
 =========== =========================== ============ ===========
 
 The tiles abut each other and the core's north and south edges, so the
 standard cells can only be placed in the west region and the channel, and no
-further blockage is needed. The rows stop 0.54 um from every tile.
+further blockage is needed. The rows stop 0.54 um from the tiles' sides and
+1.62 um (six rows) from their port edges, which leaves the wires into the
+ports their own tracks.
 
 Crossbar routing
 ----------------
 
-The crossbar joins the 16 lanes' requesters with the twenty tiles' ports on
-the channel's edges. Along the channel it runs on M4 and M6 (1,434 and 1,075
-tracks across its 68.85 um), and from there into each tile's M5 pins. Over the
-tile rows M6 and M7 are free but for the via stacks to the tiles' supply
-straps (below), which take about 5% of the M7 tracks and 3% of the M6 tracks
-over a tile. Repeaters stand only in the channel.
+The crossbar joins the twelve requesters with the twenty tiles' ports on the
+channel's edges. Along the channel it runs on M4 and M6 (1,237 and 928
+tracks across its 59.4 um), and from there into each tile's M5 pins. Over
+the tile rows M6 and M7 are free but for the via stacks to the tiles' supply
+straps, which take about 5% of the M7 tracks and 3% of the M6 tracks over a
+tile. Repeaters stand only in the channel.
 
-Placement put nine in ten of the requesters' registers at x = 74 to 268 um
-(mean 141 um), next to the lanes and ``ucm_resolve``, which they exchange far
-wider buses with than with any one tile. A trial on the first netlist that
-fenced the requesters and arbiters into 120 um of channel around the domain
-field's centre (x = 224 um) lengthened those buses: the wire grew from 1.78
-to 2.54 m, setup went from +49 to -266 ps after repair and the global route
-overflowed, so the crossbar is not fenced. A lower placement density (0.5
-against 0.6) spread the west region without easing the routing.
+Placement puts the requesters' registers at about x = 120 to 135 um, at the west
+end of the channel next to the lanes and ``ucm_resolve``, which they exchange
+wider buses with than with any one tile. The drivers of each tile's request
+pins lie within 50 um of its ports. A trial that fenced the requesters into
+the channel around the domain field's centre made both worse: the worst
+setup path went from -223 to -1,370 ps before repair, and the global route
+overfilled 22% of the die.
 
-=============================== ==================== ==================
-path, at placement (SS)         worst slack into     worst slack out of
-                                the tile (ps)        the tile (ps)
-=============================== ==================== ==================
-D0 and D8 (west end)            269, 255             270, 287
-D7 and D15 (east domain tiles)  204, 206             135, 159
-P0 to P3                        221 to 259           97 to 149
-=============================== ==================== ==================
+The request and response buses of all twenty tiles, the engine's write data
+and read-back buses and the path probe's keys all cross the channel's west
+half, about 2,500 nets across x = 170 um. On an earlier six-lane netlist
+and at a placement density of 0.6, the global route filled that half past its derated capacity by 5,700 tracks,
+while the router's own layers over the tile rows stayed mostly empty. Three
+changes, each judged at global route on that netlist, brought that down:
 
-At global routing the top uses 21% of its tracks (M4 32%, M6 17%, M7 11%)
-without overflow, with 1.79 m of wire. The global router's estimate puts
-8.5% of the die above what the detailed router can fill, the worst (122%) at
-the channel's north edge beside D1's ports, and the next at the channel's
-west mouth, where the west region's logic meets the channel.
+=================================================== ======================
+change                                              tracks over the derated
+                                                    capacity
+=================================================== ======================
+placement density 0.6, as before                    5,700
+density 0.4 and a site of room beside every cell    3,000
+no M6 straps in the channel                         2,600
+no spaced rule on the clock tree                    2,000
+=================================================== ======================
+
+The remaining overflow lies in the channel's west half, at 5 to 11% over
+the capacity that the global router keeps after its 25% derate, and no gcell
+edge is short of real tracks. The router's estimate puts 0.6% of the die
+above what the detailed router can fill (2.5% after repair adds its hold
+buffers), and the detailed route closes with no violation.
+
+The router reaches each tile port on M5 from the channel. With the channel's
+M5 supply straps running up to the tile rows, about ten ports of every tile
+lay under a strap, and the router reached them from M6 with pads too close
+to their neighbours' (89 violations of the M6 end-of-line rules along the
+south row). The straps now stop 1.08 um short of the tile rows, inside the
+rows' keep-out, and the route is clean.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge in the west region and drives 16,397
+registers, 905 clock gates and the twenty tiles' clock pins. The tree is
+built with clock wires priced as M5, buffers of ``BUFx4`` to ``BUFx12f`` and
+its skew bounded to 25 ps. Each tile's clock pin counts with the insertion
+delay of its timing view (``max_clock_tree_path``, about 95 ps at SS), so the
+tree reaches the tiles' pins that much earlier than the top's registers. The
+register file's tree on ``axil_clk`` is far smaller and comes out about
+140 ps early. Paths between the two clocks are timed in one cycle of ``clk``,
+so buffers at the root of ``axil_clk`` (five after the last tree) bring its
+registers to the mean of ``clk``'s within 15 ps.
+
+``flow/top/clock_report.tcl`` reports the late arrivals at both levels, each
+tile's registers by its pin's arrival and its view's tree delay. After
+routing, on extracted wires:
+
+================================== ======= ======= =======
+figure (ps)                        SS      TT      FF
+================================== ======= ======= =======
+top registers, mean                341     256     208
+top registers, spread              51      34      26
+tile registers against the top     +12     +9      +6
+axil_clk against clk, mean         +8      +9      +7
+port registers from their mean     -13 to  -8 to   -6 to
+                                   +22     +12     +7
+largest clock slew at a register   46      32      27
+================================== ======= ======= =======
+
+The port registers stay inside the 30 ps that sign-off allows around the
+mean, and the clock slew at TT under its 60 ps. The report stops on a
+database whose clock port still drives registers (no tree) and on a tile
+view without tree delays; both were seen on the placed database and on a
+copy of the view with those tables taken out.
 
 Power grid
 ----------
@@ -171,9 +229,9 @@ Power grid
 layer       where                straps
 =========== ==================== ====================================================
 M1, M2      rows                 rails, 0.018 um
-M5          standard cells       0.12 um pairs, 5.4 um pitch
-M6          standard cells       0.288 um pairs, 10.8 um pitch, cut back to the west
-                                 region in the tile rows
+M5          standard cells       0.12 um pairs, 5.4 um pitch, stopped 1.08 um short
+                                 of the tile rows in the channel
+M6          west region          0.288 um pairs, 10.8 um pitch
 M8          whole block          0.8 um pairs, 10.8 um pitch
 M9          whole block          0.8 um pairs, 21.6 um pitch, the block's supply pins
 =========== ==================== ====================================================
@@ -182,9 +240,17 @@ M5 joins M8 through via stacks of at most 2 x 4 cuts, at the cells' M5 straps
 and at every crossing of an M8 strap with a tile's M5 strap (about 40 a net
 and tile). The stacks use a cut pitch of 0.078 um and M8 to M9 0.114 um, as the
 kit's spacing rules need. The M6 pairs sit midway between the M8 pairs,
-where the stacks clear them. In a trial with the tiles at 7.2 mW each,
-stacks of 2 x 2 cuts gave 1.66% of drop on VDD, against the top's 2%, and
-2 x 4 gave 1.35%.
+where the stacks clear them. They end at the west region: over the tile rows
+they would block the crossbar's M6 tracks, and in the channel the crossbar
+needs every horizontal track, so the channel's M5 straps feed M8 through
+their stacks alone. In a trial with the tiles at 7.2 mW each and M6 straps
+over the whole channel, stacks of 2 x 2 cuts gave 1.66% of drop on VDD,
+against the top's 2%, and 2 x 4 gave 1.35%. The routed top, estimated the
+same way at the typical corner (cells at an activity of 0.1, 52 mW, from the
+extracted wires, the block fed over its M9 straps), drops 1.35% on VDD and
+1.05% on VSS, so the channel's M6 straps were worth nothing measurable. This
+is an estimate: the workload's activity and sign-off's own drop analysis
+have not been run.
 
 Pins
 ----
@@ -205,28 +271,35 @@ Scan chains
 Every register but the eight synchronizer stages is swapped for its scan
 twin after the floorplan (``DFFHQNxN`` to ``SDFHxN``) and stitched by
 location after global placement. ``SDFHx1`` has only QN, so each register
-inverts the shifted data. The tile has one chain of 388 registers. The top
-has sixteen: chain 0 holds the 339 registers on ``axil_clk`` (``scan_in[0]``,
+inverts the shifted data. The test enable of every clock gate is on
+``scan_en``. The tile has one chain of 388 registers. The top has sixteen:
+chain 0 holds the 339 registers on ``axil_clk`` (``scan_in[0]``,
 ``scan_out[0]``), and chains 1 to 15 the registers on ``clk``. The tiles'
 chains are dealt out in turn over chains 1 to 15, so chains 1 to 5 carry two
-tiles and the others one, and the top's registers fill each chain to 1,732.
+tiles and the others one, and the top's registers fill each chain to 1,610.
 
 Flow
 ----
 
 The flow runs from the synthesized netlists with make. Each stage reads the
-previous stage's database and writes its own, with a DEF and a netlist.
+previous stage's database and writes its own, with a DEF and a netlist, and
+has a stamp with the sha256 of its inputs and its command, so it runs again
+only when those change. The top's stages run on 8 threads; the times are
+those of one run on the shared machine.
 
 ============================ ================================================= ==========
 target                       stage                                             time (s)
 ============================ ================================================= ==========
-``floorplan-bank``           outline, SRAM, scan swap, rows, taps, grid, pins  1
-``place-bank``               global placement, scan chain, repair              4
-``cts-bank``                 clock tree, setup repair at SS, hold at FF        8
-``views-bank``               abstract and one timing view a corner             2 a corner
 ``floorplan-top``            outline, tiles, scan swap, rows, taps, grid, pins 7
-``gplace-top``               global placement, scan chains                     40
-``place-top``                repair, legal placement                           30
+``gplace-top``               global placement, scan chains                     29
+``place-top``                repair, legal placement                           26
+``cts-top``                  clock tree, ``axil_clk`` balance, setup repair at 76
+                             SS, hold at FF
+``groute-top``               global route, repair on its wires, routes again   94
+``route-top``                detailed route, antenna check                     58
+``final-top``                fill, final database, netlist, extraction, SPEF   21
+``gds-top``                  KLayout merge with the kit's and the tile's GDS   306
+``clock-report-top``         clock report of the tree and of the final layout  20
 ============================ ================================================= ==========
 
 ``make ci-flow`` builds the tile's views and the top through global
@@ -237,39 +310,35 @@ on another block, and a supply pin that no supply net reaches. Each of
 these checks was seen to stop a stage on a bad input: a constraint file with
 an extra port name, one without the output delays of ``resp_*``, a tile moved
 onto its neighbour and one moved out of the core, and a register with its
-VSS pin taken off its net.
+VSS pin taken off its net. Once the tree is built the AXI4-Lite protection
+inputs, which nothing reads, stand as endpoints of their own, and the check
+passes them alone.
 
-Results at placement
---------------------
+Results
+-------
 
-Timing is at SS with the 5% derates and 30 ps of uncertainty of the
-constraints, with ideal clocks before the clock tree. The layout's
-constraints also time ``scan_en`` as an input on ``clk``, and in the tile the
-worst path at placement runs from it to the SRAM enable.
+Timing is at SS and FF with the 5% derates and 30 ps of setup and 8 ps of
+hold uncertainty of the layout's constraints, with ideal clocks before the
+tree. The layout's constraints also time ``scan_en`` as an input on ``clk``.
+The top is timed by the tiles' views, so paths inside a tile are not in
+these figures. The tile's views are those of the routed tile.
 
-=================================== ================ ==============
-figure                              ucm_bank         tevel_ucm
-=================================== ================ ==============
-die (um)                            28.08 x 88.56    394.416 x 248.13
-core (um)                           27.648 x 88.02   393.552 x 245.97
-cells, after repair                 949              131,884
-cell area, after repair (um2)       202.1            18,997
-SLVT share                          18%              14%
-cells, taps and blocks / core       66%              71%
-setup worst slack (ps)              +56              +49
-register to register (ps)           +197             +328
-total negative slack (ps)           0                0
-hold worst slack, before repair     -7               -8
-=================================== ================ ==============
+=========================== ========== ========== ========== ========== ==========
+figure                      placement  clock tree global     detailed   final,
+                                                  route      route      extracted
+=========================== ========== ========== ========== ========== ==========
+setup worst slack (ps)      -43        +18        +9                    +27
+total negative slack (ps)   -382       0          0                     0
+hold worst slack (ps)       -6         +15        +9                    +8
+hold buffers added                     3,460      1,320
+overflow, tracks (derated)                        3,167
+router violations                                            0          0
+cell area (um2)             14,774     14,765     17,159                17,159
+=========================== ========== ========== ========== ========== ==========
 
-After its clock tree the tile meets setup by 8 ps on the scan enable path
-and 269 ps between registers, and hold by 10 ps at SS and FF. Its tree has
-96 to 178 ps of latency, the SRAM's clock pin being the early one and the
-registers within about 10 ps of each other. 310 hold buffers cover the zero
-minimum delays at its inputs and the scan paths. Repair sizes the two clock
-gates up (to ``ICGx4`` and ``ICGx5``); held at ``ICGx1`` they stretch the
-tree to 194 ps and the scan enable path misses by 0.4 ps.
-
-The top's clock tree, routing and the finish are not run yet, nor is
-sign-off on the placed levels. The SRAM's figures rest on its typical-only
-view and are estimates.
+Cell areas include the 6,000 taps. The final top has 120,897 standard cells besides taps and fillers, 45,119 of
+them buffers, with 17% SLVT cells. Cells, taps and tiles fill 75% of the
+core. The global route's wire is 1.63 m, and the router found no antenna
+violation (the kit has no antenna rules). The SRAM's figures rest on its
+typical-only view and are estimates. Sign-off has not been run on the
+routed top yet.

@@ -5,3 +5,13 @@ bank-1,ucm_bank,groute,14.5,0,1.9,0,,232.5,60a3eed,global route estimates; 15% o
 bank-1,ucm_bank,droute,,,,,0,232.5,60a3eed,router violations only
 bank-1,ucm_bank,final,21.5,0,0.4,0,0,232.5,60a3eed,extracted; layout constraints with scan_en timed
 bank-1,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,60a3eed,SIGNOFF OPEN; every layout check passes; mutants open at 83.3%; 4468 stock DRC markers not judged
+top-2,tevel_ucm,groute,-43.0,-2262.8,-22.5,5714,,,uncommitted,earlier six-lane netlist; density 0.6; route estimates before repair
+top-2,tevel_ucm,groute,-48.9,-1318.4,-15.6,3036,,,uncommitted,density 0.4 with a site of padding
+top-2,tevel_ucm,groute,-65.6,-1615.8,-41.2,2587,,,uncommitted,and no M6 straps in the channel
+top-2,tevel_ucm,groute,21.3,0,9.9,1975,,,uncommitted,and no spaced rule on the clock tree; repair on the routes
+top-3,tevel_ucm,place,-43.4,-382.2,-6.2,,,14774,76d6cc6,synth-2 in the frozen outline; ideal clocks
+top-3,tevel_ucm,cts,17.8,0,14.9,,,14765,76d6cc6,3460 hold buffers; axil_clk balanced with five root buffers
+top-3,tevel_ucm,groute,8.6,0,9.1,3167,,17159,76d6cc6,overflow over the 25% derated capacity and none over real tracks; 1320 hold buffers
+top-3,tevel_ucm,droute,,,,,89,17159,uncommitted,M6 end-of-line at the south row's ports under the channel's M5 straps
+top-3,tevel_ucm,droute,,,,,0,17159,76d6cc6,M5 straps stop 1.08 um short of the tile rows
+top-3,tevel_ucm,final,26.8,0,7.8,,0,17159,76d6cc6,extracted; layout constraints with scan_en timed
