@@ -1,4 +1,4 @@
-# Layout flow of ucm_bank and tevel_ucm, from floorplan to placement.
+# Layout flow of ucm_bank and tevel_ucm, from floorplan to GDS.
 # Included by the Makefile; $(PNR) and $(OPENROAD) come from tools/tools.mk.
 
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
