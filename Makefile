@@ -118,3 +118,17 @@ clean::
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh
+
+# Hand-off views of both levels: GDS, netlists, parasitics, LEF, Liberty, SDC
+.PHONY: handoff signoff
+handoff: layout-bank gds-top
+	python3 scripts/handoff.py
+
+# Every level from the RTL to GDS, then sign-off and the own checks
+signoff: handoff checks
+	signoff run signoff/ucm_bank.toml -j 4
+	signoff run signoff/tevel_ucm.toml -j 8 --out build/signoff/tevel_ucm
+	python3 scripts/check_floorplan.py tile
+	python3 scripts/check_floorplan.py top
+	python3 scripts/check_outline.py
+	python3 scripts/check_vt_mix.py

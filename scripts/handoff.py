@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Collect the hand-off views of both levels into build/handoff."""
+import hashlib
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+OUT = ROOT / "build" / "handoff"
+
+# view name, source, destination
+VIEWS = [
+    ("GDS of the top, tiles merged", "build/tevel_ucm/final/tevel_ucm.gds", "tevel_ucm.gds"),
+    ("final netlist of the top", "build/tevel_ucm/final/tevel_ucm.v", "tevel_ucm.v"),
+    ("scan-inserted netlist of the top", "build/tevel_ucm/gplace/tevel_ucm.v", "tevel_ucm_scan.v"),
+    ("parasitics of the top", "build/tevel_ucm/final/tevel_ucm.spef", "tevel_ucm.spef"),
+    ("GDS of the tile", "build/ucm_bank/final/ucm_bank.gds", "ucm_bank.gds"),
+    ("final netlist of the tile", "build/ucm_bank/final/ucm_bank.v", "ucm_bank.v"),
+    ("parasitics of the tile", "build/ucm_bank/final/ucm_bank.spef", "ucm_bank.spef"),
+    ("abstract of the tile", "build/ucm_bank/views/ucm_bank.lef", "ucm_bank.lef"),
+    ("timing view of the tile, SS", "build/ucm_bank/views/ucm_bank_SS.lib", "ucm_bank_SS.lib"),
+    ("timing view of the tile, TT", "build/ucm_bank/views/ucm_bank_TT.lib", "ucm_bank_TT.lib"),
+    ("timing view of the tile, FF", "build/ucm_bank/views/ucm_bank_FF.lib", "ucm_bank_FF.lib"),
+]
+SDC = sorted((ROOT / "constraints").glob("*.sdc"))
+
+missing = [source for _, source, _ in VIEWS if not (ROOT / source).is_file()]
+if missing:
+    for source in missing:
+        print(f"handoff: missing {source}")
+    sys.exit(1)
+
+if OUT.exists():
+    shutil.rmtree(OUT)
+(OUT / "sdc").mkdir(parents=True)
+
+lines = []
+for name, source, target in VIEWS:
+    shutil.copyfile(ROOT / source, OUT / target)
+    digest = hashlib.sha256((OUT / target).read_bytes()).hexdigest()[:12]
+    lines.append(f"{target:24} {digest}  {name}")
+for sdc in SDC:
+    shutil.copyfile(sdc, OUT / "sdc" / sdc.name)
+    lines.append(f"sdc/{sdc.name:20} constraints")
+
+(OUT / "manifest.txt").write_text("\n".join(lines) + "\n")
+print("\n".join(lines))
+print(f"handoff: {len(VIEWS)} views and {len(SDC)} constraint files in {OUT.relative_to(ROOT)}")
