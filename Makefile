@@ -132,3 +132,4 @@ signoff: handoff checks
 	python3 scripts/check_floorplan.py top
 	python3 scripts/check_outline.py
 	python3 scripts/check_vt_mix.py
+	python3 scripts/check_ir_share.py
