@@ -71,6 +71,17 @@ fewer than a fresh lookup (17 against 21 on the current RTL). A requester
 that probed again would show as a longer count for the names whose lanes
 reach it. The run prints the three numbers.
 
+The ``conflict`` run applies the same rule to a lookup two passes behind a
+slow one. After 24 idle cycles it sends a name of six labels whose twelve
+probes all go to bank 5, a one-label name on bank 9 and a one-label name on a
+third bank, back to back, once for each of the other fourteen banks. The
+third name is pushed while the first still waits for bank 5, so it is the
+youngest of three passes in flight and the only one that wants its own bank.
+The arbiter must grant it at once, so its latency from last beat to result
+is one number whichever bank it uses (28 cycles on the current RTL). An
+arbiter that held back a pass two behind the oldest would add four cycles on
+that bank.
+
 Runs
 ----
 
@@ -91,7 +102,13 @@ run              what it checks
                  second pass, and the isolated repeats of the latency rule.
 ``conflict``     Names whose three suffixes put all six probes of a slot on one
                  bank, and six-label names whose six bucket-0 probes share a
-                 bank, back to back, alternated and repeated.
+                 bank, back to back, alternated and repeated. Then the bursts
+                 of the latency rule above, and 24 pairs of distinct present
+                 six-label names whose bucket-0 probes share bank 11, each
+                 pair followed by four other names. The pairs fill the
+                 requester queues, so later passes wait in the finish units
+                 while the next name is ready, and a pass started too early
+                 would find the wrong key.
 ``kickout``      An eight-move kick-out that ends in the stash, a two-move path
                  that comes back to its first row, a three-move path that ends
                  at a free slot, and a drain after a delete, while the moved
@@ -115,7 +132,13 @@ run              what it checks
                  ``axil_rst_n`` with a write response pending, both resets
                  during an insert (no command left, ``RESULT`` 0, tables clear),
                  and both resets for the shortest allowed time after an odd
-                 number of commands (no command starts).
+                 number of commands (no command starts). Last, staggered
+                 resets after an odd number of commands: ``rst_n`` for three
+                 ``axil_clk`` cycles, then ``axil_rst_n`` falls and ``rst_n``
+                 rises 0.1 ns later, so the core leaves its reset before the
+                 cleared request toggle reaches it, and then the same with the
+                 two resets swapped. No command may start and ``RESULT`` must
+                 read 0.
                  After each, a request and a register access start in the first
                  cycle after the reset ends.
 ``update``       Two rounds of updates of twelve keys, two of them in the stash:

@@ -504,6 +504,34 @@ def run_conflict():
                 run.insert_path(name, prefix, d, rnd.randint(1, 0xFFFF), prefill=True)
     uni = Universe(rnd, sites=12)
     uni.key_commands(run, 20)
+
+    def on_bank(b, labels, both, lo, hi):
+        parts = []
+        for level in range(labels):
+            tail = "." + ".".join(parts) if parts else ""
+            label, _ = find_name(rnd, lambda: make_label(rnd, lo, hi) + tail,
+                                 lambda k: bank(k["bucket0"]) == b and (not both or bank(k["bucket1"]) == b))
+            parts = label.split(".")
+        return ".".join(parts)
+
+    # Bursts of three after idle: six labels whose twelve probes share bank 5,
+    # one label on bank 9 and one label on bank b, which is two passes younger
+    # than the first while that one still waits for bank 5
+    bursts = []
+    for b in [b for b in range(16) if b not in (5, 9)]:
+        burst = (on_bank(5, 6, True, 1, 4), on_bank(9, 1, True, 3, 8), on_bank(b, 1, True, 3, 8))
+        if b % 2 == 0:
+            run.insert_name(burst[2], 0x0B00 + b, 0, prefill=True)
+        bursts.append(burst)
+    rnd.shuffle(bursts)
+    # Pairs of six-label names whose bucket 0 probes share bank 11, each
+    # present, so that later passes wait at the finish units
+    pairs = []
+    for i in range(24):
+        pair = (on_bank(11, 6, False, 1, 4), on_bank(11, 6, False, 1, 4))
+        for name in pair:
+            run.insert_name(name, rnd.randint(1, 0xFFFF), 0, prefill=True)
+        pairs.append(pair)
     run.prefill_done()
     for i in range(220):
         if i % 40 < 10:
@@ -516,6 +544,15 @@ def run_conflict():
             name = uni.pick_name()
         path = "/a/b/c/d"[:rnd.choice([2, 4, 6, 8])] if name in heavy else uni.pick_path()
         run.request(uppercase_some(rnd, name), path)
+    for heavy_name, light, last in bursts:
+        run.request(heavy_name, "", isolated=True)
+        run.request(light, "")
+        run.request(last, "", latency_class=3)
+    for pair in pairs:
+        for name in pair:
+            run.request(name, "")
+        for _ in range(4):
+            run.request(uppercase_some(rnd, uni.pick_name()), uni.pick_path())
     run.finish()
     return run
 

@@ -562,7 +562,7 @@ module tevel_ucm_tb;
                      describe(got), exp0, describe(exp0),
                      (exp1 != exp0) ? $sformatf(" or %016x", exp1) : ""));
     end
-    if (d[76]) begin
+    if (d[76] || d[78:77] != 2'd0) begin
       latency = visible_cycle - seq_last_cycle[seq];
       klass = int'(d[78:77]);
       if (latency_count[klass] == 0) latency_of_class[klass] = latency;
@@ -1022,6 +1022,52 @@ module tevel_ucm_tb;
     expect_read(ADDR_RESULT, 32'h0, OKAY);
     command_sequence(d + 2, n_commands);
     wait_results(20000);
+
+    // Staggered resets after an odd number of commands. rst_n is released
+    // in the cycle that axil_rst_n falls, so the core leaves its reset
+    // before the cleared request toggle reaches it. Then the reverse order.
+    staggered_reset(1'b1);
+    after_staggered_reset(probe_both);
+    staggered_reset(1'b0);
+    after_staggered_reset(probe_both);
+  endtask
+
+  task automatic staggered_reset(bit core_first);
+    @(posedge axil_clk);
+    #(period_ns * 0.3);
+    if (core_first) rst_n = 1'b0;
+    else axil_rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    repeat (3) @(posedge axil_clk);
+    #(period_ns * 0.3);
+    if (core_first) axil_rst_n = 1'b0;
+    else rst_n = 1'b0;
+    #(period_ns * 0.1);
+    if (core_first) rst_n = 1'b1;
+    else axil_rst_n = 1'b1;
+    in_core_reset = core_first;
+    repeat (3) @(posedge axil_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+  endtask
+
+  task automatic after_staggered_reset(int probe);
+    logic [31:0] status;
+    send_request(probe);
+    clk_drive();
+    req_tvalid = 1'b0;
+    wait_status(1'b1, 2000, status);
+    for (int k = 0; k < 200; k++) begin
+      axil_read_ok(ADDR_STATUS, status);
+      if (status[0] !== 1'b0) begin
+        fail($sformatf("STATUS %08x: a command started after staggered resets", status));
+        break;
+      end
+    end
+    expect_read(ADDR_RESULT, 32'h0, OKAY);
+    wait_results(2000);
   endtask
 
   task automatic both_reset(int hold);
