@@ -66,10 +66,10 @@ lib = { slow = "build/ucm_bank/views/ucm_bank_SS.lib", typical = "build/ucm_bank
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL ties scan_out low"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL ties scan_out and the tiles' chain inputs low; a tile reads its chain input only while scan_en is 1, which the tile's own equivalence run proves"
 
 # Structure
 [[allow]]
