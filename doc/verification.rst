@@ -183,7 +183,13 @@ The testbench was seen to fail against a behavioral stand-in of the block
 with one fault planted at a time: a stash bit stuck at 0 failed the ``stash``
 run, kick-out victims always taken from slot 0 failed the ``kickout`` run on
 ``RESULT``, the stash count and a row read, and ``req_tready`` high during
-the table clear failed every run.
+the table clear failed every run. The later checks were seen to fail on
+single faults in a copy of the RTL. An arbiter of bank 2 that held back a
+pass two behind the oldest gave one burst a latency of 32 cycles against 28.
+A start rule that let a pass start while the state ahead of it waited for
+the finish unit returned misses for three present names. An engine that
+cleared its handshake toggles only on ``rst_n`` ran a stray row read after
+the staggered resets, and ``RESULT`` read 7.
 
 Tile testbench
 --------------
