@@ -14,6 +14,12 @@ read_wire_values
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Port buffers
+# Every port that switches gets a buffer of its own between it and the
+# logic, as sign-off asks; hold repair alone left 26 AXI4-Lite inputs
+# without one.
+buffer_ports
+
 # Repair
 # Legalization keeps the site of room that global placement gave each cell.
 estimate_parasitics -placement
