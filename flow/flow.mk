@@ -113,6 +113,7 @@ $(BANK_BUILD)/views/ucm_bank_%.lib: $(BANK_BUILD)/views/inputs.sha256
 $(BANK_LEF): $(BANK_BUILD)/views/ucm_bank_SS.lib
 
 $(BANK_GDS): $(BANK_FINAL_GDS)
+	mkdir -p $(dir $@)
 	cp $< $@
 
 $(BANK_PICTURE): $(BANK_FINAL_GDS) flow/bank/picture.py
