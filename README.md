@@ -39,22 +39,20 @@ runs named. Runs are recorded in `runs/` (table `runs/runs.csv`).
 | size | about 50,000 cells as placed (plan) | 93,125 synthesized (top 75,085, tile 902 x 20) | synth-2 |
 | scan | every flop on a chain | 16 chains of 339 to 1,611, all shift | checks-1 |
 | reset | no control output unknown after reset | 0 unknown, each reset alone and both | checks-1 |
+| flat timing across both levels | no negative slack | func and shift at SS and FF met: setup +26.8 ps, hold +7.8 ps, crossbar into and out of the tiles +88 / +110 ps setup | flat-1 |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 17, tile 30 and 20 | mutants runs of 6a073cc and 0e99044 |
 
 ## Open items
 
 - The top's sign-off run on the routed layout is in `runs/` once it has
   finished; until then the top's timing, IR drop and DRC figures above are
   the flow's own.
-- Mutants at the top: 24 of 30 caught in the draw over all modules, where 26
-  are needed. Three survivors cannot be seen at the ports, and three need
-  runs not yet written (`signoff/pending`).
 - The size target of about 50,000 cells is missed by a factor of two, with
   `LANES` at its lowest accepted value of 6. The cells are in registers
   (16,740 at the top). The design stays under its size limit (96,000 cells
   at the top).
-- Flat timing across the two levels, and a script that measures the Vt mix
-  on the final layout rather than the synthesized netlists, are not written
-  yet.
+- The Vt mix is measured on the synthesized netlists, not on the final
+  layout, whose repair and hold cells it leaves out.
 
 ## Building and testing
 
