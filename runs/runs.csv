@@ -15,3 +15,4 @@ top-3,tevel_ucm,groute,8.6,0,9.1,3167,,17159,76d6cc6,overflow over the 25% derat
 top-3,tevel_ucm,droute,,,,,89,17159,uncommitted,M6 end-of-line at the south row's ports under the channel's M5 straps
 top-3,tevel_ucm,droute,,,,,0,17159,76d6cc6,M5 straps stop 1.08 um short of the tile rows
 top-3,tevel_ucm,final,26.8,0,7.8,,0,17159,76d6cc6,extracted; layout constraints with scan_en timed
+top-signoff-1,tevel_ucm,signoff,,,,,,17159,76d6cc6,slack 42 of 42; electrical fails on 26 port buffers; IR 3.77% VDD against 2%; DRC not finished
