@@ -17,8 +17,12 @@ The picture is the routed top of run top-3 (`make gds-top`, drawn by
 
 **Status: not signed off.** The RTL is frozen at commit 2f15ac3, and the
 outline with it (core 378.432 x 236.52 um, die 379.296 x 238.68 um). Both
-levels are laid out to GDS. The tile's layout passes every sign-off check;
-the open items are listed below and in `signoff/pending`.
+levels are laid out to GDS. The tile `ucm_bank` is signed off (SIGNOFF PASS,
+27 checks, run bank-1 repeated on commit 06260e8's tree). The top's first
+whole run (top-signoff-1) passes slack in every mode and corner, the bench,
+coverage, gate simulation, equivalence and power, and fails the static drop
+and one electrical item; the open items are listed below and in
+`signoff/pending`. Figures in this file come from commits up to 06260e8.
 
 ## Targets and results
 
@@ -27,15 +31,15 @@ runs named. Runs are recorded in `runs/` (table `runs/runs.csv`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 30 ps uncertainty | tile +45.1 ps (sign-off); top +27 ps (flow, extracted) | bank-1 60a3eed; top-3 76d6cc6 |
-| hold at FF | 8 ps uncertainty | tile +9.4 ps (sign-off); top +8 ps (flow, extracted) | bank-1 60a3eed; top-3 76d6cc6 |
+| core clock, setup at SS | 1.0 ns, 30 ps uncertainty | tile +45.1 ps (sign-off); top +26.8 ps (flat timing), sign-off slack passes | bank-1 60a3eed; flat-1, top-signoff-1 |
+| hold at FF | 8 ps uncertainty | tile +9.4 ps (sign-off); top +7.8 ps (flat timing), sign-off slack passes | bank-1 60a3eed; flat-1, top-signoff-1 |
 | AXI4-Lite and scan clocks | 2.0 ns, 10 ns | constrained in both modes; early sign-off passes at both levels | CI |
 | throughput | at most 4.0 cycles a request, inserts at 1 per 1,000 cycles | 4.00 | bench `workload`, a67c7da and later |
 | domain probe latency | four cycles for every bank | RTL assertion on every requester and bank; equal end-to-end latency into all 16 banks in the bench | bench `banks` |
 | outline | about 1.6:1 at 48% starting utilization | 1.600:1, 48.0% | synth-2, `scripts/check_outline.py` |
 | layers | signals M1 to M7, power M8 and M9 | top to M7, tile to M5; supplies to M9 | top-3, `scripts/check_floorplan.py` |
 | Vt mix | at most 32% SLVT | 3.8% (synthesized netlists of both levels) | synth-2, `scripts/check_vt_mix.py` |
-| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%; top in the sign-off run below | bank-1 |
+| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%; top 3.77% VDD and 3.52% VSS (open) | bank-1; top-signoff-1 |
 | size | about 50,000 cells as placed (plan) | 93,125 synthesized (top 75,085, tile 902 x 20) | synth-2 |
 | scan | every flop on a chain | 16 chains of 339 to 1,611, all shift | checks-1 |
 | reset | no control output unknown after reset | 0 unknown, each reset alone and both | checks-1 |
@@ -44,9 +48,14 @@ runs named. Runs are recorded in `runs/` (table `runs/runs.csv`).
 
 ## Open items
 
-- The top's sign-off run on the routed layout is in `runs/` once it has
-  finished; until then the top's timing, IR drop and DRC figures above are
-  the flow's own.
+- Static drop at the top: 3.77% on VDD and 3.52% on VSS against the top's
+  share of 2%, highest over the north tile row. The tiles' SRAMs reach the
+  M8 and M9 mesh through too few via stacks.
+- Port buffers at the top: 26 AXI4-Lite inputs had none in the signed-off
+  layout. The placement now buffers every port (bfcfe82); that layout has
+  not had a whole sign-off run.
+- The top's DRC, routing and clock checks had not finished in
+  top-signoff-1.
 - The size target of about 50,000 cells is missed by a factor of two, with
   `LANES` at its lowest accepted value of 6. The cells are in registers
   (16,740 at the top). The design stays under its size limit (96,000 cells
