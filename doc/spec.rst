@@ -390,7 +390,9 @@ AXI4-Lite transfer in progress is dropped. A command that the engine has
 taken goes on to its end and its result is then written to ``RESULT``.
 No new command is taken until it ends.
 
-**Both.** Both sides of the command handshake start from zero.
+**Both.** Both sides of the command handshake start from zero. Both resets
+count as asserted together whenever the two synchronized resets overlap,
+however short the overlap is at the pins.
 
 The command handshake is a request toggle on ``axil_clk`` and an
 acknowledge toggle on ``clk``. Neither is reset alone by its own domain's
