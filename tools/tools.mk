@@ -28,6 +28,11 @@ synth_headline = grep -h 'Note: \[FLOW-040\]' $(1)
 # Equivalence of a netlist with the RTL: $(call prove,LEVEL,NETLIST,SYNTH_DIR,WORK_DIR,RTL)
 prove = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) $(5)
 
+# Files of the equivalence jobs, part of their stamps
+EQUIV_FILES := tools/eqcheck/prove.sh tools/eqcheck/scan_off.py
+EQUIV_JOB_ucm_bank := tools/eqcheck/ucm_bank.yaml
+EQUIV_JOB_tevel_ucm := tools/eqcheck/tevel_ucm.yaml
+
 # Run table from the synthesis summaries: $(call synth_table,RUN,LANES,SUMMARY_DIRS)
 synth_table = python3 tools/synth_table.py --run $(1) --lanes $(2) --table runs/synth.csv $(3)
 
@@ -43,3 +48,10 @@ endmodule
 endef
 export lint_stub_text
 lint = $(LINT) --lint-only -Wall --top-module $(1) $(lint_stubs) tb/fakeram_256x128.sv $(2)
+
+# Every tool of the flow is on PATH
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(LINT) $(OPENROAD); do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
+	done
