@@ -68,12 +68,11 @@ synth-record: synth
 	$(call synth_table,$(RUN),$(LANES),$(TOP_SYNTH) $(BANK_SYNTH))
 
 # Equivalence of the last netlists with the RTL
-EQ_BANK := build/eqcheck/ucm_bank
-EQ_TOP := build/eqcheck/tevel_ucm
-EQ_FILES := tools/eqcheck/prove.sh tools/eqcheck/scan_off.py
+EQ_BANK := build/equiv/ucm_bank
+EQ_TOP := build/equiv/tevel_ucm
 
 $(EQ_BANK)/inputs.sha256: $(BANK_NETLIST) $(BANK_SYNTH)/ucm_bank.v FORCE
-	$(call stamp,$(BANK_NETLIST) $(BANK_RTL) $(EQ_FILES) tools/eqcheck/ucm_bank.yaml,bank)
+	$(call stamp,$(BANK_NETLIST) $(BANK_RTL) $(EQUIV_FILES) $(EQUIV_JOB_ucm_bank),bank)
 
 $(EQ_BANK)/passed: $(EQ_BANK)/inputs.sha256
 	rm -f $@
@@ -81,16 +80,16 @@ $(EQ_BANK)/passed: $(EQ_BANK)/inputs.sha256
 	cp $< $@
 
 $(EQ_TOP)/inputs.sha256: $(CI_NETLIST) $(TOP_SYNTH)/tevel_ucm.v FORCE
-	$(call stamp,$(CI_NETLIST) $(TOP_RTL) $(EQ_FILES) tools/eqcheck/tevel_ucm.yaml,top)
+	$(call stamp,$(CI_NETLIST) $(TOP_RTL) $(EQUIV_FILES) $(EQUIV_JOB_tevel_ucm),top)
 
 $(EQ_TOP)/passed: $(EQ_TOP)/inputs.sha256
 	rm -f $@
 	$(call prove,tevel_ucm,$(CI_NETLIST),$(TOP_SYNTH),$(EQ_TOP),$(TOP_RTL))
 	cp $< $@
 
-.PHONY: eqcheck eqcheck-bank
-eqcheck: $(EQ_TOP)/passed
-eqcheck-bank: $(EQ_BANK)/passed
+.PHONY: equiv equiv-bank
+equiv: $(EQ_TOP)/passed
+equiv-bank: $(EQ_BANK)/passed
 
 # Lint
 .PHONY: lint
@@ -112,7 +111,7 @@ early-top: $(TOP_SYNTH)/tevel_ucm.v
 
 .PHONY: clean
 clean::
-	rm -rf $(BANK_SYNTH) $(TOP_SYNTH) build/eqcheck build/lint build/signoff_early_bank build/signoff_early_top
+	rm -rf $(BANK_SYNTH) $(TOP_SYNTH) build/equiv build/lint build/signoff_early_bank build/signoff_early_top
 
 # The landing check that CI runs (see README)
 .PHONY: ci

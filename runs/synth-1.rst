@@ -76,7 +76,7 @@ Equivalence and constraints
 ---------------------------
 
 The equivalence checker proved both synthesized netlists equal to their RTL
-(``make eqcheck-bank`` in 2 s, and ``make eqcheck`` on the top's synthesized
+(``make equiv-bank`` in 2 s, and ``make equiv`` on the top's synthesized
 netlist in 50 s, the tiles as boxes). The top's reference reports an x where
 ``ucm_result`` reads its 7-entry result buffer with a 3-bit index, so the top
 was proved with the RTL's x free to take any value.
@@ -114,9 +114,9 @@ also showed that a stitched layout drives each tile's ``scan_in`` pin, which
 the RTL ties low; the netlist copy for the check now ties that pin as the RTL
 does.
 
-To see the CI step end to end, ``make ci-flow eqcheck`` ran on a snapshot of
+To see the CI step end to end, ``make ci-flow equiv`` ran on a snapshot of
 the RTL (commit 6d9c117 with the work tree's RTL) with every build folder
-moved under ``build/eqcheck/trial``. Synthesis, the tile's layout and views,
+moved under ``build/equiv/trial``. Synthesis, the tile's layout and views,
 and the top's floorplan and global placement took under two minutes, and the
 checker proved the placed top, with its 18,621 scan flops stitched and 7,316
 tap cells dropped, equal to the snapshot's RTL in 52 s.

@@ -134,8 +134,8 @@ Equivalence
 -----------
 
 The equivalence checker proved both netlists equal to the RTL, with the
-synthesis hints as its guide and scan enable held at 0: ``make eqcheck-bank``
-in 5 s and ``make eqcheck`` on the top's synthesized netlist in 56 s.
+synthesis hints as its guide and scan enable held at 0: ``make equiv-bank``
+in 5 s and ``make equiv`` on the top's synthesized netlist in 56 s.
 For the gated netlist the top's job lets a library clock gate stand for the
 enable of its registers, which the hints require.
 
@@ -151,7 +151,7 @@ tied high. With the gate in front of 16 ``res_tdata`` flops, the checker
 found a difference at ``res_tdata[0]`` and exited with 1 after 7.4 minutes.
 With the gate in front of 14 of the insert engine's ``readback_entry`` flops,
 which reach the ports only through a register read, it gave no answer after
-10 minutes (exit 2), but named that gate as the suspect. ``make eqcheck``
+10 minutes (exit 2), but named that gate as the suspect. ``make equiv``
 failed in both cases.
 
 Placed netlist

@@ -71,7 +71,7 @@ start "early sign-off, top" 30 \
   signoff run signoff/tevel_ucm.toml --early build/tevel_ucm/gplace/tevel_ucm.def -j 6 --out build/signoff_runs/ci_early_top
 
 step "equivalence of the placed top with the RTL" 30 \
-  make eqcheck
+  make equiv
 
 step "early sign-off, tile" 15 \
   signoff run signoff/ucm_bank.toml --early build/ucm_bank/place/ucm_bank.def -j 4 --out build/signoff_runs/ci_early_bank
