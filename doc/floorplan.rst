@@ -176,7 +176,7 @@ no spaced rule on the clock tree                    2,000
 The remaining overflow lies in the channel's west half, at 5 to 11% over
 the capacity that the global router keeps after its 25% derate, and no gcell
 edge is short of real tracks. The router's estimate puts 0.6% of the die
-above what the detailed router can fill (2.5% after repair adds its hold
+above what the detailed router can fill (2.3% after repair adds its hold
 buffers), and the detailed route closes with no violation.
 
 The router reaches each tile port on M5 from the channel. With the channel's
@@ -207,13 +207,13 @@ routing, on extracted wires:
 ================================== ======= ======= =======
 figure (ps)                        SS      TT      FF
 ================================== ======= ======= =======
-top registers, mean                341     256     208
-top registers, spread              51      34      26
-tile registers against the top     +12     +9      +6
-axil_clk against clk, mean         +8      +9      +7
-port registers from their mean     -13 to  -8 to   -6 to
-                                   +22     +12     +7
-largest clock slew at a register   46      32      27
+top registers, mean                374     278     225
+top registers, spread              49      33      24
+tile registers against the top     +15     +10     +8
+axil_clk against clk, mean         -6      -2      -2
+port registers from their mean     -5 to   -4 to   -5 to
+                                   +11     +8      +6
+largest clock slew at a register   45      32      26
 ================================== ======= ======= =======
 
 The port registers stay inside the 30 ps that sign-off allows around the
@@ -292,13 +292,13 @@ target                       stage                                             t
 ============================ ================================================= ==========
 ``floorplan-top``            outline, tiles, scan swap, rows, taps, grid, pins 7
 ``gplace-top``               global placement, scan chains                     29
-``place-top``                repair, legal placement                           26
+``place-top``                port buffers, repair, legal placement             35
 ``cts-top``                  clock tree, ``axil_clk`` balance, setup repair at 76
                              SS, hold at FF
-``groute-top``               global route, repair on its wires, routes again   94
-``route-top``                detailed route, antenna check                     58
-``final-top``                fill, final database, netlist, extraction, SPEF   21
-``gds-top``                  KLayout merge with the kit's and the tile's GDS   306
+``groute-top``               global route, repair on its wires, routes again   61
+``route-top``                detailed route, antenna check                     53
+``final-top``                fill, final database, netlist, extraction, SPEF   19
+``gds-top``                  KLayout merge with the kit's and the tile's GDS   about 250
 ``clock-report-top``         clock report of the tree and of the final layout  20
 ============================ ================================================= ==========
 
@@ -327,18 +327,19 @@ these figures. The tile's views are those of the routed tile.
 figure                      placement  clock tree global     detailed   final,
                                                   route      route      extracted
 =========================== ========== ========== ========== ========== ==========
-setup worst slack (ps)      -43        +18        +9                    +27
-total negative slack (ps)   -382       0          0                     0
-hold worst slack (ps)       -6         +15        +9                    +8
-hold buffers added                     3,460      1,320
-overflow, tracks (derated)                        3,167
+setup worst slack (ps)      -43        +18        +16                   +30
+total negative slack (ps)   -373       0          0                     0
+hold worst slack (ps)       +18        +14        +10                   +10
+hold buffers added                     3,543      1,504
+overflow, tracks (derated)                        2,685
 router violations                                            0          0
-cell area (um2)             14,774     14,765     17,159                17,159
+cell area (um2)             14,877     15,032     17,118                17,118
 =========================== ========== ========== ========== ========== ==========
 
-Cell areas include the 6,000 taps. The final top has 120,897 standard cells besides taps and fillers, 45,119 of
-them buffers, with 17% SLVT cells. Cells, taps and tiles fill 75% of the
-core. The global route's wire is 1.63 m, and the router found no antenna
-violation (the kit has no antenna rules). The SRAM's figures rest on its
-typical-only view and are estimates. Sign-off has not been run on the
-routed top yet.
+Cell areas include the 6,000 taps. The final top has 121,139 standard
+cells besides taps and fillers, 45,475 of them buffers, with 17% SLVT cells.
+Every port that switches has a ``BUFx3`` of its own (339 inputs and 120
+outputs). Cells, taps and tiles fill 75% of the core. The global route's
+wire is 1.61 m, and the router found no antenna violation (the kit has no
+antenna rules). The SRAM's figures rest on its typical-only view and are
+estimates. Sign-off has not been run on the routed top as a whole.

@@ -16,3 +16,8 @@ top-3,tevel_ucm,droute,,,,,89,17159,uncommitted,M6 end-of-line at the south row'
 top-3,tevel_ucm,droute,,,,,0,17159,76d6cc6,M5 straps stop 1.08 um short of the tile rows
 top-3,tevel_ucm,final,26.8,0,7.8,,0,17159,76d6cc6,extracted; layout constraints with scan_en timed
 top-signoff-1,tevel_ucm,signoff,,,,,,17159,76d6cc6,slack 42 of 42; electrical fails on 26 port buffers; IR 3.77% VDD against 2%; DRC not finished
+top-4,tevel_ucm,place,-43.3,-372.5,18.3,,,14877,bfcfe82,buffers on 339 inputs and 120 outputs; ideal clocks
+top-4,tevel_ucm,cts,18.2,0,14.0,,,15032,bfcfe82,3543 hold buffers
+top-4,tevel_ucm,groute,15.5,0,9.6,2685,,17118,bfcfe82,overflow over the 25% derated capacity and none over real tracks; 1504 hold buffers
+top-4,tevel_ucm,droute,,,,,0,17118,bfcfe82,router violations only
+top-4,tevel_ucm,final,30.3,0,9.7,,0,17118,bfcfe82,extracted; layout constraints with scan_en timed
