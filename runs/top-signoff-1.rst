@@ -30,8 +30,9 @@ slack           pass    42 of 42, every mode and corner
 corners         pass
 electrical      fail    26 AXI4-Lite inputs without a port buffer
 ir              fail    VDD 3.77%, VSS 3.52%, against 2%
+drc             pass    no marker beyond a stock block's
 clocks, sdc,    --      not finished when this record was written
-drc, routing,
+routing,
 levels, record
 ==============  ======  ====================================================
 
@@ -54,8 +55,10 @@ passed 6 of 6 in 186 s and ``--only rtl`` 6 of 6 in 322 s on the same
 layout.
 
 Hold repair had left 26 AXI4-Lite address inputs driving logic straight
-from the port. The top's placement now buffers every port (commit bfcfe82);
-the layout made with it has not yet had a whole run.
+from the port. The top's placement now buffers every port (commit bfcfe82).
+On the layout made with it, ``--only slack,electrical`` passed both
+(electrical 13 of 13, slack 42 of 42, 21 minutes); that layout has not had a
+whole run.
 
 The static drop is highest over the north tile row, where the SRAMs' 3 mW
 each reach the M8 and M9 mesh only through the via stacks to the tiles' M5
@@ -66,5 +69,5 @@ straps or more feed points are the next layout work; none was tried yet.
 Not checked
 -----------
 
-DRC, routing, clocks and the remaining timing checks had not finished. No
+Routing, clocks and the remaining timing checks had not finished. No
 ``--record`` was made at the top.

@@ -20,9 +20,10 @@ outline with it (core 378.432 x 236.52 um, die 379.296 x 238.68 um). Both
 levels are laid out to GDS. The tile `ucm_bank` is signed off (SIGNOFF PASS,
 27 checks, run bank-1 repeated on commit 06260e8's tree). The top's first
 whole run (top-signoff-1) passes slack in every mode and corner, the bench,
-coverage, gate simulation, equivalence and power, and fails the static drop
-and one electrical item; the open items are listed below and in
-`signoff/pending`. Figures in this file come from commits up to 06260e8.
+coverage, gate simulation, equivalence, power and DRC. It fails the static
+drop, and one electrical item that the current layout passes. The open items
+are listed below and in `signoff/pending`. Figures in this file come from
+commits up to c1f0163.
 
 ## Targets and results
 
@@ -51,11 +52,12 @@ runs named. Runs are recorded in `runs/` (table `runs/runs.csv`).
 - Static drop at the top: 3.77% on VDD and 3.52% on VSS against the top's
   share of 2%, highest over the north tile row. The tiles' SRAMs reach the
   M8 and M9 mesh through too few via stacks.
-- Port buffers at the top: 26 AXI4-Lite inputs had none in the signed-off
-  layout. The placement now buffers every port (bfcfe82); that layout has
-  not had a whole sign-off run.
-- The top's DRC, routing and clock checks had not finished in
-  top-signoff-1.
+- Port buffers at the top: 26 AXI4-Lite inputs had none in the layout of
+  top-signoff-1. The placement now buffers every port (bfcfe82), and that
+  layout passes sign-off's slack and electrical checks; it has not had a
+  whole run.
+- The top's routing and clock checks had not finished in top-signoff-1
+  (its DRC passed).
 - The size target of about 50,000 cells is missed by a factor of two, with
   `LANES` at its lowest accepted value of 6. The cells are in registers
   (16,740 at the top). The design stays under its size limit (96,000 cells
