@@ -61,7 +61,7 @@ bad case                               result
 =====================================  =================================================
 ``clk`` at 900 ps, ``axil_clk`` at     setup WNS -73.2 ps, TNS -20,172 ps, top to tile
 1800 ps (copy of the constraints)      setup -12.0 ps, fail
-tile SPEF cut after 100 nets          26,120 loaded drivers without parasitics, fail
+tile SPEF cut after 100 nets           26,120 loaded drivers without parasitics, fail
 tile SPEF missing                      stopped before any session, fail
 =====================================  =================================================
 
