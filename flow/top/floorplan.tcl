@@ -72,11 +72,16 @@ place_row_taps TAPCELL_ASAP7_75t_L 25
 # Power grid
 # Rails on M1 and M2, M5 and M6 straps over the standard cells, and a mesh of
 # M8 and M9 over the whole block, whose M9 straps are the block's supply
-# pins. M5 meets M8 through via stacks of at most two by four cuts, at the
-# tiles' M5 straps too, so that M6 and M7 stay nearly free over the tile
-# rows. Two by two cuts left most of the top's drop allowance in the
-# stacks. The M6 pairs sit midway between the M8 pairs, where the stacks
-# clear them.
+# pins. M5 meets M8 through via stacks of eight cuts, at the cells' M5 straps
+# and at every crossing of an M8 strap with a tile's M5 strap, so that M6
+# and M7 stay nearly free over the tile rows. Sign-off feeds each tile's
+# power into the middle of its M5 straps, 0.12 um wide, so the M8 pairs run
+# at 12.33 um, a twelfth of the distance between the two rows' middles, with
+# a pair across the middle of every tile: the stacks there are 0.65 um from
+# where the current enters, and M9 pairs every 10.8 um keep the M8 runs to
+# the pins short. With M8 pairs every 10.8 um, M9 every 21.6 um and stacks of
+# four cuts that drop was 3.8%, against the top's 2%. The M6 pairs sit
+# midway between the M8 pairs, where the stacks clear them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -85,16 +90,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 6.064
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.5 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 12.33 -offset 0.933
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 12.33 -offset 6.64
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells ucm_bank -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 4 -max_columns 2
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 8 -max_columns 2
 pdngen
 
 # The M6 straps end at the west region, with their vias to M5. Over the
