@@ -175,8 +175,8 @@ no spaced rule on the clock tree                    2,000
 
 The remaining overflow lies in the channel's west half, at 5 to 11% over
 the capacity that the global router keeps after its 25% derate, and no gcell
-edge is short of real tracks. The router's estimate puts 0.6% of the die
-above what the detailed router can fill (2.3% after repair adds its hold
+edge is short of real tracks. The router's estimate puts 0.3% of the die
+above what the detailed router can fill (1.9% after repair adds its hold
 buffers), and the detailed route closes with no violation.
 
 The router reaches each tile port on M5 from the channel. With the channel's
@@ -195,10 +195,11 @@ built with clock wires priced as M5, buffers of ``BUFx4`` to ``BUFx12f`` and
 its skew bounded to 25 ps. Each tile's clock pin counts with the insertion
 delay of its timing view (``max_clock_tree_path``, about 95 ps at SS), so the
 tree reaches the tiles' pins that much earlier than the top's registers. The
-register file's tree on ``axil_clk`` is far smaller and comes out about
-140 ps early. Paths between the two clocks are timed in one cycle of ``clk``,
-so buffers at the root of ``axil_clk`` (five after the last tree) bring its
-registers to the mean of ``clk``'s within 15 ps.
+register file's tree on ``axil_clk`` is far smaller and comes out 90 to
+140 ps early, depending on the placement. Paths between the two clocks are
+timed in one cycle of ``clk``, so ``BUFx4`` buffers at the root of
+``axil_clk``, about 25 ps each (four in the last run), bring its registers
+to the mean of ``clk``'s within 15 ps.
 
 ``flow/top/clock_report.tcl`` reports the late arrivals at both levels, each
 tile's registers by its pin's arrival and its view's tree delay. After
@@ -207,13 +208,13 @@ routing, on extracted wires:
 ================================== ======= ======= =======
 figure (ps)                        SS      TT      FF
 ================================== ======= ======= =======
-top registers, mean                374     278     225
-top registers, spread              49      33      24
-tile registers against the top     +15     +10     +8
-axil_clk against clk, mean         -6      -2      -2
-port registers from their mean     -5 to   -4 to   -5 to
-                                   +11     +8      +6
-largest clock slew at a register   45      32      26
+top registers, mean                355     269     221
+top registers, spread              54      33      24
+tile registers against the top     +6      +4      +3
+axil_clk against clk, mean         +10     +8      +5
+port registers from their mean     -20 to  -12 to  -8 to
+                                   +19     +11     +8
+largest clock slew at a register   46      33      29
 ================================== ======= ======= =======
 
 The port registers stay inside the 30 ps that sign-off allows around the
@@ -231,26 +232,39 @@ layer       where                straps
 M1, M2      rows                 rails, 0.018 um
 M5          standard cells       0.12 um pairs, 5.4 um pitch, stopped 1.08 um short
                                  of the tile rows in the channel
-M6          west region          0.288 um pairs, 10.8 um pitch
-M8          whole block          0.8 um pairs, 10.8 um pitch
-M9          whole block          0.8 um pairs, 21.6 um pitch, the block's supply pins
+M6          west region          0.288 um pairs, 12.33 um pitch
+M8          whole block          0.8 um pairs, 12.33 um pitch
+M9          whole block          0.8 um pairs, 10.8 um pitch, the block's supply pins
 =========== ==================== ====================================================
 
-M5 joins M8 through via stacks of at most 2 x 4 cuts, at the cells' M5 straps
-and at every crossing of an M8 strap with a tile's M5 strap (about 40 a net
-and tile). The stacks use a cut pitch of 0.078 um and M8 to M9 0.114 um, as the
-kit's spacing rules need. The M6 pairs sit midway between the M8 pairs,
-where the stacks clear them. They end at the west region: over the tile rows
-they would block the crossbar's M6 tracks, and in the channel the crossbar
-needs every horizontal track, so the channel's M5 straps feed M8 through
-their stacks alone. In a trial with the tiles at 7.2 mW each and M6 straps
-over the whole channel, stacks of 2 x 2 cuts gave 1.66% of drop on VDD,
-against the top's 2%, and 2 x 4 gave 1.35%. The routed top, estimated the
-same way at the typical corner (cells at an activity of 0.1, 52 mW, from the
-extracted wires, the block fed over its M9 straps), drops 1.35% on VDD and
-1.05% on VSS, so the channel's M6 straps were worth nothing measurable. This
-is an estimate: the workload's activity and sign-off's own drop analysis
-have not been run.
+M5 joins M8 through via stacks of eight cuts, at the cells' M5 straps and at
+every crossing of an M8 strap with a tile's M5 strap. The stacks use a cut
+pitch of 0.078 um and M8 to M9 0.114 um, as the kit's spacing rules need.
+M6 and M7 carry only the stacks' pads over the tile rows and the channel,
+which leaves their tracks to the crossbar.
+
+Most of the block's power is in the tiles (6.2 mW each of 146 mW on the
+workload), and sign-off feeds each tile's power into the middle of its M5
+straps, which are 0.12 um wide. The drop then comes from the strap between
+that point and the nearest stack, the stack itself and the M8 run to the
+nearest M9 strap. The two tile rows' middles are 147.96 um apart, twelve
+times the M8 pitch of 12.33 um, so one pitch puts an M8 pair across the
+middle of every tile, each strap 0.65 um from where the current enters. The
+M6 pairs of the west region follow the same pitch, midway between the M8
+pairs, where the stacks clear them.
+
+===================================================== ========= =========
+grid                                                  VDD drop  VSS drop
+===================================================== ========= =========
+M8 every 10.8 um, M9 every 21.6 um, four-cut stacks   3.77%     3.52%
+M8 every 12.33 um across the tiles, eight-cut stacks  1.93%
+and M9 every 10.8 um                                  1.51%     1.71%
+===================================================== ========= =========
+
+The first row is sign-off's own figure. The others come from a copy of its
+drop script run on the layout, with the power of that sign-off run, and
+stay estimates until sign-off runs on the workload again. The top's share
+of the drop is 2%.
 
 Pins
 ----
@@ -290,15 +304,15 @@ those of one run on the shared machine.
 ============================ ================================================= ==========
 target                       stage                                             time (s)
 ============================ ================================================= ==========
-``floorplan-top``            outline, tiles, scan swap, rows, taps, grid, pins 7
-``gplace-top``               global placement, scan chains                     29
-``place-top``                port buffers, repair, legal placement             35
-``cts-top``                  clock tree, ``axil_clk`` balance, setup repair at 76
+``floorplan-top``            outline, tiles, scan swap, rows, taps, grid, pins 5
+``gplace-top``               global placement, scan chains                     23
+``place-top``                port buffers, repair, legal placement             17
+``cts-top``                  clock tree, ``axil_clk`` balance, setup repair at 49
                              SS, hold at FF
-``groute-top``               global route, repair on its wires, routes again   61
-``route-top``                detailed route, antenna check                     53
-``final-top``                fill, final database, netlist, extraction, SPEF   19
-``gds-top``                  KLayout merge with the kit's and the tile's GDS   about 250
+``groute-top``               global route, repair on its wires, routes again   44
+``route-top``                detailed route, antenna check                     36
+``final-top``                fill, final database, netlist, extraction, SPEF   15
+``gds-top``                  KLayout merge with the kit's and the tile's GDS   about 270
 ``clock-report-top``         clock report of the tree and of the final layout  20
 ============================ ================================================= ==========
 
@@ -327,19 +341,24 @@ these figures. The tile's views are those of the routed tile.
 figure                      placement  clock tree global     detailed   final,
                                                   route      route      extracted
 =========================== ========== ========== ========== ========== ==========
-setup worst slack (ps)      -43        +18        +16                   +30
-total negative slack (ps)   -373       0          0                     0
-hold worst slack (ps)       +18        +14        +10                   +10
-hold buffers added                     3,543      1,504
-overflow, tracks (derated)                        2,685
+setup worst slack (ps)      -17        +24        +37                   +45
+total negative slack (ps)   -38        0          0                     0
+hold worst slack (ps)       +17        +15        +9                    +9
+hold buffers added                     3,623      1,408
+overflow, tracks (derated)                        3,178
 router violations                                            0          0
-cell area (um2)             14,877     15,032     17,118                17,118
+cell area (um2)             14,797     14,913     17,132                17,132
 =========================== ========== ========== ========== ========== ==========
 
-Cell areas include the 6,000 taps. The final top has 121,139 standard
-cells besides taps and fillers, 45,475 of them buffers, with 17% SLVT cells.
+Cell areas include the 6,000 taps. The final top has 120,754 standard
+cells besides taps and fillers, 45,020 of them buffers, with 18% SLVT cells.
 Every port that switches has a ``BUFx3`` of its own (339 inputs and 120
 outputs). Cells, taps and tiles fill 75% of the core. The global route's
 wire is 1.61 m, and the router found no antenna violation (the kit has no
 antenna rules). The SRAM's figures rest on its typical-only view and are
-estimates. Sign-off has not been run on the routed top as a whole.
+estimates.
+
+Sign-off's timing and layout checks passed on the layout before the present
+grid, with +37 ps of setup slack at SS and +8 ps of hold slack at FF, and a
+whole run on an earlier layout passed its clock checks. The run records
+(``runs/top-2.rst`` to ``runs/top-5.rst``) give the figures of each run.

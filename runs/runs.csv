@@ -21,3 +21,8 @@ top-4,tevel_ucm,cts,18.2,0,14.0,,,15032,bfcfe82,3543 hold buffers
 top-4,tevel_ucm,groute,15.5,0,9.6,2685,,17118,bfcfe82,overflow over the 25% derated capacity and none over real tracks; 1504 hold buffers
 top-4,tevel_ucm,droute,,,,,0,17118,bfcfe82,router violations only
 top-4,tevel_ucm,final,30.3,0,9.7,,0,17118,bfcfe82,extracted; layout constraints with scan_en timed
+top-5,tevel_ucm,place,-16.5,-38.2,17.3,,,14797,d57e268,M8 pairs every 12.33 um across the tiles' middles; M9 every 10.8 um
+top-5,tevel_ucm,cts,24.0,0,14.8,,,14913,d57e268,3623 hold buffers
+top-5,tevel_ucm,groute,36.7,0,8.6,3178,,17132,d57e268,overflow over the 25% derated capacity and none over real tracks; 1408 hold buffers
+top-5,tevel_ucm,droute,,,,,0,17132,d57e268,router violations only
+top-5,tevel_ucm,final,44.5,0,9.1,,0,17132,d57e268,extracted; drop 1.51% VDD and 1.71% VSS by a copy of sign-off's script

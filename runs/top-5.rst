@@ -1,0 +1,60 @@
+top-5: supply drop at the tiles
+================================
+
+A whole sign-off run on the routed top of top-3 failed the static drop:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 3261 s
+            fail drop/VDD: 3.7684 % (at most 2), 26.4 mV at u_bank_d1 (138.552, 193.32)
+            fail drop/VSS: 3.5174 % (at most 2), 24.6 mV at u_bank_d4 (222.6, 193.315)
+
+The block drew 145.6 mW on the workload, 124.5 mW of it in the twenty tiles
+(6.23 mW each). The flow's own estimate of the same grid had read 1.35%.
+
+Cause
+-----
+
+Sign-off feeds a tile's power into the middle of each of its M5 supply
+straps, which are 0.12 um wide (3.9 ohm a micron). The M8 pairs ran every
+10.8 um, so the nearest via stack could be 4.5 um away along the strap, and
+each stack had four cuts (about 7 ohm from M5 to M8). The M8 runs to the
+M9 straps, 21.6 um apart, added the rest. A copy of sign-off's own drop
+script with only the tiles' power gave the same 3.77% on that database, and
+was used to judge the changes on the floorplan alone.
+
+Fix
+---
+
+=============================================================== ==========
+grid                                                            VDD drop
+=============================================================== ==========
+M8 pairs every 10.8 um, M9 every 21.6 um, stacks of four cuts   3.77%
+M8 pairs every 12.33 um across each tile's middle, eight cuts   1.93%
+and M9 pairs every 10.8 um                                      1.51%
+=============================================================== ==========
+
+The two tile rows' middles are 147.96 um apart, twelve times 12.33 um, so
+one pitch puts an M8 pair across the middle of every tile, its straps
+0.65 um from where the current enters. The M6 straps of the west region
+follow the same pitch, midway between the M8 pairs. M8 and M9 carry only
+supply, so the signal routes lose nothing: the global route ended 3,178
+tracks over its derated capacity (3,167 in top-3) and the detailed route
+had no violation.
+
+With the whole design's power from that sign-off run, the copy of its
+script gives 1.51% on VDD and 1.71% on VSS for the routed top of top-5.
+
+========================== ========== ==========
+figure, final              top-4      top-5
+========================== ========== ==========
+setup WNS, flow (ps)       +30        +45
+hold WNS, flow (ps)        +10        +9
+overflow, tracks           2,685      3,178
+router violations          0          0
+drop VDD, VSS              3.8, 3.5%  1.5, 1.7%
+========================== ========== ==========
+
+The drop of top-4 is that of top-3's grid, which it shares. Sign-off's own
+drop check has not been run on top-5: it needs the workload's power, which
+a whole run computes.
