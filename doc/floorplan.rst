@@ -261,10 +261,10 @@ M8 every 12.33 um across the tiles, eight-cut stacks  1.93%
 and M9 every 10.8 um                                  1.51%     1.71%
 ===================================================== ========= =========
 
-The first row is sign-off's own figure. The others come from a copy of its
-drop script run on the layout, with the power of that sign-off run, and
-stay estimates until sign-off runs on the workload again. The top's share
-of the drop is 2%.
+The first row is sign-off's own figure, the others come from a copy of its
+drop script. On the routed top with the present grid, sign-off measures
+146.3 mW on the workload and a worst drop of 1.71% (12.0 mV), against the
+top's share of 2%.
 
 Pins
 ----
@@ -358,7 +358,8 @@ wire is 1.61 m, and the router found no antenna violation (the kit has no
 antenna rules). The SRAM's figures rest on its typical-only view and are
 estimates.
 
-Sign-off's timing and layout checks passed on the layout before the present
-grid, with +37 ps of setup slack at SS and +8 ps of hold slack at FF, and a
-whole run on an earlier layout passed its clock checks. The run records
+On the present layout sign-off passes placement, grid, macros, routing,
+parasitics, corners, slack, electrical, power and drop, with +51 ps of setup
+slack at SS and +9 ps of hold slack at FF. A whole run on an earlier layout
+passed DRC, LVS and the clock checks. The run records
 (``runs/top-2.rst`` to ``runs/top-5.rst``) give the figures of each run.

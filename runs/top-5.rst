@@ -53,8 +53,19 @@ hold WNS, flow (ps)        +10        +9
 overflow, tracks           2,685      3,178
 router violations          0          0
 drop VDD, VSS              3.8, 3.5%  1.5, 1.7%
+sign-off setup, hold (ps)  +37, +8    +51, +9
 ========================== ========== ==========
 
 The drop of top-4 is that of top-3's grid, which it shares. Sign-off's own
-drop check has not been run on top-5: it needs the workload's power, which
-a whole run computes.
+power and drop checks on top-5 (``--only power,ir``) gave 146.3 mW on the
+workload and a worst drop of 1.71% (12.0 mV), within the top's 2%:
+
+::
+
+    PASS  power        4 of 4 items passed, 1109 s
+            note: each ucm_bank counts with the 6.227 mW of its own run
+    figures: power_mw=146.35 ... ir_drop_pct=1.712 ir_drop_mv=11.983
+
+The same layout passed sign-off's placement, grid, macros, routing,
+parasitics, corners, slack and electrical checks, with +51 ps of setup slack
+(``func``, SS) and +9 ps of hold slack (``func``, FF).
