@@ -359,7 +359,8 @@ antenna rules). The SRAM's figures rest on its typical-only view and are
 estimates.
 
 On the present layout sign-off passes placement, grid, macros, routing,
-parasitics, corners, slack, electrical, power and drop, with +51 ps of setup
-slack at SS and +9 ps of hold slack at FF. A whole run on an earlier layout
-passed DRC, LVS and the clock checks. The run records
+parasitics, corners, slack, clocks, electrical, power and drop, with +51 ps
+of setup slack at SS, +9 ps of hold slack at FF and the port registers
+within 19.7 ps of their mean. A whole run on an earlier layout passed DRC
+and LVS. The run records
 (``runs/top-2.rst`` to ``runs/top-5.rst``) give the figures of each run.

@@ -26,4 +26,4 @@ top-5,tevel_ucm,cts,24.0,0,14.8,,,14913,d57e268,3623 hold buffers
 top-5,tevel_ucm,groute,36.7,0,8.6,3178,,17132,d57e268,overflow over the 25% derated capacity and none over real tracks; 1408 hold buffers
 top-5,tevel_ucm,droute,,,,,0,17132,d57e268,router violations only
 top-5,tevel_ucm,final,44.5,0,9.1,,0,17132,d57e268,extracted; drop 1.51% VDD and 1.71% VSS by a copy of sign-off's script
-top-5,tevel_ucm,signoff,50.9,0,9.1,,0,17132,d57e268,layout and timing checks and power pass; drop 1.71%; DRC and LVS not run on this layout
+top-5,tevel_ucm,signoff,50.9,0,9.1,,0,17132,d57e268,layout and timing checks and power pass; drop 1.71%; port skew 19.7 ps; DRC and LVS not run on this layout

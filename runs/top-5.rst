@@ -67,5 +67,13 @@ workload and a worst drop of 1.71% (12.0 mV), within the top's 2%:
     figures: power_mw=146.35 ... ir_drop_pct=1.712 ir_drop_mv=11.983
 
 The same layout passed sign-off's placement, grid, macros, routing,
-parasitics, corners, slack and electrical checks, with +51 ps of setup slack
-(``func``, SS) and +9 ps of hold slack (``func``, FF).
+parasitics, corners, slack, electrical and clock checks, with +51 ps of
+setup slack (``func``, SS) and +9 ps of hold slack (``func``, FF):
+
+::
+
+    PASS  clocks       16 of 16 items passed, 4973 s
+    clock_skew_ns=0.047 port_skew_ns=0.0197 clock_slew_ps=31.5 clock_latency_ns=0.351
+
+Not run on this layout: DRC and LVS (a whole run passed both on top-3), and
+the logic checks, which do not depend on the grid.
