@@ -6,7 +6,6 @@
 # tables and a clock that reaches no register.
 
 source flow/common.tcl
-set build_dir $::env(TOP_BUILD)
 set bank_views $::env(BANK_BUILD)/views
 set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "SS"}]
 set database $::env(REPORT_DB)
@@ -161,10 +160,7 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {$master eq "ucm_bank"} {
-      continue
-    }
-    if {[string match ICG* $master]} {
+    if {$master eq "ucm_bank" || [string match ICG* $master]} {
       continue
     }
     set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
@@ -200,7 +196,6 @@ foreach clock [all_clocks] {
   }
 
   set all [concat $top $tiles]
-  lassign [statistics $all] -> -> mean
   dict set means $clock_name [lindex [statistics $top] 2]
   lappend lines "clock $clock_name"
   lappend lines [format "  %-28s %7s %8s %8s %8s %8s" group count min mean max spread]
