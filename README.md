@@ -40,7 +40,7 @@ runs named. Runs are recorded in `runs/` (table `runs/runs.csv`).
 | outline | about 1.6:1 at 48% starting utilization | 1.600:1, 48.0% | synth-2, `scripts/check_outline.py` |
 | layers | signals M1 to M7, power M8 and M9 | top to M7, tile to M5; supplies to M9 | top-3, `scripts/check_floorplan.py` |
 | Vt mix | at most 32% SLVT | 3.8% (synthesized netlists of both levels) | synth-2, `scripts/check_vt_mix.py` |
-| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%; top 3.77% VDD and 3.52% VSS (open) | bank-1; top-signoff-1 |
+| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%; top 1.71% after the grid of top-5 (3.77% before) | bank-1; top-5 |
 | size | about 50,000 cells as placed (plan) | 93,125 synthesized (top 75,085, tile 902 x 20) | synth-2 |
 | scan | every flop on a chain | 16 chains of 339 to 1,611, all shift | checks-1 |
 | reset | no control output unknown after reset | 0 unknown, each reset alone and both | checks-1 |
@@ -49,9 +49,9 @@ runs named. Runs are recorded in `runs/` (table `runs/runs.csv`).
 
 ## Open items
 
-- Static drop at the top: 3.77% on VDD and 3.52% on VSS against the top's
-  share of 2%, highest over the north tile row. The tiles' SRAMs reach the
-  M8 and M9 mesh through too few via stacks.
+- The grid of top-5 takes the top's drop to 1.71%, and its layout passes sign-off's
+  slack, clocks, electrical, routing and drop checks; DRC, LVS and the logic
+  checks have not been run on it, so the top has no whole run on its present layout.
 - Port buffers at the top: 26 AXI4-Lite inputs had none in the layout of
   top-signoff-1. The placement now buffers every port (bfcfe82), and that
   layout passes sign-off's slack and electrical checks; it has not had a
