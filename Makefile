@@ -125,10 +125,11 @@ handoff: layout-bank gds-top
 
 # Every level from the RTL to GDS, then sign-off and the own checks
 signoff: handoff checks
-	signoff run signoff/ucm_bank.toml -j 4
-	signoff run signoff/tevel_ucm.toml -j 8 --out build/signoff/tevel_ucm
+	signoff run signoff/ucm_bank.toml -j 4 --record
+	signoff run signoff/tevel_ucm.toml -j 8 --record --out build/signoff/tevel_ucm
 	python3 scripts/check_floorplan.py tile
 	python3 scripts/check_floorplan.py top
 	python3 scripts/check_outline.py
 	python3 scripts/check_vt_mix.py
+	python3 scripts/check_vt_mix.py --top $(TOP_BUILD)/final/tevel_ucm.v --tile $(BANK_BUILD)/final/ucm_bank.v
 	python3 scripts/check_ir_share.py

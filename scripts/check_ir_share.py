@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Static IR drop of each level against its share of the 3% per rail."""
+"""Static IR drop of both levels together against the 3% a rail.
+
+Sign-off judges each level's drop against its own share (1% the tile, 2% the
+top). The drop that a tile's cells see is the sum of the two, which it does
+not judge, so this script adds the figures of the two sign-off reports.
+"""
 import argparse
 import json
 import sys
@@ -7,9 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Share of the drop, in percent of the supply
-SHARES = {"ucm_bank": 1.0, "tevel_ucm": 2.0}
-TOTAL = 3.0
+RAIL_LIMIT_PCT = 3.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tile", default="build/signoff/ucm_bank/report.json")
@@ -29,17 +32,14 @@ for level, report in (("ucm_bank", args.tile), ("tevel_ucm", args.top)):
         print(f"FAIL  {level}: the report at {report} has no ir_drop_pct")
         failed += 1
         continue
-    drop = float(figures["ir_drop_pct"])
-    drops[level] = drop
-    verdict = "PASS" if drop <= SHARES[level] else "FAIL"
-    failed += verdict == "FAIL"
-    print(f"{verdict}  {level}: {drop:.3f}% of the supply, share {SHARES[level]:.1f}%")
+    drops[level] = float(figures["ir_drop_pct"])
+    print(f"      {level}: {drops[level]:.3f}% of the supply, from {report}")
 
 if len(drops) == 2:
     total = sum(drops.values())
-    verdict = "PASS" if total <= TOTAL else "FAIL"
+    verdict = "PASS" if total <= RAIL_LIMIT_PCT else "FAIL"
     failed += verdict == "FAIL"
-    print(f"{verdict}  both levels: {total:.3f}% of the supply, limit {TOTAL:.1f}% a rail")
+    print(f"{verdict}  both levels: {total:.3f}% of the supply, at most {RAIL_LIMIT_PCT:.1f}% a rail")
 
 print(f"CHECK_IR_SHARE {'FAIL' if failed else 'PASS'}: {failed} failed")
 sys.exit(1 if failed else 0)
