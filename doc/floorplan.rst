@@ -61,7 +61,7 @@ core        378.432 x 236.52        89,507 (48.0%, 1.600:1)
 die         379.296 x 238.68        90,530
 =========== ======================= ===========
 
-The specification's estimate of 6,500 um2 of cells gave 340 x 212 um. With
+The first estimate of 6,500 um2 of cells gave 340 x 212 um. With
 six lanes and clock gating the top has 75,085 cells and 16,740 registers, so
 the outline is 38 um wider and 24 um higher than planned. Each 1,000 um2 of
 cells adds about 2,080 um2 of core, 4.2 um of width and 2.6 um of height.
@@ -114,7 +114,7 @@ The supply pins are M5 straps over the whole tile, 0.12 um wide in pairs
 5.4 um apart, which also cross the SRAM's own M4 straps. The cells' M1 and M2
 rails join the straps by via stacks. An estimate with the typical view, the
 SRAM at 3 mW on top of its Liberty power and 7.1 mW for the tile gave 0.43%
-of drop, against the tile's 1%.
+of drop, against the tile's 1%. Sign-off measures 0.37% (run bank-1).
 
 Bank placement
 --------------
@@ -198,12 +198,13 @@ tree reaches the tiles' pins that much earlier than the top's registers. The
 register file's tree on ``axil_clk`` is far smaller and comes out 90 to
 140 ps early, depending on the placement. Paths between the two clocks are
 timed in one cycle of ``clk``, so ``BUFx4`` buffers at the root of
-``axil_clk``, about 25 ps each (four in the last run), bring its registers
-to the mean of ``clk``'s within 15 ps.
+``axil_clk``, about 25 ps each, bring its registers to the mean of
+``clk``'s within 15 ps. The tree of run top-5 came 92.5 ps early and took
+four.
 
 ``flow/top/clock_report.tcl`` reports the late arrivals at both levels, each
 tile's registers by its pin's arrival and its view's tree delay. After
-routing, on extracted wires:
+routing, on extracted wires (run top-5):
 
 ================================== ======= ======= =======
 figure (ps)                        SS      TT      FF
@@ -261,8 +262,10 @@ M8 every 12.33 um across the tiles, eight-cut stacks  1.93%
 and M9 every 10.8 um                                  1.51%     1.71%
 ===================================================== ========= =========
 
-The first row is sign-off's own figure, the others come from a copy of its
-drop script. On the routed top with the present grid, sign-off measures
+The first row is sign-off's own figure (top-signoff-1). The others are
+estimates from a private copy of sign-off's drop step, which is not part of
+the project and has been deleted (run record top-5). On the routed top with
+the present grid, sign-off's own ir check measures
 146.3 mW on the workload and a worst drop of 1.71% (12.0 mV), against the
 top's share of 2%.
 
@@ -290,7 +293,7 @@ inverts the shifted data. The test enable of every clock gate is on
 chain 0 holds the 339 registers on ``axil_clk`` (``scan_in[0]``,
 ``scan_out[0]``), and chains 1 to 15 the registers on ``clk``. The tiles'
 chains are dealt out in turn over chains 1 to 15, so chains 1 to 5 carry two
-tiles and the others one, and the top's registers fill each chain to 1,610.
+tiles and the others one, and the top's registers fill each chain to 1,610 or 1,611.
 
 Flow
 ----
@@ -298,8 +301,8 @@ Flow
 The flow runs from the synthesized netlists with make. Each stage reads the
 previous stage's database and writes its own, with a DEF and a netlist, and
 has a stamp with the sha256 of its inputs and its command, so it runs again
-only when those change. The top's stages run on 8 threads; the times are
-those of one run on the shared machine.
+only when those change. The top's stages run on 8 threads and the tile's on
+4. The times below are from one run and vary with the machine's load.
 
 ============================ ================================================= ==========
 target                       stage                                             time (s)

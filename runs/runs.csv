@@ -25,5 +25,5 @@ top-5,tevel_ucm,place,-16.5,-38.2,17.3,,,14797,d57e268,M8 pairs every 12.33 um a
 top-5,tevel_ucm,cts,24.0,0,14.8,,,14913,d57e268,3623 hold buffers
 top-5,tevel_ucm,groute,36.7,0,8.6,3178,,17132,d57e268,overflow over the 25% derated capacity and none over real tracks; 1408 hold buffers
 top-5,tevel_ucm,droute,,,,,0,17132,d57e268,router violations only
-top-5,tevel_ucm,final,44.5,0,9.1,,0,17132,d57e268,extracted; drop 1.51% VDD and 1.71% VSS by a copy of sign-off's script
+top-5,tevel_ucm,final,44.5,0,9.1,,0,17132,d57e268,extracted; drop 1.51% VDD and 1.71% VSS by a private copy of sign-off's drop step (deleted; sign-off's own ir check gave 1.71%)
 top-5,tevel_ucm,signoff,50.9,0,9.1,,0,17132,d57e268,layout and timing checks and power pass; drop 1.71%; port skew 19.7 ps; DRC and LVS not run on this layout

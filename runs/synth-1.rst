@@ -19,7 +19,8 @@ tevel_ucm, LANES 8     103,316  18,334  14,619.3     6.2%   +4 ps          -384 
 total, top + 20 tiles  121,356  26,094  17,975.3     5.3%
 =====================  =======  ======  ===========  =====  =============  =============
 
-Areas are standard cells only; each tile adds its 1,376 um2 SRAM. The layout
+Areas are standard cells only; each tile adds its SRAM, 1,376 um2 by its timing view
+(16.72 x 84.0 um, 1,404.5 um2, as placed). The layout
 estimate counts the buffers that layout will put on high fan-out nets; the
 netlist's own timing drives those nets from single gates, which accounts for
 the negative figure (the worst path there is a requester's read pointer with
@@ -82,7 +83,7 @@ netlist in 50 s, the tiles as boxes). The top's reference reports an x where
 was proved with the RTL's x free to take any value.
 
 On a copy of the tile's netlist with one ``XOR2`` made an ``XNOR2``, the
-checker found a difference at ``rb_hit`` and exited with 1, so the make
+checker reported a difference at ``rb_hit``, so the make
 target fails on a wrong netlist.
 
 ``signoff run --early`` on each synthesized netlist first failed sdc on
@@ -106,9 +107,8 @@ field have to fit in those margins.
 The placed netlist
 ------------------
 
-CI proves the netlist after the top's global placement. The one in the
-shared work tree was placed from an older synthesis than the RTL of the
-moment, and the checker found registers without partners there
+CI proves the netlist after the top's global placement. The placed netlist
+in the build folder at that time came from an older synthesis than the RTL, and the checker found registers without partners there
 (``u_path_probe.fin_category`` was a register then and is a wire now). It
 also showed that a stitched layout drives each tile's ``scan_in`` pin, which
 the RTL ties low; the netlist copy for the check now ties that pin as the RTL

@@ -25,7 +25,8 @@ enable into clock-gated flops, with one ``ICGx1`` for each 16 bits or fewer.
 Each gated bit loses its multiplexer, and many lose their inverter too. The
 tile's own two gates, from ``ucm_clock_gate``, are kept as before. The tile
 has no other enable that can be gated, so its figures are those of synth-1.
-The settings and the choice of 16 bits are described in ``tools/README.rst``.
+The settings and the choice of 16 bits are described in the tools README
+(section Synthesis).
 
 To measure the gain alone, the same RTL was also synthesized without clock
 gating (a trial, not in the run table). The top's cell mix:
@@ -69,7 +70,7 @@ total SLVT share        5.3%        3.8%
 ======================  ==========  =========
 
 Cells are library cells only. The tiles add their 20 SRAMs of 1,376 um2
-each, and the top's netlist also holds the 20 tile instances. Clock gating
+each by the timing view (1,404.5 um2 as placed), and the top's netlist also holds the 20 tile instances. Clock gating
 removes 17,521 cells (19%) and 1,560 um2 (12%) from the top at the same flop
 count.
 
@@ -98,7 +99,7 @@ read-back to the engine  0      0            69
 total                    905    13,536       16,740
 =======================  =====  ===========  ==========
 
-Every inferred gate drives 8 to 16 flops. The five in ``u_control`` are on
+Every inferred gate drives 8 to 16 flops. Five of the ten in ``u_control`` are on
 ``axil_clk`` (the register file) and the rest on ``clk``. The flops of
 ``u_control`` include the 8 of the reset synchronizers.
 
@@ -148,10 +149,10 @@ longer reads past its end.
 
 Two copies of the top's netlist were each given one gate whose enable was
 tied high. With the gate in front of 16 ``res_tdata`` flops, the checker
-found a difference at ``res_tdata[0]`` and exited with 1 after 7.4 minutes.
+reported a difference at ``res_tdata[0]`` after 7.4 minutes.
 With the gate in front of 14 of the insert engine's ``readback_entry`` flops,
-which reach the ports only through a register read, it gave no answer after
-10 minutes (exit 2), but named that gate as the suspect. ``make equiv``
+which reach the ports only through a register read, it ended undecided after
+10 minutes, but named that gate as the suspect. ``make equiv``
 failed in both cases.
 
 Placed netlist

@@ -15,10 +15,13 @@ Placement, the clock tree and its repair met timing (setup +18 ps, hold
 +15 ps after the tree). The global route then overfilled the channel's west
 half:
 
+5,271 gcell edges ended 5,714 tracks over the derated capacity, none of
+them short of real tracks. The tightest gcell, at (165.3, 149.3) um, was at
+111% of what the detailed router can fill, and 3.3% of the die was over
+100%. The layer table of the global route:
+
 ::
 
-    [INFO GRT-9010] 5271 gcell edges exceed the adjusted capacity by 5714 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (165.3, 149.3) (167.6, 151.6) um: 111% of what detailed routing can fill; 3.3% of the die is above 100%.
     M4              1065490        448917           42.13%             3 /  0 / 2438
     M6              1600968        411561           25.71%             2 /  0 / 1841
 

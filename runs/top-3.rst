@@ -28,12 +28,9 @@ stage time (s)      7 + 29    76        94        58        21
 
 The miss at placement is on ``u_path_lanes.state`` with ideal clocks; the
 repair after the tree clears it. The global route ends 3,167 tracks over
-its derated capacity, none short of real tracks, with 1.63 m of wire:
-
-::
-
-    [INFO GRT-9010] 2924 gcell edges exceed the adjusted capacity by 3167 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (122.0, 130.0) (124.3, 132.2) um: 111% of what detailed routing can fill; 2.5% of the die is above 100%.
+its derated capacity on 2,924 gcell edges, none short of real tracks, with
+1.63 m of wire. The tightest gcell, at (122.0, 130.0) um, is at 111% of what
+the detailed router can fill, and 2.5% of the die is over 100%.
 
 The clock tree after routing, from ``make clock-report-top``:
 
@@ -50,11 +47,11 @@ What failed first
 
 The first detailed route of this netlist stopped with 89 violations, all on
 M6 along the south row's ports (y = 89.60 um), end-of-line keep-outs and
-shorts between the pads of neighbouring ports, 0.096 um apart:
+shorts between the pads of neighbouring ports, 0.096 um apart. The router
+stopped after eight rounds with the 89 left, for example:
 
 ::
 
-    [WARNING DRT-9910] 89 violations are left after 8 rounds; this call does not close the route.
     violation type: Lef58EolKeepOut
         srcs: net:_037724_ net:_041100_
         bbox = (109.8670, 89.6000) - (109.9090, 89.6000) on Layer M6

@@ -19,9 +19,11 @@ Sign-off feeds a tile's power into the middle of each of its M5 supply
 straps, which are 0.12 um wide (3.9 ohm a micron). The M8 pairs ran every
 10.8 um, so the nearest via stack could be 4.5 um away along the strap, and
 each stack had four cuts (about 7 ohm from M5 to M8). The M8 runs to the
-M9 straps, 21.6 um apart, added the rest. A copy of sign-off's own drop
-script with only the tiles' power gave the same 3.77% on that database, and
-was used to judge the changes on the floorplan alone.
+M9 straps, 21.6 um apart, added the rest. A private copy of sign-off's drop
+step, with only the tiles' power, gave the same 3.77% on that database and
+was used to judge the grid changes on the floorplan alone. That copy is not
+part of the project and has been deleted: the figures that count are
+sign-off's own ir check (``--only power,ir`` below).
 
 Fix
 ---
@@ -42,8 +44,9 @@ supply, so the signal routes lose nothing: the global route ended 3,178
 tracks over its derated capacity (3,167 in top-3) and the detailed route
 had no violation.
 
-With the whole design's power from that sign-off run, the copy of its
-script gives 1.51% on VDD and 1.71% on VSS for the routed top of top-5.
+With the whole design's power from that sign-off run, the private copy gave
+1.51% on VDD and 1.71% on VSS for the routed top of top-5 (the 1.93% and
+1.51% above are its figures too).
 
 ========================== ========== ==========
 figure, final              top-4      top-5
