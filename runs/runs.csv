@@ -15,12 +15,13 @@ top-3,tevel_ucm,groute,8.6,0,9.1,3167,,17159,76d6cc6,overflow over the 25% derat
 top-3,tevel_ucm,droute,,,,,89,17159,uncommitted,M6 end-of-line at the south row's ports under the channel's M5 straps
 top-3,tevel_ucm,droute,,,,,0,17159,76d6cc6,M5 straps stop 1.08 um short of the tile rows
 top-3,tevel_ucm,final,26.8,0,7.8,,0,17159,76d6cc6,extracted; layout constraints with scan_en timed
-top-signoff-1,tevel_ucm,signoff,,,,,,17159,76d6cc6,slack 42 of 42; electrical fails on 26 port buffers; IR 3.77% VDD against 2%; DRC not finished
+top-signoff-1,tevel_ucm,signoff,41.7,0,7.8,,0,17159,76d6cc6,SIGNOFF FAIL; 24 checks pass with slack 42 of 42 and DRC; fails electrical (26 port buffers) and IR 3.77% VDD against 2%; equiv and rtl on tile scan inputs; mutants on a stale pending row; no record row
 top-4,tevel_ucm,place,-43.3,-372.5,18.3,,,14877,bfcfe82,buffers on 339 inputs and 120 outputs; ideal clocks
 top-4,tevel_ucm,cts,18.2,0,14.0,,,15032,bfcfe82,3543 hold buffers
 top-4,tevel_ucm,groute,15.5,0,9.6,2685,,17118,bfcfe82,overflow over the 25% derated capacity and none over real tracks; 1504 hold buffers
 top-4,tevel_ucm,droute,,,,,0,17118,bfcfe82,router violations only
 top-4,tevel_ucm,final,30.3,0,9.7,,0,17118,bfcfe82,extracted; layout constraints with scan_en timed
+top-4,tevel_ucm,signoff,37,0,8,,0,17118,bfcfe82,--only slack and electrical: both pass; no whole run on this layout
 top-5,tevel_ucm,place,-16.5,-38.2,17.3,,,14797,d57e268,M8 pairs every 12.33 um across the tiles' middles; M9 every 10.8 um
 top-5,tevel_ucm,cts,24.0,0,14.8,,,14913,d57e268,3623 hold buffers
 top-5,tevel_ucm,groute,36.7,0,8.6,3178,,17132,d57e268,overflow over the 25% derated capacity and none over real tracks; 1408 hold buffers

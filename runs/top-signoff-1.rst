@@ -4,8 +4,9 @@ top-signoff-1: first whole sign-off run of the top
 The first whole run of ``signoff run signoff/tevel_ucm.toml -j 8`` on the
 routed top of top-3 (the layout of commit 76d6cc6's flow, GDS merged with the
 tile of bank-1), with the RTL of the freeze (2f15ac3) and the bench of
-commit cff39b5. It started at 18:15 and had run 55 minutes when this record
-was written. The tile's own whole run, on the same tile GDS, ended
+commit cff39b5. It ran for 87 minutes and ended ``SIGNOFF FAIL``, with 24
+checks passed and mutants, equiv, rtl, ir, electrical and record failed.
+The tile's own whole run, on the same tile GDS, ended
 ``SIGNOFF PASS ucm_bank: 27 passed``.
 
 Results
@@ -20,7 +21,9 @@ structure       pass    three constant and six unread bits listed
 bench           pass    16 of 16
 coverage        pass    lines and branches over 90%
 crossings       pass    the reset synchronizers
-equiv, rtl      fail    20 tile chain inputs differ from the RTL's 0
+equiv, rtl      fail    20 tile chain inputs differ from the RTL's 0; rtl
+                        also left 38 registers undecided
+mutants         fail    a pending row that nothing failed under (to remove)
 gatesim         pass    24 of 24
 lvs, grid       pass    metal traced to the cells' pins (ASAP7 has no deck)
 power           pass    each tile counted with its own run's 6.23 mW
@@ -31,15 +34,18 @@ corners         pass
 electrical      fail    26 AXI4-Lite inputs without a port buffer
 ir              fail    VDD 3.77%, VSS 3.52%, against 2%
 drc             pass    no marker beyond a stock block's
-clocks, sdc,    --      not finished when this record was written
-routing,
-levels, record
+clocks          pass    16 of 16
+sdc, routing    pass
+levels, goals   pass
+record          error   no row for the top in the run table (no ``--record``)
 ==============  ======  ====================================================
 
 From the report::
 
     FAIL  electrical   12 of 13 items passed, 2697 s
             fail port_buffers: 26 ports meet logic with no buffer or pad between: s_axil_araddr[0], ...
+    FAIL  rtl          4 of 6 items passed, 1596 s
+            error registers: 38 of 16740 registers' next states are undecided, with differences elsewhere: ...
     FAIL  ir           0 of 2 items passed, 3261 s
             fail drop/VDD: 3.7684 % (at most 2), 26.4 mV at u_bank_d1 (138.552, 193.32)
             fail drop/VSS: 3.5174 % (at most 2), 24.6 mV at u_bank_d4 (222.6, 193.315)
@@ -66,8 +72,9 @@ pins, and the supplies are fed over 18 M9 pin shapes. The drop is almost
 twice the top's share of 2%. Denser stacks over the tiles, wider M8 and M9
 straps or more feed points are the next layout work; none was tried yet.
 
-Not checked
------------
-
-Routing, clocks and the remaining timing checks had not finished. No
-``--record`` was made at the top.
+The mutants check failed only on its pending row, which listed a miss that
+the run no longer had; the row was removed. The 38 undecided registers of
+the rtl check sit behind the 20 differing scan inputs, and ``--only rtl``
+decided all of them once those inputs were held. Without ``--record`` the
+record check has no row of the top to compare with, so ``make signoff`` now
+records both levels.
