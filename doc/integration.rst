@@ -1,15 +1,17 @@
 Tevel-ucm integration notes
 ===========================
 
-tevel-ucm is a hard block of about 340 x 212 um in ASAP7 that matches a web
-request's hostname and path against two hash tables and returns a 16-bit
-category, one request every four cycles of a 1.0 GHz clock. Requests enter
-on the west edge, results leave on the east edge, software writes the tables
-over AXI4-Lite on the north edge, and clocks, the core reset and scan come in
-on the south edge. The chip carries four copies, one for each
-packet-processing cluster, and all four are the same hard block. Ports and
-registers are given in the interface document (Tevel-ucm interface), and the
-function in the specification (tevel-ucm specification).
+tevel-ucm is a hard block in ASAP7 that matches a web request's hostname
+and path against two hash tables and returns a 16-bit category, one request
+every four cycles of a 1.0 GHz clock. Its die is 379.296 x 238.68 um and its
+core 378.432 x 236.52 um, both frozen. Requests enter on the west edge and
+results leave on the east edge. Software writes the tables over AXI4-Lite on
+the north edge, which also takes ``axil_clk`` and ``axil_rst_n``, and
+``clk``, the core reset and scan come in on the south edge. The chip carries
+four copies, one for each packet-processing cluster, and all four are the
+same hard block. Ports and registers are given in the interface document
+(Tevel-ucm interface), and the function in the specification (tevel-ucm
+specification).
 
 Clocks
 ------
@@ -23,11 +25,12 @@ clock        edge   function      scan shift     driven by (assumed)
 
 ``axil_clk`` must be divided from the source of ``clk``, with each of its
 rising edges on a rising edge of ``clk``. The block times every path between
-the two as synchronous, in one cycle of ``clk``, and it is signed off with
-both clocks taken from one edge at its pins and 30 ps of setup uncertainty
-(8 ps for hold). The chip must therefore deliver the two clocks to the block's
-pins aligned, and keep any offset between them within that uncertainty. In
-scan shift both clocks run at 100 MHz from the same source.
+the two as synchronous, in one cycle of ``clk``, and its sign-off
+configuration times both clocks from one edge at its pins, with 30 ps of
+setup uncertainty (8 ps for hold). The chip must therefore deliver the two
+clocks to the block's pins aligned, and keep any offset between them within
+that uncertainty. In scan shift both clocks run at 100 MHz from the same
+source.
 
 Resets
 ------
@@ -57,10 +60,10 @@ Port timing
 Every budget counts from the mean clock arrival at the block's own port
 registers, so the block's clock insertion delay is not part of it. A
 neighbour clocked at the same time as those registers may use the whole
-budget. The block's Liberty views carry the insertion delay in their arcs
-from the clock pins, so the chip's timing against those views comes out the
-same. Minimum delays are 0 ps on every port, and the block meets hold on
-its side with buffers at its inputs.
+budget. Timing views of the block must carry the insertion delay in their
+arcs from the clock pins, as the tile's views do, so that the chip's timing
+against them comes out the same. Minimum delays are 0 ps on every port, and
+the block meets hold on its side with buffers at its inputs.
 
 ================================= ====== ============ ======= =======
 ports                             edge   clock        input   output
@@ -74,27 +77,37 @@ request inputs                    west   ``clk``      650 ps
 ================================= ====== ============ ======= =======
 
 The request inputs are every ``req_t*`` port but ``req_tready``. Every input
-is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. ``res_tready`` reaches the result flops through one level of
-logic, and ``req_tready`` and the result outputs come straight from flops.
+is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
+``res_tready`` reaches the result flops through one level of logic, and
+``req_tready`` and the result outputs come straight from flops.
 The resets are asynchronous and have no budget.
 
 Hand-off views
 --------------
 
+``make handoff`` collects these views of the routed block and its tile into
+one folder, with a list of their digests:
+
 =============================== ====================================================
 view                            contents
 =============================== ====================================================
-GDS                             the block with its twenty bank tiles and SRAMs merged
-scan-inserted netlist           after scan stitching, before layout, for test
-                                generation
-final netlist                   after routing, with clock, hold and repair buffers
-LEF                             outline, pins, obstructions on M1 to M7 and supply
-                                pins on M9
-Liberty                         one view for each sign-off corner, SS 0.63 V 100 C
-                                and FF 0.77 V 0 C
-SPEF                            the routed block's parasitics
-SDC                             the functional and scan shift modes
+GDS                             the block with its twenty bank tiles and SRAMs
+                                merged, and the tile alone
+scan-inserted netlist           the block after scan stitching at global placement,
+                                for test generation
+final netlist                   the block and the tile after routing, with clock,
+                                hold and repair buffers
+SPEF                            the routed block's and the tile's parasitics
+LEF                             the tile's abstract, with obstructions on M1 to M5
+Liberty                         the tile's timing views at SS 0.63 V 100 C,
+                                TT 0.70 V 25 C and FF 0.77 V 0 C
+SDC                             the functional, scan shift and layout constraints of
+                                both levels
 =============================== ====================================================
+
+The flow does not yet write an abstract or timing views of the whole block.
+Until it does, the chip can place the block from its GDS outline and time it
+flat from the final netlists and SPEF.
 
 The SRAMs are the kit's ``fakeram_256x128``, which has a typical view only.
 Every timing figure of the block that passes through an SRAM, and the block's
@@ -107,9 +120,21 @@ The block has sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``, and
 full scan except for the reset synchronizers. ``scan_en`` is 1 in shift and 0
 in function. While it is 1 every clock gate is open and every SRAM is
 disabled. Fifteen chains run on ``clk`` and one on ``axil_clk``, and no chain
-mixes the two. The kit's scan flop has an inverted output only, so a chain
-may invert its data, and the scan-inserted netlist gives each chain's order,
-length and inversion. Shift at 100 MHz with both clocks running.
+mixes the two. Shift at 100 MHz with both clocks running.
+
+=================== ============ ====== ========
+chains              clock        flops  inverted
+=================== ============ ====== ========
+0                   ``axil_clk`` 339    yes
+3, 8 and 13         ``clk``      1,611  yes
+the other twelve    ``clk``      1,610  no
+=================== ============ ====== ========
+
+The kit's scan flop has an inverted output only, so a chain inverts its data
+exactly when its length is odd. The longest chain loads in 1,611 cycles,
+16.11 us. Run checks-1 shifted data through all sixteen chains of the final
+netlists at these lengths, and the scan-inserted netlist gives each chain's
+order.
 
 Power
 -----
@@ -118,7 +143,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 over
 the whole block. The chip's grid should land on them evenly across the
 block. Each SRAM is counted at 3 mW on top of its Liberty power. The static
 drop inside the block is at most 3% of the supply on each rail, measured from
-its M9 pins and shared as 2% at the top level and 1% in each tile. The drop
+its M9 pins and split as 2% at the top level and 1% in each tile. The drop
 of the chip's own grid up to those pins is not part of that figure.
 
 Writing the tables

@@ -33,8 +33,9 @@ ucm_pkg
 ``hash_finish_2(t)`` (the two rounds of ``finish``, so that each can take a
 cycle), ``alt12(sig[43:0])`` and ``alt8(sig[43:0])``, exactly as the
 specification's hash section defines them. ``PASSES`` is the most passes a
-request can take, ``ceil(32 / LANES)``, and ``PASS_BITS`` the width of a pass
-number (2 at ``LANES`` = 8).
+request can take, ``ceil(MAX_LABELS / LANES)`` with ``MAX_LABELS`` = 32, and
+``PASS_BITS`` the width of a pass number, ``ceil(log2(PASSES))``. At
+``LANES`` = 6 they are 6 and 3.
 
 ucm_req_in to ucm_normalizer
 ----------------------------
@@ -250,14 +251,16 @@ signal             width     meaning
 stash_valid        4
 stash_path         4         the entry belongs to the path table
 stash_entry        4 x 64
-stash_bucket       4 x 12    its bucket 0
+stash_bucket       4 x 12    the bucket where its kick-out path ended
 flight_valid       1         the entry in flight
 flight_path        1
 flight_entry       64
-flight_bucket      12
+flight_bucket      12        the bucket it is written to, or its stash bucket
 core_ready         1         out of reset and the tables are clear
 ================== ========= ===============================================
 
-A stash or in-flight entry hits a domain key when it is a domain entry, its
-valid flag is set and its signature is equal; a path key, when it is a path
-entry of the same path bank with an equal signature.
+A stash entry's bucket is one of its own two buckets, and the drain tries
+it first. A stash or in-flight entry hits a domain key when it is a domain
+entry, its valid flag is set and its signature is equal. It hits a path key
+when it is a path entry of the same path bank (bucket bits 9 and 8), with its
+valid flag set and an equal signature.

@@ -28,10 +28,11 @@ name            value   meaning
 ``OUT_DEPTH``   8       result buffer entries
 =============== ======= =====================================================
 
-The first synthesis set ``LANES``. Eight lanes gave a top of about 108,000
-cells, over the 96,000 that its planned size allows, and six lanes came
-nearest the planned total, so a hostname of up to six labels takes one pass
-and the four-cycle rate holds for those.
+The first synthesis (run synth-1) set ``LANES``. Eight lanes gave a top of
+103,316 cells, over the size limit of 96,000, which is 1.5 times the 64,000
+cells first estimated for the top. Six lanes gave 91,677 and came nearest
+the target, so a hostname of up to six labels takes one pass and the
+four-cycle rate holds for those.
 
 Request
 -------
@@ -268,9 +269,9 @@ A request passes through these stages, one request at a time in each:
    takes, cycles 1 and 3 of every slot among them. A request with no path
    lookup takes no slot and still leaves in order.
 8. ``ucm_result`` formats the result and queues it in an ``OUT_DEPTH``-entry
-   buffer ahead of the output register. ``res_tvalid`` and ``res_tdata`` are flops at the east pins, and
-   ``res_tready`` drives their load enable and the buffer's read pointer
-   through one level of logic. A request is accepted only when the buffer
+   buffer ahead of the output register. ``res_tvalid`` and ``res_tdata``
+   are flops at the east pins, and ``res_tready`` drives their load enable
+   and the buffer's read pointer through one level of logic. A request is accepted only when the buffer
    has room for it and every request ahead of it.
 
 Domain probe
@@ -332,9 +333,10 @@ it reaches ``KICK_LIMIT`` moves or would visit a row twice. A path that ends
 in a full stash is refused with nothing changed. The moves are then made from
 the far end backwards: the last victim is copied to its free slot or the
 stash, then each earlier victim is written over the slot of the victim
-copied before it, and last the new key over the first victim. Dependent writes are at least ``MOVE_GAP`` cycles apart, and from the
-first write of a move until ``MOVE_GAP`` cycles after its last, the entry
-being moved is the engine's entry in flight.
+copied before it, and last the new key over the first victim. Dependent
+writes are at least ``MOVE_GAP`` cycles apart, and from the first write of a
+move until ``MOVE_GAP`` cycles after its last, the entry being moved is the
+engine's entry in flight.
 
 **Counts and order.** Each victim moved counts one kick-out, so ``RESULT``
 shows at most ``KICK_LIMIT`` (8). A new stash entry takes the lowest free
@@ -423,8 +425,8 @@ Sizes and margins
 
 **Outline.** The core holds the standard cells of both levels and the twenty
 SRAMs at a starting utilization of 48%, with a side ratio of 1.6:1. The cell
-areas are those of the second synthesis (six lanes, clock gating), before
-scan, taps and repair:
+areas are those of the second synthesis (run synth-2, six lanes, clock
+gating), before scan, taps and repair:
 
 =========================================== ============
 item                                        area (um2)
@@ -440,10 +442,10 @@ A core of 89,497 um2 at 1.6:1 is 378.4 um wide and 236.5 um high. Rounded to
 the rows and tracks, the core is 378.432 x 236.52 um (48.0%, 1.600:1) and
 the die 379.296 x 238.68 um. This outline was frozen with the RTL. The height
 is two tile rows and the channel (2 x 88.56 + 59.40 um) and the width is the
-west region and ten tiles (97.632 + 10 x 28.08 um). The plan's estimate of
-6,500 um2 of cells had given 340 x 212 um. Each 1,000 um2 of cells adds
-about 2,080 um2 of core. The floorplan note (tevel-ucm floorplan) gives the
-placement of every region.
+west region and ten tiles (97.632 + 10 x 28.08 um). The first estimate, of
+6,500 um2 of cells, had given 340 x 212 um. Each 1,000 um2 of cells adds
+about 2,080 um2 of core. The floorplan note (tevel-ucm floorplan, section
+Outline) gives the rounding.
 
 **Bank tile.** The SRAM is 16.72 x 84.0 um. It blocks M1 to M4 over its whole
 area and has all its pins on one long edge, on M4, so the tile's logic sits
@@ -464,32 +466,33 @@ both                        485
 The 250 signals take about half of them, which leaves room for the cells' own
 pin access on M3 and for the supply straps on M5. The tile is then about
 16.72 + 10 + 1.3 = 28 um wide and 84 + 4 = 88 um high, with its ports on the
-short edge that faces the channel. It draws nothing above M5, so the top can
-route M6 and M7 across it.
+short edge that faces the channel. As laid out it is 28.08 x 88.56 um (the
+floorplan note, section Bank tile). It draws nothing above M5, so the top
+can route M6 and M7 across it.
 
-**Channel.** The plan's core height less two tile rows left 212 - 2 x 88 =
-36 um, and the frozen outline leaves 59.4 um. Across the planned 36 um M4
-(48 nm) gives 750 horizontal tracks and M6 (64 nm) gives 562, and the frozen
-channel has 1.65 times that. The busiest cut is next to the crossbar's centre, where the wires
-of eight domain tiles pass (four of each row). Each tile has 56 request bits
-(valid, operation, row, signature and slot) and 23 response bits, 632 in all,
-and the engine's write data and read-back buses add 133, so about 765 wires
-cross there. That is 58% of the channel's M4 and M6 tracks before the lanes'
-own wiring. M6 over each tile row gives another 1,375 tracks, less the via
-stacks down to the tiles' supply pins, so the crossbar can also run over the
-rows.
+**Channel.** The frozen outline leaves 59.4 um between the tile rows.
+Across it M4 (48 nm) gives 1,237 horizontal tracks and M6 (64 nm) gives 928,
+2,165 in all. Each domain tile has 56 request bits (valid, operation, row,
+signature and slot) and 23 response bits, and the engine's write data and
+read-back buses add another 133 at every tile. The requesters sit at the
+west end of the channel, so the buses of nearly every tile, with the path
+probe's keys, pass the cut just east of them. About 2,500 nets cross
+x = 170 um, more than the channel's M4 and M6 tracks alone, and the global
+route ends above its derated capacity there, with no gcell edge short of
+real tracks (the floorplan note, section Crossbar routing). M6 over each tile
+row gives another 1,383 tracks, less the via stacks down to the tiles'
+supply straps.
 
-**Farthest crossbar wire.** The crossbar is centred on the domain field at
-x = 172 um. Tiles D0 and D8 are the farthest, with their channel edges from
-x = 60 to 88 um, so their ports lie 84 to 112 um from the centre along the
-channel and 18 um across half of it, a route of about 120 um and at most
-130 um. The requester registers spread about 30 um on either side of the
-centre, which can add 30 um, and a bit that runs on M6 over the tile row comes
-back down on M7 at the tile's edge and adds twice its depth into the row.
-We plan for 160 um. With ``BUFx8`` repeaters every 50 to 65 um of M6, the
+**Farthest crossbar wire.** Placement puts the requesters' registers at
+about x = 120 to 135 um, at the west end of the channel, next to the lanes
+in the west region and to ``ucm_resolve``. The farthest domain tiles are
+then D7 and D15, at the east end of the domain field, with their channel
+edges from x = 294.6 to 322.7 um. Their ports lie 160 to 203 um from the
+requesters along the channel and at most 59.4 um across it, a route of up
+to about 260 um. With ``BUFx8`` repeaters every 50 to 65 um of M6, the
 kit's SS Liberty and the platform's layer resistance and capacitance
 (11.9 ohm and 0.18 fF per um) give 37 to 42 ps a stage, about 0.7 ps per um,
-so 160 um takes about 120 ps with the 5% derate.
+so 260 um takes about 190 ps with the 5% derate.
 
 **Probe cycles at SS.** The figures below are for LVT cells at SS with the 5%
 derate. The tile registers its inputs at its ports and drives its outputs
@@ -502,9 +505,9 @@ figures rest on its typical-only view with a 10% derate and are estimates.
 cycle part                                                 ps
 ===== ==================================================== ======
 1     requester register, clock to output                  80
-1     select of 17 sources (AND-OR, three levels)          120
-1     wire, up to 160 um                                   120
-1     top's part, against 730                              320
+1     select of 13 sources (AND-OR, three levels)          120
+1     wire, up to 260 um                                   190
+1     top's part, against 730                              390
 2     tile request register, clock to output               80
 2     row merge into the write data                        40
 2     wire along the strip to the SRAM pins, up to 85 um   65
@@ -518,16 +521,20 @@ cycle part                                                 ps
 3     response register input and wire                     70
 3     setup and uncertainty                                60
 3     total, against 1,000 (estimate)                      605
-4     wire from the tile's port, up to 160 um              120
-4     fan-out to the 16 requesters                         40
+4     wire from the tile's port, up to 260 um              190
+4     fan-out to the 12 requesters                         40
 4     select of 16 banks (AND-OR, three levels)            120
 4     setup                                                30
-4     top's part, against 730                              310
+4     top's part, against 730                              380
 ===== ==================================================== ======
 
-Every cycle has a few hundred ps to spare on these figures. Cycle 3 is the
-tile's longest path, and the crossbar's need is routing room more than
-speed.
+Every cycle has a few hundred ps to spare on these figures. As laid out the
+margins are smaller, because repair, hold buffers and detours around the
+crowded channel add to the paths. In flat timing of the routed design (run
+flat-1) cycle 1 into the farthest tile, D15, keeps 88 ps at SS and cycle 4
+keeps 110 ps. In the routed tile (run bank-1) cycle 3 takes 587 ps of logic
+after the SRAM's 240 ps and keeps 135 ps, and it is the tile's longest path
+between registers.
 
 **Port budgets.** Budgets count from the mean clock arrival at the port
 registers, so the clock tree's latency cancels, and those registers must
@@ -567,16 +574,31 @@ delay to add in the path                        34
 A ``BUFx2`` gives 11 to 13 ps at FF, so each input takes three buffers, or two
 where the port registers' measured spread is under about 15 ps. That is about
 1,100 buffers (80 um2) for the 306 request inputs, ``res_tready`` and the 65
-AXI4-Lite inputs that reach a flop. Inside the tile the SRAM wants 50 ps of
-hold, 55 ps with its derate (estimate). If the SRAM is clocked with the
-tile's flops, each of its 138 inputs needs two to five buffers at FF,
-depending on the skew between the SRAM's clock pin and the request register,
-which is 300 to 700 cells a tile. Cycle 3 has the room to clock the SRAM up
-to about 60 ps late instead, which removes most of them.
+AXI4-Lite inputs that reach a flop.
+
+Inside the tile the SRAM wants 50 ps of hold, 55 ps with its derate
+(estimate), against data that the tile's request registers launch on the
+same edge. Clocking the SRAM early against those registers removes hold
+cells at its 138 inputs, and cycle 2, which uses 270 of its 1,000 ps, gives
+the time for that. Run bank-1 measured it on one placement of the tile:
+
+=========================================== ============== ================
+SRAM clock                                  SRAM ahead of  hold cells at
+                                            the registers  the SRAM inputs
+                                            at SS (ps)
+=========================================== ============== ================
+own branch of the tree                      76             0
+buffer on the tree's root net (chosen)      44             101
+buffer at the clock port                    -5             204
+=========================================== ============== ================
+
+The tile uses the buffer on the root net, 44 ps ahead at SS and 16 ps at
+FF, because it keeps the registers' tree at 131 ps instead of 179 ps, and
+the top balances its own tree to that delay.
 
 **Power and IR drop.** Each SRAM is counted at 3 mW on top of its Liberty
 power, 60 mW for the twenty (estimate, since the view is typical-only). The
-static drop allowed on each rail is 3% of the supply, shared out between the
+static drop allowed on each rail is 3% of the supply, divided between the
 levels because their drops add. Sign-off measures it at the typical corner
 by default, where the supply is 0.70 V:
 
@@ -592,22 +614,25 @@ Floorplan and clocking
 ----------------------
 
 The block is laid out along its data flow, west to east, and around the
-crossbar. The floorplan note shows the bank placement and the crossbar
-routing.
+crossbar. The regions are those of the frozen outline, and the floorplan
+note (tevel-ucm floorplan, sections Bank placement and Crossbar routing)
+shows the bank placement and the crossbar routing. No region is fenced, so
+for the logic the table gives where placement puts it.
 
-================ ============================= ===================================================
-region           place (um)                    holds
-================ ============================= ===================================================
-west region      x 0 to 60, full height        request capture flops at the west pins,
-                                               ``ucm_req_in``, ``ucm_normalizer``
-north tile row   y 124 to 212, x 60 to 340     D0 to D7, then P0 and P1
-central channel  y 88 to 124, x 60 to 340      lanes and requesters around x = 172, arbiters,
-                                               crossbar, stash, insert engine, and at the east
-                                               end the path lanes, ``ucm_path_probe`` and
-                                               ``ucm_result``
-south tile row   y 0 to 88, x 60 to 340        D8 to D15, then P2 and P3, mirrored about the
-                                               x axis
-================ ============================= ===================================================
+================ ================================ =============================================
+region           place (um)                       holds
+================ ================================ =============================================
+west region      x 0.43 to 98.06, full height     request capture flops at the west pins,
+                                                  ``ucm_req_in``, ``ucm_normalizer``, the lanes
+north tile row   y 149.04 to 237.60,              D0 to D7, then P0 and P1, each tile
+                 x 98.06 to 378.86                28.08 um wide
+central channel  y 89.64 to 149.04,               requesters at its west end (x about 120 to
+                 x 98.06 to 378.86                135), arbiters, crossbar, ``ucm_resolve``,
+                                                  stash and insert engine, and toward the east
+                                                  end ``ucm_path_probe`` and ``ucm_result``
+south tile row   y 1.08 to 89.64,                 D8 to D15, then P2 and P3, mirrored about the
+                 x 98.06 to 378.86                x axis
+================ ================================ =============================================
 
 Every tile has its ports on the edge that faces the channel. Pins are placed
 by edge:
@@ -620,6 +645,8 @@ east   ``res_t*``, within the channel's height                    66
 north  ``s_axil_*``, ``axil_clk``, ``axil_rst_n``                 114
 south  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` 35
 ====== ========================================================== =====
+
+The north and south pins stay over the west region, where M5 is free.
 
 **Clocks.** ``clk`` enters at the south edge and drives the top's flops and
 the twenty tiles' clock pins. Each tile builds its own tree, and the top's
@@ -641,7 +668,11 @@ on ``clk`` and one holds those on ``axil_clk`` (the register file and the
 AXI4-Lite slave). Each tile's chain (388 flops, from the tile's registers)
 is stitched whole into one of the fifteen, so five of them carry two tiles
 and ten carry one, and the top's ``clk`` flops fill each to the same length.
-With ``F`` flops on ``clk`` in the top, a chain is about
-``(F + 20 x 388) / 15`` flops long and loads in that many times 10 ns. At
-about 20,000 flops in all (estimate, until synthesis counts them), that is
-about 1,300 flops and 13 us a load.
+
+The top has 16,732 scan flops, the 16,740 registers of synth-2 less the
+eight synchronizer stages, and 339 of them are on ``axil_clk``. With the
+tiles' 20 x 388 = 7,760 that is 24,492 flops on chains, 24,153 of them on
+``clk``. Chain 0 holds the 339, and the fifteen ``clk`` chains hold 1,610
+flops each, three of them 1,611. A load of the longest chain takes 1,611
+cycles of 10 ns, 16.11 us. Run checks-1 shifted data through every chain of
+the final netlists and found all sixteen at these lengths.
