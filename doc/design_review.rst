@@ -65,8 +65,10 @@ First review
      - A name of ``L`` labels takes ``ceil(L / LANES)`` passes in consecutive
        slots, and ``req_tready`` stays low for the extra slots (Pipeline,
        step 3, and change D1 below).
-     - The ``long`` run, with names of 17, 19 and 32 labels and keys at
-       every pass boundary, checked against the reference model.
+     - The ``long`` run, with names of 17, 19 and 32 labels and keys on
+       both sides of every pass boundary of six lanes (6 and 7, 12 and 13,
+       18 and 19, 24 and 25, 30 and 31 labels) and at the limit of 32,
+       checked against the reference model.
    * - R4
      - After a completed insert both handshake toggles are 1. With the plan's
        resets, ``axil_rst_n`` alone returned the request toggle to 0 and the
@@ -105,8 +107,10 @@ First review
        with M3 and M5 vertical, which gives about 485 tracks. Tiles are about
        28 x 88 um, in two rows of ten around the central channel (Sizes and
        margins).
-     - Global routing of the tile and of the top without overflow, in their
-       run records.
+     - The tile's global route has no overflow (run bank-1). The top's
+       global route ends 3,178 tracks over its capacity derated by 25% and
+       over the real tracks of no gcell edge (run top-5). The detailed route
+       is clean at both levels (runs bank-1 and top-5).
    * - R7
      - Result R0 is transferred at edge k. An output register that sees only
        ``res_tready`` registered at edge k-1, when it was low, keeps R0 with

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench,
+The block is checked at its ports by a self-checking testbench,
 ``tb/tevel_ucm_tb.sv``, written from the specification and the interface
 document without reference to the RTL. It drives the request stream and the
 AXI4-Lite port, takes results from the result stream and compares each one
@@ -67,9 +67,9 @@ of the four path banks holds the hit. A bank that took longer would show as
 a different count. A name looked up a second time, isolated, is answered from
 every requester's last result without a bank cycle, so such repeats take one
 number of cycles too, whatever the name's label count up to ``LANES``, and
-fewer than a fresh lookup (17 against 21 on the current RTL). A requester
-that probed again would show as a longer count for the names whose lanes
-reach it. The run prints the three numbers.
+fewer than a fresh lookup (17 against 21 on the frozen RTL, commit 2f15ac3).
+A requester that probed again would show as a longer count for the names
+whose lanes reach it. The run prints the three numbers.
 
 The ``conflict`` run applies the same rule to a lookup two passes behind a
 slow one. After 24 idle cycles it sends a name of six labels whose twelve
@@ -78,9 +78,9 @@ third bank, back to back, once for each of the other fourteen banks. The
 third name is pushed while the first still waits for bank 5, so it is the
 youngest of three passes in flight and the only one that wants its own bank.
 The arbiter must grant it at once, so its latency from last beat to result
-is one number whichever bank it uses (28 cycles on the current RTL). An
-arbiter that held back a pass two behind the oldest would add four cycles on
-that bank.
+is one number whichever bank it uses (28 cycles on the frozen RTL, commit
+2f15ac3). An arbiter that held back a pass two behind the oldest would add
+four cycles on that bank.
 
 Runs
 ----
@@ -114,15 +114,24 @@ run              what it checks
                  at a free slot, and a drain after a delete, while the moved
                  keys are looked up back to back. No key present before and
                  after may be missed. Row reads check where each entry went.
-``long``         Names of 17, 19 and 32 labels and a 64-byte name, with keys at
-                 the pass boundaries (8, 9, 16, 17, 24, 25 and 32 labels), the
-                 exact flag on a 32-label name and path keys seeded by a long
-                 suffix. Then 40 names of 26 to 64 bytes in mixed case with
-                 digits, ``-``, ``_`` and dots anywhere, and paths of up to 64
-                 bytes with ``/`` at every position from 1 to 63, with their
-                 path keys, whole, cut short and swapped for another path. And a
-                 path key at every prefix length of every depth, each the
-                 deepest present, a quarter of them in their second row. The
+``long``         Names of 17, 19 and 32 labels and a 64-byte name, with keys of
+                 1, 2, 8, 9, 16 to 19, 24, 25 and 32 labels, the exact flag on
+                 a 32-label name and path keys seeded by a long suffix. Then 40
+                 names of 26 to 64 bytes in mixed case with digits, ``-``,
+                 ``_`` and dots anywhere, and paths of up to 64 bytes with
+                 ``/`` at every position from 1 to 63, with their path keys,
+                 whole, cut short and swapped for another path. And a path key
+                 at every prefix length of every depth, each the deepest
+                 present, a quarter of them in their second row. Last, a name
+                 of 32 labels in 64 bytes with keys on both sides of every
+                 pass boundary of six lanes (6 and 7, 12 and 13, 18 and 19, 24
+                 and 25, 30 and 31 labels) and at 32. Each of its suffixes is
+                 looked up alone and with one more label in front, whose key
+                 is absent, so a key at the end of a pass also wins from a
+                 name that takes one more pass (``j.i.h.g.f.p6`` and
+                 ``a.j.i.h.g.f.p6`` both win at 6). The key at 13 has the
+                 exact flag, and those at 6 and 31 seed path keys. The
+                 generator places these keys from ``LANES`` of the model. The
                  results leave under random ``res_tready``.
 ``reset``        ``rst_n`` alone in mid-traffic and during an eight-move insert
                  (the insert reads aborted, the tables are clear, the register
@@ -176,8 +185,8 @@ run              what it checks
 ================ ==============================================================
 
 A run is started with ``+test=NAME``. ``+test=random +seed=N`` is the same
-as ``+test=random_N``. Runs that fail on the current RTL are listed in
-``tb/pending`` with their figures.
+as ``+test=random_N``. A run that fails stands in ``signoff/pending``
+with its figures, as an open item of the sign-off command's bench check.
 
 The testbench was seen to fail against a behavioral stand-in of the block
 with one fault planted at a time: a stash bit stuck at 0 failed the ``stash``
