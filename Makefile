@@ -120,7 +120,7 @@ ci:
 
 # Hand-off views of both levels: GDS, netlists, parasitics, LEF, Liberty, SDC
 .PHONY: handoff signoff
-handoff: layout-bank gds-top
+handoff: layout-bank gds-top views-top
 	python3 scripts/handoff.py
 
 # Every level from the RTL to GDS, then sign-off and the own checks

@@ -317,6 +317,8 @@ target                       stage                                             t
 ``final-top``                fill, final database, netlist, extraction, SPEF   15
 ``gds-top``                  KLayout merge with the kit's and the tile's GDS   about 270
 ``clock-report-top``         clock report of the tree and of the final layout  20
+``views-top``                the block's timing views, abstract and resolved    50
+                             constraints, a session each
 ============================ ================================================= ==========
 
 ``make ci-flow`` builds the tile's views and the top through global

@@ -98,16 +98,23 @@ scan-inserted netlist           the block after scan stitching at global placeme
 final netlist                   the block and the tile after routing, with clock,
                                 hold and repair buffers
 SPEF                            the routed block's and the tile's parasitics
-LEF                             the tile's abstract, with obstructions on M1 to M5
-Liberty                         the tile's timing views at SS 0.63 V 100 C,
-                                TT 0.70 V 25 C and FF 0.77 V 0 C
-SDC                             the functional, scan shift and layout constraints of
-                                both levels
+LEF                             the block's abstract, with obstructions on M1 to
+                                M9 over the whole block and its supply pins on M9,
+                                and the tile's, with obstructions on M1 to M5
+Liberty                         timing views of the block and of the tile at SS
+                                0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+SDC                             the block's functional and scan shift constraints
+                                with the port budgets resolved against the built
+                                tree, and the project's constraint files of both
+                                levels
 =============================== ====================================================
 
-The flow does not yet write an abstract or timing views of the whole block.
-Until it does, the chip can place the block from its GDS outline and time it
-flat from the final netlists and SPEF.
+The block's timing views come from its final database and parasitics, one
+session a corner, with the constraints of the views (functional clocks,
+``scan_en`` free and no port drivers). The port budgets of the project's
+constraints count from the mean clock arrival at the port registers, which a
+helper of the sign-off installation computes. The resolved files give each
+budget as a delay with a reference pin, so they stand without it.
 
 The SRAMs are the kit's ``fakeram_256x128``, which has a typical view only.
 Every timing figure of the block that passes through an SRAM, and the block's

@@ -170,6 +170,33 @@ $(TOP_GDS): $(TOP_FINAL) $(BANK_GDS) flow/top/merge_gds.py
 	  --lef $(BANK_LEF) --gds $(BANK_GDS) --out $@ > $(TOP_BUILD)/final/merge_gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/final/merge_gds.log; exit 1; }
 
+# Views of the whole block for the chip, from the final top: a timing view
+# of each corner and the abstract, and the constraints of each mode with the
+# port budgets resolved. Each corner and mode is a session of its own.
+TOP_VIEWS_DIR   := $(TOP_BUILD)/views
+LAYOUT_TOP_VIEW_SDC ?= constraints/tevel_ucm_views.sdc
+TOP_BLOCK_LIBS  := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/tevel_ucm_$(corner).lib)
+TOP_BLOCK_LEF   := $(TOP_VIEWS_DIR)/tevel_ucm.lef
+TOP_BLOCK_SDC   := $(foreach mode,func shift,$(TOP_VIEWS_DIR)/tevel_ucm_$(mode).sdc)
+
+$(TOP_VIEWS_DIR)/inputs.sha256: $(TOP_FINAL) FORCE
+	$(call stamp,$(TOP_BUILD)/final/inputs.sha256 $(LAYOUT_TOP_VIEW_SDC) constraints/tevel_ucm_func.sdc \
+	  constraints/tevel_ucm_shift.sdc constraints/tevel_ucm_common.sdc /opt/signoff/sdc.tcl \
+	  flow/top/views.tcl flow/top/handoff_sdc.tcl $(TOP_COMMON) $(TOP_VIEWS),views $(TOP_STAGE_ENV))
+
+$(TOP_VIEWS_DIR)/tevel_ucm_%.lib: $(TOP_VIEWS_DIR)/inputs.sha256
+	@rm -f $@
+	$(call run_stage,flow/top/views.tcl,$(TOP_VIEWS_DIR)/views_$*.log,VIEW_CORNER=$* TOP_VIEW_SDC=$(LAYOUT_TOP_VIEW_SDC))
+
+$(TOP_BLOCK_LEF): $(TOP_VIEWS_DIR)/tevel_ucm_SS.lib
+
+$(TOP_VIEWS_DIR)/tevel_ucm_%.sdc: $(TOP_VIEWS_DIR)/inputs.sha256
+	@rm -f $@
+	$(call run_stage,flow/top/handoff_sdc.tcl,$(TOP_VIEWS_DIR)/sdc_$*.log,HANDOFF_MODE=$*)
+
+.PHONY: views-top
+views-top: $(TOP_BLOCK_LIBS) $(TOP_BLOCK_LEF) $(TOP_BLOCK_SDC)
+
 # Clock insertion and skew over both levels, after the tree and after routing
 # $(call TOP_CLOCK_REPORT,DATABASE,CORNER,REPORT[,SPEF])
 TOP_CLOCK_REPORT = $(FLOW_ENV) REPORT_DB=$(1) REPORT_CORNER=$(2) REPORT_FILE=$(3) $(if $(4),REPORT_SPEF=$(4)) \
