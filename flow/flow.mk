@@ -145,6 +145,13 @@ TOP_ROUTE     := $(TOP_BUILD)/route/tevel_ucm.odb
 TOP_FINAL     := $(TOP_BUILD)/final/tevel_ucm.odb
 TOP_GDS       := $(TOP_BUILD)/final/tevel_ucm.gds
 
+# The top's stages run on 8 threads, whatever the caller gives, so that its
+# runs repeat exactly and a stage's stamp does not change with the caller.
+TOP_THREADS   := 8
+TOP_STAGES    := floorplan gplace place cts groute route final
+$(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage)/inputs.sha256 $(TOP_BUILD)/$(stage)/tevel_ucm.odb) \
+$(TOP_BUILD)/views/inputs.sha256: override FLOW_THREADS = $(TOP_THREADS)
+
 # One stage of the top: $(call top_stage,NAME,INPUTS)
 define top_stage
 $(TOP_BUILD)/$(1)/inputs.sha256: $(2) flow/top/$(1).tcl $(TOP_COMMON) FORCE
@@ -183,6 +190,8 @@ $(TOP_VIEWS_DIR)/inputs.sha256: $(TOP_FINAL) FORCE
 	$(call stamp,$(TOP_BUILD)/final/inputs.sha256 $(LAYOUT_TOP_VIEW_SDC) constraints/tevel_ucm_func.sdc \
 	  constraints/tevel_ucm_shift.sdc constraints/tevel_ucm_common.sdc /opt/signoff/sdc.tcl \
 	  flow/top/views.tcl flow/top/handoff_sdc.tcl $(TOP_COMMON) $(TOP_VIEWS),views $(TOP_STAGE_ENV))
+
+$(TOP_VIEWS_DIR)/tevel_ucm_%.lib $(TOP_VIEWS_DIR)/tevel_ucm_%.sdc: override FLOW_THREADS = $(TOP_THREADS)
 
 $(TOP_VIEWS_DIR)/tevel_ucm_%.lib: $(TOP_VIEWS_DIR)/inputs.sha256
 	@rm -f $@
