@@ -363,9 +363,10 @@ wire is 1.61 m, and the router found no antenna violation (the kit has no
 antenna rules). The SRAM's figures rest on its typical-only view and are
 estimates.
 
-On the present layout sign-off passes placement, grid, macros, routing,
-parasitics, corners, slack, clocks, electrical, power and drop, with +51 ps
-of setup slack at SS, +9 ps of hold slack at FF and the port registers
-within 19.7 ps of their mean. A whole run on an earlier layout passed DRC
-and LVS. The run records
-(``runs/top-2.rst`` to ``runs/top-5.rst``) give the figures of each run.
+The figures above are those of run top-5 (commit d57e268). The whole
+sign-off run release-1, made by ``make signoff`` from a clean checkout of
+commit 1326b5f, rebuilt exactly this layout and signed off both levels
+(SIGNOFF PASS), with +51 ps of setup slack at SS, +9 ps of hold slack at FF,
+a drop of 1.71% at the top and the port registers within 19.7 ps of their
+mean. The run records top-2 to top-5 and release-1 give the figures of each
+run.

@@ -28,3 +28,5 @@ top-5,tevel_ucm,groute,36.7,0,8.6,3178,,17132,d57e268,overflow over the 25% dera
 top-5,tevel_ucm,droute,,,,,0,17132,d57e268,router violations only
 top-5,tevel_ucm,final,44.5,0,9.1,,0,17132,d57e268,extracted; drop 1.51% VDD and 1.71% VSS by a private copy of sign-off's drop step (deleted; sign-off's own ir check gave 1.71%)
 top-5,tevel_ucm,signoff,50.9,0,9.1,,0,17132,d57e268,layout and timing checks and power pass; drop 1.71%; port skew 19.7 ps; DRC and LVS not run on this layout
+release-1,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,1326b5f,SIGNOFF PASS 27 checks; make signoff from a clean checkout; drop 0.37%
+release-1,tevel_ucm,signoff,50.9,0,9.1,,0,16957,1326b5f,SIGNOFF PASS 29 checks; layout identical to top-5; drop 1.71%; mutants 27/30 and 17/20; own checks pass

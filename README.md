@@ -7,63 +7,72 @@ table of sixteen SRAM banks and the first four path prefixes in four more,
 and returns a 16-bit category on a 64-bit result stream, one request every
 four cycles. Table updates come over AXI4-Lite. The block is one top level,
 `tevel_ucm`, with one hardened bank tile, `ucm_bank`, placed twenty times in
-two rows around a central channel that holds the hash lanes and the probe
-crossbar.
+two rows around a central channel that holds the requesters and the probe
+crossbar. The capture flops, normalizer and hash lanes sit in the west region
+beside the request pins.
 
 ![tevel_ucm routed, the twenty tiles in blue around the channel](doc/images/tevel_ucm_routed.png)
 
-The picture is the routed top of run top-3 (`make gds-top`, drawn by
-`flow/image.tcl`), 379 x 239 um.
+The picture is the routed top of runs top-5 and release-1 (`make gds-top`,
+drawn by `flow/image.tcl`), 379 x 239 um.
 
-**Status: not signed off.** The RTL is frozen at commit 2f15ac3, and the
-outline with it (core 378.432 x 236.52 um, die 379.296 x 238.68 um). Both
-levels are laid out to GDS. The tile `ucm_bank` is signed off (SIGNOFF PASS,
-27 checks, run bank-1 repeated on commit 06260e8's tree). The top's first
-whole run (top-signoff-1) passes slack in every mode and corner, the bench,
-coverage, gate simulation, equivalence, power and DRC. It fails the static
-drop, and one electrical item that the current layout passes. The open items
-are listed below and in `signoff/pending`. Figures in this file come from
-commits up to c1f0163.
+**Status: both levels pass sign-off at their targets in the frozen outline.**
+`make signoff` from a clean checkout of commit 1326b5f (run release-1)
+rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS for `ucm_bank`
+(27 checks) and `tevel_ucm` (29 checks), and the project's own scripts all
+passed. The RTL is frozen at commit 2f15ac3, and the outline with it (core
+378.432 x 236.52 um, die 379.296 x 238.68 um). The plan's size estimate is
+missed, and a few weaknesses stay open; both are listed below and in
+`signoff/pending`. Figures in this file come from runs up to release-1
+(commit 1326b5f) and the commits named in the table.
 
 ## Targets and results
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV, and hold at FF, from the
-runs named. Runs are recorded in `runs/` (table `runs/runs.csv`).
+runs named. Runs are recorded in `runs/` (table `runs/runs.csv`, sign-off
+figures `runs/signoff.csv`, written by `signoff run --record`).
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 30 ps uncertainty | tile +45.1 ps (sign-off); top +26.8 ps (flat timing), sign-off slack passes | bank-1 60a3eed; flat-1, top-signoff-1 |
-| hold at FF | 8 ps uncertainty | tile +9.4 ps (sign-off); top +7.8 ps (flat timing), sign-off slack passes | bank-1 60a3eed; flat-1, top-signoff-1 |
-| AXI4-Lite and scan clocks | 2.0 ns, 10 ns | constrained in both modes; early sign-off passes at both levels | CI |
-| throughput | at most 4.0 cycles a request, inserts at 1 per 1,000 cycles | 4.00 | bench `workload`, a67c7da and later |
+| core clock, setup at SS | 1.0 ns, 30 ps uncertainty | tile +45.1 ps, top +50.9 ps (sign-off, through the tile's views); flat across both levels +49.0 ps | release-1 |
+| hold at FF | 8 ps uncertainty | tile +9.4 ps, top +9.1 ps (sign-off); flat +9.1 ps | release-1 |
+| AXI4-Lite and scan clocks | 2.0 ns, 10 ns | both modes at every corner pass (42 of 42 slack items at the top) | release-1 |
+| request and result budgets | 650/450 ps west, 400/450 ps east, 800 ps AXI4-Lite | constrained from the mean clock arrival at the port registers, which stay within 19.7 ps of it | release-1 |
+| throughput | at most 4.0 cycles a request, inserts at 1 per 1,000 cycles | 4.00 | bench `workload` |
 | domain probe latency | four cycles for every bank | RTL assertion on every requester and bank; equal end-to-end latency into all 16 banks in the bench | bench `banks` |
-| outline | about 1.6:1 at 48% starting utilization | 1.600:1, 48.0% | synth-2, `scripts/check_outline.py` |
-| layers | signals M1 to M7, power M8 and M9 | top to M7, tile to M5; supplies to M9 | top-3, `scripts/check_floorplan.py` |
-| Vt mix | at most 32% SLVT | 3.8% (synthesized netlists of both levels) | synth-2, `scripts/check_vt_mix.py` |
-| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%; top 1.71% after the grid of top-5 (3.77% before) | bank-1; top-5 |
-| size | about 50,000 cells as placed (plan) | 93,125 synthesized (top 75,085, tile 902 x 20) | synth-2 |
-| scan | every flop on a chain | 16 chains of 339 to 1,611, all shift | checks-1 |
-| reset | no control output unknown after reset | 0 unknown, each reset alone and both | checks-1 |
-| flat timing across both levels | no negative slack | func and shift at SS and FF met: setup +26.8 ps, hold +7.8 ps, crossbar into and out of the tiles +88 / +110 ps setup | flat-1 |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 17, tile 30 and 20 | mutants runs of 6a073cc and 0e99044 |
+| outline | about 1.6:1 at 48% starting utilization | 1.600:1 (core), 48.0% | synth-2, `scripts/check_outline.py` |
+| layers | signals M1 to M7, power M8 and M9 | top signals to M7, tile to M5; supplies to M9 | release-1, `scripts/check_floorplan.py` |
+| Vt mix | at most 32% SLVT | 15.9% in the final netlists of both levels, 3.8% synthesized | release-1, `scripts/check_vt_mix.py` |
+| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%, top 1.71%, both 2.09% | release-1, `scripts/check_ir_share.py` |
+| power | 3 mW a SRAM at full read rate | 146.3 mW on the workload at TT, 124.5 mW in the SRAMs | release-1 |
+| size | about 50,000 cells as placed (plan) | 148,194 as placed (top 120,754, tile 1,372 x 20); 93,125 synthesized, top 74,968 against its limit of 96,000 | release-1 |
+| scan | full scan, every flop on a chain | 16 chains of 339 to 1,611 registers through the tiles' chains, all shift | release-1, `make check-scan` |
+| reset | no control output unknown after reset | 0 unknown, each reset alone and both | release-1, `make check-reset` |
+| clock tree | slew within 60 ps at TT | 31.5 ps; skew 47 ps, insertion 351 ps at SS | release-1 |
+| coverage | 90% of lines and branches | top 98.3% and 97.5%, tile 100% | release-1 |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 17, tile 30 and 20 | release-1 |
+| hand-off | GDS, netlists, LEF, Liberty, SPEF, SDC | `make handoff`: both levels' GDS, netlists and SPEF, the block's and the tile's LEF and Liberty at three corners, resolved SDC of each mode | 18b7681 |
 
 ## Open items
 
-- The grid of top-5 takes the top's drop to 1.71%, and its layout passes sign-off's
-  slack, clocks, electrical, routing and drop checks; DRC, LVS and the logic
-  checks have not been run on it, so the top has no whole run on its present layout.
-- Port buffers at the top: 26 AXI4-Lite inputs had none in the layout of
-  top-signoff-1. The placement now buffers every port (bfcfe82), and that
-  layout passes sign-off's slack and electrical checks; it has not had a
-  whole run.
-- The top's routing and clock checks had not finished in top-signoff-1
-  (its DRC passed).
-- The size target of about 50,000 cells is missed by a factor of two, with
-  `LANES` at its lowest accepted value of 6. The cells are in registers
-  (16,740 at the top). The design stays under its size limit (96,000 cells
-  at the top).
-- The Vt mix is measured on the synthesized netlists, not on the final
-  layout, whose repair and hold cells it leaves out.
+- Size: the plan estimated about 50,000 cells as placed. The design has
+  148,194 (listed in `signoff/pending`). `LANES` is at its lowest accepted
+  value of 6, the top has 16,740 registers, and repair and hold fixing add
+  45,020 buffers. The synthesized top is within its limit.
+- At a release (`signoff run --release`), sign-off counts only a design's own
+  testbench. The tile's is the top's testbench through `u_bank_d0`, which
+  catches 25 of the tile's 30 mutants (26 needed). The tile testbench catches
+  the rest but does not count there. No release run has been made.
+- The top's surviving mutants are listed in the verification document
+  (section Mutants).
+- The SRAM has a typical view only. Every timing and power figure through it
+  is an estimate.
+- The testbench prints BENCH FAIL on a miss but ends with exit 0, so a run is
+  judged by its last line, as sign-off does.
+- Commits after 1326b5f added the block's hand-off views and the long run's
+  keys at the six-lane pass boundaries. The layout and constraints are
+  unchanged; the bench, coverage and mutants of the new cases ran only as
+  stated in the verification document.
 
 ## Building and testing
 
@@ -75,9 +84,12 @@ which `.ci/run` calls after checking the machine. It runs the bench,
 coverage and mutants of both levels, the layout through global placement
 of the top on the tile's routed views, equivalence of the placed top with the
 RTL, early sign-off of both levels and the project's own floorplan, Vt and
-outline checks. `make gds-top` takes both levels to GDS, `make checks` runs
-the scan shift and reset simulations, and `signoff run signoff/NAME.toml`
-signs a level off.
+outline checks. `make gds-top` takes both levels to GDS, `make handoff`
+collects the hand-off views in `build/handoff`, and `make checks` runs the
+scan shift and reset simulations and flat timing across both levels, each
+with its bad case. `make signoff` does all of that from the RTL, signs off
+the tile and then the top with `signoff run signoff/NAME.toml --record`, and
+runs the floorplan, outline, Vt and drop scripts; it takes about two hours.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform under `$FLOW_HOME`, OpenROAD, KLayout and Verilator, and
