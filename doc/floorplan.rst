@@ -86,6 +86,12 @@ band under the SRAM                  y 0.27 to 3.51 um, full width
 margin to the tile edge              0.216 um at the sides, 0.27 um at the ends
 ==================================== =========================================
 
+.. figure:: images/ucm_bank_routed.png
+   :width: 120px
+
+   The routed tile of run bank-1, rebuilt unchanged in release-1, with the
+   SRAM's outline at the east and the logic strip at the west.
+
 The width is 0.216 + 9.84 + 1.08 + 16.72 + 0.224 = 28.08 um, and the height
 84.0 + 4.272 + 0.288 = 88.56 um. The gap was 0.54 um at first, and the global
 route then filled the gcells beside the read and write data pins to 104% of
