@@ -100,6 +100,10 @@ run              what it checks
                  into anything but the row that the engine read shows. Then a
                  winner found through bucket 1 on each of the lanes and in a
                  second pass, and the isolated repeats of the latency rule.
+                 Last, four one-label names whose two buckets share a bank,
+                 each sent twice right after a hit through bucket 1, so that
+                 the second copy reaches the head of its requester while the
+                 first probe is still in flight.
 ``conflict``     Names whose three suffixes put all six probes of a slot on one
                  bank, and six-label names whose six bucket-0 probes share a
                  bank, back to back, alternated and repeated. Then the bursts
@@ -154,7 +158,10 @@ run              what it checks
                  every update reports updated, the stash count stays at two,
                  rows hold one copy and lookups follow the new category and
                  flags. Then deletes of a present, an absent and a stashed key,
-                 a second delete, and a re-insert.
+                 a second delete, and a re-insert. Last, an update of a key in
+                 slot 1 of a row of domain bank 0 found through bucket 0, and a
+                 delete of one found through bucket 1, each beside a key in
+                 slot 0, with row reads and lookups of all four keys.
 ``backpressure`` Random ``res_tready`` with a long stall every 512 cycles, and
                  gaps inside requests, with a few inserts.
 ``errors``       Every error code, their priority, ``req_tlast`` early on each
@@ -238,6 +245,88 @@ every cycle:
 
 The run fails unless it has seen hits in each slot, a hit in both slots and
 at least one reset. Each seed runs 20,000 cycles in well under a second.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the testbenches must catch at least 26 and 14 of them. The top is checked with
+its own testbench. The tile is checked with the top's testbench, which reaches
+it as ``u_bank_d0``, and with the tile testbench, but a release counts only
+the top's testbench, so the tile must reach the bar through the top alone.
+
+========================================  ============  ============
+check                                     all modules   control
+========================================  ============  ============
+top, whole run of commit 1326b5f          27 of 30      17 of 20
+tile, both testbenches                    30 of 30      20 of 20
+tile, top's testbench alone (release)     25 of 30
+========================================  ============  ============
+
+Every survivor was worked through from the RTL to find an input that makes
+it visible at the ports. Those that can be seen now have stimulus in the runs
+above. The others cannot be seen at the ports for the reasons below, and stay
+as survivors.
+
+===========================================  ====================================================
+survivor                                     outcome
+===========================================  ====================================================
+``ucm_path_probe`` line 389, bit 1 of        Not visible. ``order_category`` is read only for an
+``order_category`` of queue entry 1          entry decided in an earlier cycle. An entry with path
+inverted while held                          lookups is always at the head when its winner is
+                                             chosen, because the slots are decided in order at
+                                             least four cycles apart and the three entries ahead
+                                             of it leave one per cycle before that. It leaves in
+                                             the same cycle, so the held value is never used.
+``ucm_path_lanes`` line 29, bit 2 of         Not visible. The mutated compare is the one for
+depth 1's prefix length inverted in the      byte 15 of a chunk, whose bounds are 16, 32, 48 and
+compare for byte 15 of a chunk               64. Whether the length reaches a multiple of 16 does
+                                             not depend on its bit 2.
+``ucm_normalizer`` line 54, bit 6 of host    Not visible. It changes the lowercased byte only for
+byte 26 stuck at 1 in ``c >= 8'h41``         a byte from 01h to 1Fh, which the separate check of
+                                             the same byte reports as an invalid character. A
+                                             request with an error has no labels, so no lane
+                                             hashes its name.
+``ucm_requester`` line 100, requester 1      Caught by the ``banks`` run, four results wrong.
+(lane 0, bucket 1) counts only its return    The second copy of a name takes the earlier name's
+stage as in flight                           hit from the result register.
+``ucm_probe_xbar`` line 156, a tile's        Not visible. The tile then probes row 0 with
+``tile_req_valid`` stuck at 1                signature 0 in idle cycles. The return crossbar takes
+                                             a tile's response only under the select of a probe
+                                             sent three cycles before, and a probe is not a read,
+                                             so the read-back outputs stay zero.
+``ucm_path_probe`` line 141, a request       Not visible in results. Such a request waits for the
+without path lookups waits for phase 0       end of a running slot, at most three cycles, and the
+                                             order queue holds the results in order anyway. Only a
+                                             burst of requests at the path stage can then delay a
+                                             later path lookup by one cycle, and the testbench has
+                                             no rule for the latency of a burst.
+tile line 58, ``request_valid`` stuck at 1   Not visible through the top, for the reason given
+                                             for ``tile_req_valid`` above.
+tile line 107, a write also sets             Not visible through the top. A write takes the
+``compare_valid``                            tile's port for its cycle, so no requester selects
+                                             the response that it raises.
+tile line 138, ``resp_slot`` wrong           Not visible through the top, which leaves
+                                             ``resp_slot`` of every tile unconnected.
+tile line 174, ``rb_hit_slot`` stuck at 0    Caught by the ``update`` run. The update and the
+                                             delete of a key in slot 1 change slot 0 instead.
+tile line 184, ``rb_hit_slot`` is ``hit1``   Not visible through the top. It differs only when
+                                             both slots of a row hold one signature, and the insert
+                                             engine never writes a signature that either of its
+                                             buckets or the stash already holds.
+===========================================  ====================================================
+
+With these cases the top should reach 27 of 30 and 18 of 20, and the tile 26
+of 30 through the top's testbench alone. These figures come from single
+mutant runs, not from a whole mutants check, which was not run again. Each
+survivor above was run on all twelve runs against the cases of commit
+26713e7, and none failed. The requester and ``rb_hit_slot`` mutants were then
+run on the ``banks`` and ``update`` runs with the new cases, and failed there,
+while the unmutated build passed both. The other survivors, top and tile,
+still pass both runs. The mutant builds were those that sign-off saved, with
+every mutant behind a select, and the RTL and the testbench are unchanged
+since. With the new cases the testbench passes all twelve runs in sign-off's
+design and bench checks.
 
 Readings of the specification
 -----------------------------

@@ -464,6 +464,19 @@ def run_banks():
         name = ".".join(make_label(rnd, 2, 5).replace("-", "r").replace("_", "u") for _ in range(m))
         run.request(name, "")
         run.request(name, "", isolated=True, latency_class=2)
+    # A repeat while the first probe is still in flight. A one-label name
+    # whose two buckets share a bank is sent twice right after a hit through
+    # bucket 1. Its bucket 1 probe leaves a cycle after its bucket 0 probe, so
+    # the second copy reaches the head while the first is out, and the result
+    # register still holds the earlier hit. Its own random source keeps the
+    # cases above unchanged.
+    extra = random.Random(95)
+    for b in (0, 5, 10, 15):
+        twin, _ = find_name(extra, lambda: make_label(extra, 3, 9).replace("-", "x").replace("_", "y"),
+                            lambda k: bank(k["bucket0"]) == bank(k["bucket1"]))
+        run.request(names[16 + b], "")
+        run.request(twin, "")
+        run.request(twin, "")
     run.finish()
     return run
 
@@ -844,6 +857,34 @@ def run_update():
     run.prefill_done()
     assert run.model.stash_count() == 2
 
+    # Keys in slot 1 of rows of domain bank 0, one through bucket 0 and one
+    # through bucket 1, each beside a key in slot 0. The update and the delete
+    # below must find them in slot 1 and leave slot 0 alone. Their own random
+    # source keeps the cases above unchanged.
+    extra = random.Random(13)
+
+    def bank0_name(accept):
+        return find_name(extra, lambda: make_label(extra, 3, 9).replace("-", "x").replace("_", "y"),
+                         lambda k: bank(k["bucket0"]) != bank(k["bucket1"]) and accept(k)
+                         and run.model.row(um.place_of_bucket(False, k["bucket0"])) == [0, 0]
+                         and run.model.row(um.place_of_bucket(False, k["bucket1"])) == [0, 0])
+
+    slot1_update, k = bank0_name(lambda k: bank(k["bucket0"]) == 0)
+    slot0_update, _ = bank0_name(lambda k, row=k["bucket0"]: k["bucket0"] == row)
+    slot1_delete, k = bank0_name(lambda k: bank(k["bucket1"]) == 0)
+    slot0_delete, _ = bank0_name(lambda k, row=k["bucket1"]: k["bucket0"] == row)
+    run.insert_name(slot0_update, 0x0D01, 0, prefill=True)
+    run.insert_name(slot1_update, 0x0D02, 0, prefill=True)
+    for _ in range(2):
+        run.insert(extra.getrandbits(44), k["bucket0"], 0x0D03, prefill=True)
+    run.insert_name(slot0_delete, 0x0D04, 0, prefill=True)
+    run.insert_name(slot1_delete, 0x0D05, 0, prefill=True)
+    run.prefill_done()
+    for name in (slot1_update, slot1_delete):
+        sig, bucket0 = dkey(name)
+        where = run.model.find(False, sig, um.place_of_bucket(False, bucket0))
+        assert where[0] == "row" and where[1].bank == 0 and where[2] == 1, name
+
     traffic = []
     # Repeated updates of the fixed set, categories and flags changing
     for rep in range(2):
@@ -860,6 +901,10 @@ def run_update():
     traffic.append(run.delete_name(fixed[5]))
     traffic.append(run.insert_name(fixed[5], 0x5555, 0))
     traffic.append(run.delete_name(fixed[6]))
+    traffic.append(run.insert_name(slot1_update, 0x0D06, um.FLAG_SPARE))
+    traffic.append(run.read_row(dkey(slot1_update)[1]))
+    traffic.append(run.delete_name(slot1_delete))
+    traffic.append(run.read_row(dkey(slot0_delete)[1]))
     schedule(run, traffic, 10, 0, gate_after=6)
     total = traffic[-1]["gate"] + 30
     for i in range(total):
@@ -867,6 +912,8 @@ def run_update():
         if rnd.random() < 0.2:
             name = "sub." + name
         run.request(name, rnd.choice(["", "/a/b", "/a"]))
+    for name in (slot0_update, slot1_update, slot0_delete, slot1_delete):
+        run.request(name, "")
     run.finish()
     for c in traffic[:2 * len(fixed)]:
         assert c["result"] & 0xF == um.OUT_UPDATED and c["stash"] == 2
