@@ -28,11 +28,13 @@ name            value   meaning
 ``OUT_DEPTH``   8       result buffer entries
 =============== ======= =====================================================
 
-The first synthesis (run synth-1) set ``LANES``. Eight lanes gave a top of
-103,316 cells, over the size limit of 96,000, which is 1.5 times the 64,000
-cells first estimated for the top. Six lanes gave 91,677 and came nearest
-the target, so a hostname of up to six labels takes one pass and the
-four-cycle rate holds for those.
+The block's size target is about 50,000 cells as placed, about 31,000 of
+them in the top at eight lanes and about 950 in each tile. Sign-off plans
+64,000 cells for the top and bars it at 1.5 times that, 96,000. The first
+synthesis (run synth-1) set ``LANES``. Eight lanes gave a top of 103,316
+cells, over that bar. Six lanes gave 91,677 and came nearest the target, so
+a hostname of up to six labels takes one pass and the four-cycle rate holds
+for those.
 
 Request
 -------
