@@ -259,8 +259,10 @@ the top's testbench, so the tile must reach the bar through the top alone.
 check                                     all modules   control
 ========================================  ============  ============
 top, whole run of commit 1326b5f          27 of 30      17 of 20
+top, cases of commit 1ca77ec              27 of 30      18 of 20
 tile, both testbenches                    30 of 30      20 of 20
-tile, top's testbench alone (release)     25 of 30
+tile, top's testbench alone, 1326b5f      25 of 30      18 of 20
+tile, top's testbench alone, 1ca77ec      26 of 30      18 of 20
 ========================================  ============  ============
 
 Every survivor was worked through from the RTL to find an input that makes
@@ -316,17 +318,16 @@ tile line 184, ``rb_hit_slot`` is ``hit1``   Not visible through the top. It dif
                                              buckets or the stash already holds.
 ===========================================  ====================================================
 
-With these cases the top should reach 27 of 30 and 18 of 20, and the tile 26
-of 30 through the top's testbench alone. These figures come from single
-mutant runs, not from a whole mutants check, which was not run again. Each
-survivor above was run on all twelve runs against the cases of commit
-26713e7, and none failed. The requester and ``rb_hit_slot`` mutants were then
-run on the ``banks`` and ``update`` runs with the new cases, and failed there,
-while the unmutated build passed both. The other survivors, top and tile,
-still pass both runs. The mutant builds were those that sign-off saved, with
-every mutant behind a select, and the RTL and the testbench are unchanged
-since. With the new cases the testbench passes all twelve runs in sign-off's
-design and bench checks.
+The requester and ``rb_hit_slot`` survivors were first run alone on the
+``banks`` and ``update`` runs with the new cases, and failed there, while the
+unmutated build passed both. Sign-off's own mutants check then ran on the
+cases of commit 1ca77ec. The top reached 27 of 30 and 18 of 20 (bench, coverage,
+gate simulation and mutants only), and a whole run of the tile with the
+release bars (``--release``, where only the top's testbench counts) passed
+with 26 of 30 and 18 of 20. Its survivors are the four tile mutants marked
+not visible above and two in control logic that have not been worked
+through: the tile's ``reset_held`` stuck at 0 (line 46) and ``compare_valid``
+stuck at 1 (line 102). The tile testbench catches both.
 
 Readings of the specification
 -----------------------------
