@@ -327,6 +327,10 @@ target                       stage                                             t
                              constraints, a session each
 ============================ ================================================= ==========
 
+The flow has no ECO stage. Both routed databases meet every sign-off check
+as they come out of the final stage (run release-1), so nothing is changed on
+them after routing.
+
 ``make ci-flow`` builds the tile's views and the top through global
 placement, and ``CI_NETLIST`` names the last netlist of that flow. Every
 stage stops on a constraint that matches nothing, an endpoint without a
