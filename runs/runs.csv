@@ -30,3 +30,7 @@ top-5,tevel_ucm,final,44.5,0,9.1,,0,17132,d57e268,extracted; drop 1.51% VDD and 
 top-5,tevel_ucm,signoff,50.9,0,9.1,,0,17132,d57e268,layout and timing checks and power pass; drop 1.71%; port skew 19.7 ps; DRC and LVS not run on this layout
 release-1,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,1326b5f,SIGNOFF PASS 27 checks; make signoff from a clean checkout; drop 0.37%
 release-1,tevel_ucm,signoff,50.9,0,9.1,,0,16957,1326b5f,SIGNOFF PASS 29 checks; layout identical to top-5; drop 1.71%; mutants 27/30 and 17/20; own checks pass
+release-2,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,a09c599,SIGNOFF PASS 27 checks; second clean make signoff; figures as release-1
+release-2,tevel_ucm,signoff,50.9,0,9.1,,0,16957,a09c599,SIGNOFF PASS 29 checks; layout identical to release-1; block hand-off views built; own checks pass
+release-2,ucm_bank,signoff --release,45.1,0,9.4,0,0,232.5,1ca77ec,SIGNOFF PASS 28 checks under the release bars; mutants 26/30 and 18/20 by the top's testbench alone
+release-2,tevel_ucm,signoff --release,50.9,0,9.1,,0,16957,2e6a36f,SIGNOFF PASS 30 checks under the release bars; coverage 98.6% and 97.9%; mutants 27/30 and 18/20

@@ -17,14 +17,17 @@ The picture is the routed top of runs top-5 and release-1 (`make gds-top`,
 drawn by `flow/image.tcl`), 379 x 239 um.
 
 **Status: both levels pass sign-off at their targets in the frozen outline.**
-`make signoff` from a clean checkout of commit 1326b5f (run release-1)
-rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS for `ucm_bank`
-(27 checks) and `tevel_ucm` (29 checks), and the project's own scripts all
-passed. The RTL is frozen at commit 2f15ac3, and the outline with it (core
-378.432 x 236.52 um, die 379.296 x 238.68 um). The plan's size estimate is
-missed, and a few weaknesses stay open; both are listed below and in
-`signoff/pending`. Figures in this file come from runs up to release-1
-(commit 1326b5f) and the commits named in the table.
+`make signoff` from a clean checkout gave SIGNOFF PASS for `ucm_bank` (27
+checks) and `tevel_ucm` (29 checks), with every own script passing, twice:
+run release-1 at commit 1326b5f and run release-2 at commit a09c599, which
+also built the block's hand-off views. Both rebuilt the same layout, bit for
+bit. Whole runs under the release bars (`--release`) on the present cases
+passed at both levels too (run release-2). The RTL is frozen at commit
+2f15ac3, and the outline with it (core 378.432 x 236.52 um, die 379.296 x
+238.68 um). The plan's size estimate is missed, and a few weaknesses stay
+open; both are listed below and in `signoff/pending`. Figures in this file
+come from the runs named in the table, up to release-2 (commits a09c599 and
+1ca77ec).
 
 ## Targets and results
 
@@ -49,9 +52,9 @@ figures `runs/signoff.csv`, written by `signoff run --record`).
 | scan | full scan, every flop on a chain | 16 chains of 339 to 1,611 registers through the tiles' chains, all shift | release-1, `make check-scan` |
 | reset | no control output unknown after reset | 0 unknown, each reset alone and both | release-1, `make check-reset` |
 | clock tree | slew within 60 ps at TT | 31.5 ps; skew 47 ps, insertion 351 ps at SS | release-1 |
-| coverage | 90% of lines and branches | top 98.3% and 97.5%, tile 100% | release-1 |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 17, tile 30 and 20 | release-1 |
-| hand-off | GDS, netlists, LEF, Liberty, SPEF, SDC | `make handoff`: both levels' GDS, netlists and SPEF, the block's and the tile's LEF and Liberty at three corners, resolved SDC of each mode | 18b7681 |
+| coverage | 90% of lines and branches | top 98.6% and 97.9%, tile 100% | release-2 (1ca77ec) |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18, tile 26 and 18 by the top's testbench alone (release bars), 30 and 20 with the tile testbench | release-2 (1ca77ec) |
+| hand-off | GDS, netlists, LEF, Liberty, SPEF, SDC | `make handoff`: both levels' GDS, netlists and SPEF, the block's and the tile's LEF and Liberty at three corners, resolved SDC of each mode | release-2 |
 
 ## Open items
 
@@ -59,20 +62,15 @@ figures `runs/signoff.csv`, written by `signoff run --record`).
   148,194 (listed in `signoff/pending`). `LANES` is at its lowest accepted
   value of 6, the top has 16,740 registers, and repair and hold fixing add
   45,020 buffers. The synthesized top is within its limit.
-- At a release (`signoff run --release`), sign-off counts only a design's own
-  testbench. The tile's is the top's testbench through `u_bank_d0`, which
-  catches 25 of the tile's 30 mutants (26 needed). The tile testbench catches
-  the rest but does not count there. No release run has been made.
-- The top's surviving mutants are listed in the verification document
-  (section Mutants).
+- Five of the top's 50 mutants survive, each shown in the verification
+  document (section Mutants) to be invisible at the ports. Six of the tile's
+  survive the top's testbench alone: four shown invisible there, and two not
+  yet worked through, which the tile testbench catches. The bars pass at
+  both levels, the tile's also under the release bars.
 - The SRAM has a typical view only. Every timing and power figure through it
   is an estimate.
 - The testbench prints BENCH FAIL on a miss but ends with exit 0, so a run is
   judged by its last line, as sign-off does.
-- Commits after 1326b5f added the block's hand-off views and the long run's
-  keys at the six-lane pass boundaries. The layout and constraints are
-  unchanged; the bench, coverage and mutants of the new cases ran only as
-  stated in the verification document.
 
 ## Building and testing
 
