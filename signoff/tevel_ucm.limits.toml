@@ -72,3 +72,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_request"
 max = 4.0
+
+# Outline, frozen with the RTL: die 379.296 x 238.68 um (core 378.432 x 236.52 um, 1.6:1 at 48%)
+[[goal]]
+figure = "die_area_um2"
+max = 90531
