@@ -165,7 +165,7 @@ endef
 $(eval $(call top_stage,floorplan,$(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SDC) constraints/tevel_ucm_common.sdc $(TOP_VIEWS) flow/top/outline.tcl scripts/scan_swap.tcl))
 $(eval $(call top_stage,gplace,$(TOP_FLOORPLAN) $(TOP_VIEWS) scripts/scan_stitch.tcl))
 $(eval $(call top_stage,place,$(TOP_GPLACE) $(TOP_VIEWS)))
-$(eval $(call top_stage,cts,$(TOP_PLACE) $(TOP_VIEWS)))
+$(eval $(call top_stage,cts,$(TOP_PLACE) $(TOP_VIEWS) scripts/scan_reorder.tcl))
 $(eval $(call top_stage,groute,$(TOP_CTS) $(TOP_VIEWS)))
 $(eval $(call top_stage,route,$(TOP_GROUTE) $(TOP_VIEWS)))
 $(eval $(call top_stage,final,$(TOP_ROUTE) $(TOP_VIEWS)))
@@ -259,3 +259,4 @@ ci-flow: views-bank $(TOP_GPLACE)
 layout-outline: $(BANK_BUILD)/synth/ucm_bank.v $(TOP_BUILD)/synth/tevel_ucm.v
 	python3 flow/outline.py --top $(TOP_BUILD)/synth/summary.tsv --bank $(BANK_BUILD)/synth/summary.tsv --platform $(PLATFORM_DIR) \
 	  --tcl flow/top/outline.tcl
+

@@ -12,6 +12,7 @@ read_lef $bank_views/ucm_bank.lef
 read_liberty -corner SS $bank_views/ucm_bank_SS.lib
 read_liberty -corner FF $bank_views/ucm_bank_FF.lib
 read_db $build_dir/place/tevel_ucm.odb
+set_repair_options
 read_constraints $::env(TOP_SDC)
 read_wire_values
 set_flow_dont_use
@@ -29,6 +30,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
+
+# Scan order by clock leaf
+# The chains were stitched by location before the tree was built, so most
+# hops joined registers on different leaves and needed hold buffers in
+# shift. Registers that share a leaf now follow each other in their chain.
+set scan_chain_count 16
+source scripts/scan_reorder.tcl
 estimate_parasitics -placement
 
 # Mean late arrival at a clock's own registers, clock gates and tiles aside
@@ -80,11 +88,12 @@ set_propagated_clock [all_clocks]
 check_constrained_but_unread [lmap port [get_ports {s_axil_arprot* s_axil_awprot*}] {get_full_name $port}]
 
 # Repair
-# Hold is repaired at both corners with a margin for the routing to come and
-# for the tiles' routed views, whose latency may differ from these.
+# Hold is repaired at both corners with 5 ps in hand. The tiles' views are
+# those of the routed tile, and the routed top has kept such a margin at
+# sign-off (top-5: +9 ps in the flow and at sign-off).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

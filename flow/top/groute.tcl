@@ -1,6 +1,7 @@
 # tevel_ucm global route, its congestion map and the timing on its wires
 
 source flow/common.tcl
+source $::env(LAYOUT_OPTIONS)
 set build_dir $::env(TOP_BUILD)
 set stage_dir $build_dir/groute
 file mkdir $stage_dir
@@ -11,6 +12,7 @@ read_lef $bank_views/ucm_bank.lef
 read_liberty -corner SS $bank_views/ucm_bank_SS.lib
 read_liberty -corner FF $bank_views/ucm_bank_FF.lib
 read_db $build_dir/cts/tevel_ucm.odb
+set_repair_options
 read_wire_values
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)

@@ -1,6 +1,7 @@
 # tevel_ucm repair and legal placement
 
 source flow/common.tcl
+source $::env(LAYOUT_OPTIONS)
 set build_dir $::env(TOP_BUILD)
 set stage_dir $build_dir/place
 set bank_views $::env(BANK_BUILD)/views
@@ -9,6 +10,7 @@ read_platform SS
 read_lef $bank_views/ucm_bank.lef
 read_liberty $bank_views/ucm_bank_SS.lib
 read_db $build_dir/gplace/tevel_ucm.odb
+set_repair_options
 read_constraints $::env(TOP_SDC)
 read_wire_values
 set_flow_dont_use
