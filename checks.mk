@@ -8,7 +8,8 @@ CHECK_MODELS := --model tests/scan/ICGx1_ASAP7_75t_L.v --model tb/fakeram_256x12
 
 # Scan shift
 # The latest netlist of each level; the stitch reports come from the stages
-# that stitch, since later stages only add buffers on the chains.
+# that stitch. Later stages add buffers on the chains, and the top's clock
+# tree stage reorders each chain by clock leaf, keeping what it holds.
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/final/tevel_ucm.v) $(TOP_BUILD)/gplace/tevel_ucm.v)
 SCAN_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_BUILD)/final/ucm_bank.v) $(BANK_BUILD)/views/ucm_bank.v)
 SCAN_TOP_STITCH := $(TOP_BUILD)/gplace/gplace.log

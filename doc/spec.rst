@@ -28,13 +28,24 @@ name            value   meaning
 ``OUT_DEPTH``   8       result buffer entries
 =============== ======= =====================================================
 
-The block's size target is about 50,000 cells as placed, about 31,000 of
-them in the top at eight lanes and about 950 in each tile. Sign-off plans
-64,000 cells for the top and bars it at 1.5 times that, 96,000. The first
+The plan estimated about 50,000 cells as placed, about 31,000 of them in
+the top at eight lanes and about 950 in each tile. Sign-off plans 64,000
+cells for the top and bars it at 1.5 times that, 96,000. The first
 synthesis (run synth-1) set ``LANES``. Eight lanes gave a top of 103,316
 cells, over that bar. Six lanes gave 91,677 and came nearest the target, so
 a hostname of up to six labels takes one pass and the four-cycle rate holds
-for those.
+for those. Clock gates inferred in synthesis then took the top to 75,085
+cells (synth-2).
+
+The measured size replaces the estimate. As placed the block holds 118,732
+cells (run size-4): 91,292 in the top and 1,372 in each tile. The top's
+synthesized netlist is 75,085 cells, of which 16,740 are registers and
+13,098 the inverters behind their inverted outputs, so the estimate was
+missed in the RTL's register count at six lanes and not in the layout. The
+layout adds 16,207 cells to the top (repair, hold, clock and port buffers)
+and 470 to each tile. Run size-1 gives each level's cells by class at every
+stage, and runs size-2 to size-4 the three changes that took the layout's
+share from 45,669 to 16,207.
 
 Request
 -------

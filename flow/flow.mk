@@ -260,3 +260,13 @@ layout-outline: $(BANK_BUILD)/synth/ucm_bank.v $(TOP_BUILD)/synth/tevel_ucm.v
 	python3 flow/outline.py --top $(TOP_BUILD)/synth/summary.tsv --bank $(BANK_BUILD)/synth/summary.tsv --platform $(PLATFORM_DIR) \
 	  --tcl flow/top/outline.tcl
 
+# Cells of each level by class at every stage, and their buffers by origin,
+# unit and net class (runs size-1 to size-4)
+CELL_CLASS_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BANK_LEF)
+
+.PHONY: cell-classes
+cell-classes: $(TOP_FINAL) $(BANK_FINAL) scripts/cell_classes.py
+	python3 scripts/cell_classes.py --level ucm_bank --build $(BANK_BUILD) --stages synth floorplan place cts groute final \
+	  --lef $(CELL_CLASS_LEFS) --out $(BANK_BUILD)/cell_classes.txt
+	python3 scripts/cell_classes.py --level tevel_ucm --build $(TOP_BUILD) --lef $(CELL_CLASS_LEFS) --out $(TOP_BUILD)/cell_classes.txt
