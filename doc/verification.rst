@@ -192,8 +192,33 @@ run              what it checks
 ================ ==============================================================
 
 A run is started with ``+test=NAME``. ``+test=random +seed=N`` is the same
-as ``+test=random_N``. A run that fails stands in ``signoff/pending``
+as ``+test=random_N``, and ``+cases=DIR`` reads the case files from another
+folder than ``tests/cases``. A run that fails stands in ``signoff/pending``
 with its figures, as an open item of the sign-off command's bench check.
+
+The last line that a run prints itself is its verdict, ``BENCH PASS`` or
+``BENCH FAIL (N errors)``. A passing run then ends with ``$finish`` and exit
+status 0, and a failing one with ``$stop``, which exits with status 1 in the
+simulator and in Verilator. We use ``$stop`` and not ``$fatal`` because
+``$fatal`` makes the simulator print a message of its own after the verdict.
+Verilator follows ``$stop`` with its own ``%Error: ... Verilog $stop`` and
+``Aborting...`` lines, and sign-off still quotes the verdict: a copy of the
+project whose bench list held the ``banks`` run with one expected category
+changed failed the bench check with ``fail run/test=bad_banks: BENCH FAIL (1
+errors)``. The tile testbench ends in the same way.
+
+``make bench`` runs every run of both testbenches in the simulator, as
+``design.json`` and the tile's sign-off configuration list them, and a run
+passes only with exit status 0 and ``BENCH PASS`` as its last line, so make
+stops at the first run that fails. With ``BENCH_CASES`` set to a copy of
+``tests/cases`` in which the ``banks`` run expects category 0101h instead of
+0100h for its first request, ``random_1`` and ``random_2`` passed, the
+``banks`` run exited with status 1 and ``BENCH FAIL (1 errors)``, and make
+stopped there with ``Error 1`` on ``bench-top-banks``.
+
+``make bench-bad`` makes that change with
+``tests/cases/bad_bench/make_bad_case.py`` and passes only when the run exits
+non-zero with ``BENCH FAIL (1 errors)`` as its last line.
 
 The testbench was seen to fail against a behavioral stand-in of the block
 with one fault planted at a time: a stash bit stuck at 0 failed the ``stash``
@@ -251,9 +276,11 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 the testbenches must catch at least 26 and 14 of them. The top is checked with
-its own testbench. The tile is checked with the top's testbench, which reaches
-it as ``u_bank_d0``, and with the tile testbench, but a release counts only
-the top's testbench, so the tile must reach the bar through the top alone.
+its own testbench. The tile is checked with the top's testbench, in which
+the mutated tile stands in all twenty copies (``u_bank_d0`` to ``u_bank_d15``
+and ``u_bank_p0`` to ``u_bank_p3``), and with the tile testbench, but a
+release counts only the top's testbench, so the tile must reach the bar
+through the top alone.
 
 ========================================  ============  ============
 check                                     all modules   control
@@ -263,6 +290,7 @@ top, cases of commit 1ca77ec              27 of 30      18 of 20
 tile, both testbenches                    30 of 30      20 of 20
 tile, top's testbench alone, 1326b5f      25 of 30      18 of 20
 tile, top's testbench alone, 1ca77ec      26 of 30      18 of 20
+tile, top's testbench alone, c335344      26 of 30      18 of 20
 ========================================  ============  ============
 
 Every survivor was worked through from the RTL to find an input that makes
@@ -316,6 +344,33 @@ tile line 184, ``rb_hit_slot`` is ``hit1``   Not visible through the top. It dif
                                              both slots of a row hold one signature, and the insert
                                              engine never writes a signature that either of its
                                              buckets or the stash already holds.
+tile line 46, ``reset_held`` stuck at 0      Not visible through the top from a start of zeros,
+                                             which is how sign-off's runs start. The tile's
+                                             ``request_valid`` takes the reset at the first edge,
+                                             so the mutant differs only at the second, where the
+                                             tile still shows the response or read-back of a
+                                             request taken just before the reset. By then
+                                             ``core_rst`` has cleared the return selects of every
+                                             requester and of the path stage, and the engine takes
+                                             read-back only under the top's ``tile_rb_valid``,
+                                             which stays reset while ``core_rst`` is high (at
+                                             least five cycles for a reset of two ``axil_clk``
+                                             cycles). The top's read-back data registers load
+                                             zero again one cycle later. From a random start the
+                                             mutant shows, see below.
+tile line 102, ``compare_valid`` stuck at 1  Not visible through the top. The tile then raises
+                                             ``resp_valid`` in every cycle out of reset and
+                                             compares the SRAM output with the registered
+                                             signature in idle, write and clear cycles too. Only
+                                             the top's checks read ``resp_valid``. Hit, category
+                                             and flags are taken only under the return select of
+                                             a requester or of the path stage, which is set three
+                                             cycles after that requester's own probe of the tile,
+                                             when the unmutated tile answers that probe anyway.
+                                             The tile takes one request a cycle, so an idle, write
+                                             or clear cycle is never under a select. The read-back
+                                             follows ``compare_read``, which the mutant leaves
+                                             alone.
 ===========================================  ====================================================
 
 The requester and ``rb_hit_slot`` survivors were first run alone on the
@@ -325,9 +380,45 @@ cases of commit 1ca77ec. The top reached 27 of 30 and 18 of 20 (bench, coverage,
 gate simulation and mutants only), and a whole run of the tile with the
 release bars (``--release``, where only the top's testbench counts) passed
 with 26 of 30 and 18 of 20. Its survivors are the four tile mutants marked
-not visible above and two in control logic that have not been worked
-through: the tile's ``reset_held`` stuck at 0 (line 46) and ``compare_valid``
-stuck at 1 (line 102). The tile testbench catches both.
+not visible above and the two in control logic at lines 46 and 102.
+
+Those two were then run by hand in the simulator, each written into a copy
+of the RTL with the tile's own assertions taken out, as sign-off's mutated
+tile has none. The results on the cases of commit c335344:
+
+==================================  ===============  ===============  =================
+build                               top's testbench  tile testbench   top's, update run,
+                                    (12 runs)        (3 seeds)        tiles from random
+                                                                      starts (3 seeds)
+==================================  ===============  ===============  =================
+unmutated copy                      all pass         all pass         all pass
+``reset_held`` stuck at 0           all pass         all fail         all fail
+``compare_valid`` stuck at 1        all pass         all fail         all pass
+==================================  ===============  ===============  =================
+
+Every failing run ended with ``BENCH FAIL (8 errors)`` and exit status 1,
+and every passing one with ``BENCH PASS`` and status 0. The tile testbench
+sees the ``reset_held`` mutant as a response to a request whose next cycle
+had ``rst_n`` low, which its model drops, and the ``compare_valid`` mutant
+as ``resp_valid`` set in idle cycles. With random
+starts the ``reset_held`` mutant fails the first insert of the ``update``
+run, whose ``RESULT`` reads 2 (updated) against 1 (inserted). A tile whose
+``rb_valid`` and ``compare_read`` start low never clocks its read-back
+registers until its own first engine read, and the top ORs their start
+values into every other tile's read-back. No input of the RTL can give the
+block such a start and a testbench cannot set one, so the survivor stays. It
+does mean that reset must clear the tile's read-back registers from any
+power-up state, which only a run from a random start checks.
+
+No case was added for either mutant, since no input sequence makes either
+one visible at the ports from a start of zeros. The row of commit c335344 in
+the first table comes from a whole run of the tile with the release bars on
+the cases of that commit and the testbench with its exit status (``signoff
+run signoff/ucm_bank.toml --release``). The command refuses a release with
+``--only`` (``a release runs every check: drop --only``), so the mutants
+could not be run alone. The run gave ``SIGNOFF PASS ucm_bank`` with the same
+six survivors as before. The top's mutants check was not run again for this
+change.
 
 Readings of the specification
 -----------------------------

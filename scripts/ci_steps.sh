@@ -58,6 +58,9 @@ finish() {
 step "own checks fail their bad inputs" 5 \
   python3 scripts/test_own_checks.py
 
+step "testbench fails a wrong expected result" 5 \
+  make bench-bad
+
 start "sign-off design, bench, coverage and mutants, top" 45 \
   signoff run signoff/tevel_ucm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_top
 

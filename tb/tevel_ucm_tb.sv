@@ -123,6 +123,7 @@ module tevel_ucm_tb;
   logic [415:0] command_mem [MAX_COMMANDS];
   logic [31:0] info_mem [32];
   string test_name = "random";
+  string case_folder = "tests/cases";
   int seed = 1;
   string case_base;
   int n_requests;
@@ -164,10 +165,13 @@ module tevel_ucm_tb;
              sent_count, recv_count - dropped, dropped, cmd_done, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
+      // End with $stop, not $fatal, so that the exit status is non-zero and
+      // the simulator prints no message of its own after the verdict.
       $display("BENCH FAIL (%0d errors)", errors);
+      $stop;
     end
-    $finish;
   endtask
 
   task automatic fail(string message);
@@ -1154,9 +1158,10 @@ module tevel_ucm_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
     random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
-    case_base = (test_name == "random") ? $sformatf("tests/cases/random_%0d", seed)
-                                        : {"tests/cases/", test_name};
+    case_base = (test_name == "random") ? $sformatf("%s/random_%0d", case_folder, seed)
+                                        : {case_folder, "/", test_name};
     load_cases();
     start_from_reset();
     if (test_name == "reset") run_reset();

@@ -93,9 +93,15 @@ module ucm_bank_tb;
   task automatic finish_bench();
     $display("summary: %0d cycles, %0d probes, %0d reads, %0d writes, %0d clears, %0d resets, hits in slot 0 %0d, slot 1 %0d, both %0d",
              cycle, probes, reads, writes, clears, resets, hits[0], hits[1], both_hits);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      // End with $stop, not $fatal, so that the exit status is non-zero and
+      // the simulator prints no message of its own after the verdict.
+      $display("BENCH FAIL (%0d errors)", errors);
+      $stop;
+    end
   endtask
 
   task automatic fail(string message);
