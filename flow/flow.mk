@@ -260,6 +260,14 @@ layout-outline: $(BANK_BUILD)/synth/ucm_bank.v $(TOP_BUILD)/synth/tevel_ucm.v
 	python3 flow/outline.py --top $(TOP_BUILD)/synth/summary.tsv --bank $(BANK_BUILD)/synth/summary.tsv --platform $(PLATFORM_DIR) \
 	  --tcl flow/top/outline.tcl
 
+# Pictures of the floorplan note, drawn from the final top's DEF. The DEF and
+# the tile's abstract are read as they stand, so no layout stage runs here.
+.PHONY: floorplan-pictures
+floorplan-pictures: $(TOP_BUILD)/final/tevel_ucm.def flow/top/pictures.py
+	$(PYTHON_EXE) flow/top/pictures.py --def $< --tile-lef $(BANK_LEF) --platform $(PLATFORM_DIR) \
+	  --out doc/images > $(TOP_BUILD)/pictures.log 2>&1 || { tail -n 20 $(TOP_BUILD)/pictures.log; exit 1; }
+	@cat $(TOP_BUILD)/pictures.log
+
 # Cells of each level by class at every stage, and their buffers by origin,
 # unit and net class (runs size-1 to size-4)
 CELL_CLASS_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -270,3 +278,10 @@ cell-classes: $(TOP_FINAL) $(BANK_FINAL) scripts/cell_classes.py
 	python3 scripts/cell_classes.py --level ucm_bank --build $(BANK_BUILD) --stages synth floorplan place cts groute final \
 	  --lef $(CELL_CLASS_LEFS) --out $(BANK_BUILD)/cell_classes.txt
 	python3 scripts/cell_classes.py --level tevel_ucm --build $(TOP_BUILD) --lef $(CELL_CLASS_LEFS) --out $(TOP_BUILD)/cell_classes.txt
+
+# Crossbar slack at each domain tile, read from the final top
+.PHONY: crossbar-timing
+crossbar-timing: $(TOP_FINAL) flow/top/crossbar_timing.tcl
+	$(FLOW_ENV) REPORT_FILE=$(TOP_BUILD)/final/crossbar.rpt $(PNR) -no_init -exit -threads $(FLOW_THREADS) \
+	  flow/top/crossbar_timing.tcl > $(TOP_BUILD)/final/crossbar.log 2>&1 || { tail -n 20 $(TOP_BUILD)/final/crossbar.log; exit 1; }
+	@cat $(TOP_BUILD)/final/crossbar.rpt
