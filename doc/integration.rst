@@ -1,4 +1,4 @@
-Tevel-ucm integration notes
+tevel-ucm integration notes
 ===========================
 
 tevel-ucm is a hard block in ASAP7 that matches a web request's hostname
@@ -6,64 +6,127 @@ and path against two hash tables and returns a 16-bit category, one request
 every four cycles of a 1.0 GHz clock. Its die is 379.296 x 238.68 um and its
 core 378.432 x 236.52 um, both frozen. Requests enter on the west edge and
 results leave on the east edge. Software writes the tables over AXI4-Lite on
-the north edge, which also takes ``axil_clk`` and ``axil_rst_n``, and
-``clk``, the core reset and scan come in on the south edge. The chip carries
-four copies, one for each packet-processing cluster, and all four are the
-same hard block. Ports and registers are given in the interface document
-(Tevel-ucm interface), and the function in the specification (tevel-ucm
-specification).
+the north edge, and the core clock, the core reset and scan come in on the
+south edge. The chip carries four copies, one for each packet-processing
+cluster, and all four are the same hard block. Ports and registers are given
+in the interface document (Tevel-ucm interface), and the function in the
+specification (tevel-ucm specification).
+
+Both levels, the block and its bank tile ``ucm_bank``, passed sign-off in
+runs release-1 and release-2, with +50.9 ps of setup slack at SS and +9.1 ps
+of hold slack at FF at the top. Every figure below names the run that made
+it.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the routed block and its tile into
+``build/handoff`` and writes ``manifest.txt``, which gives the first twelve
+hex digits of each file's sha256. The digests below are those of run
+release-2, a clean build of commit a09c599. No design, constraint or flow
+file changed between that commit and c335344, so they are the views of
+c335344's layout too. They will be refreshed at the release run.
+
+======================= ============ ===============================================
+file                    sha256       contents
+======================= ============ ===============================================
+``tevel_ucm.gds``       00614027976a block, with its twenty tiles merged
+``tevel_ucm.v``         d6f8ed5ead46 final netlist of the block, with clock, hold and
+                                     repair buffers
+``tevel_ucm_scan.v``    7048ba7b3c69 block netlist after scan stitching at global
+                                     placement, for test generation
+``tevel_ucm.spef``      623955646f27 routed parasitics of the block
+``tevel_ucm.lef``       dd5036cb7705 abstract of the block
+``tevel_ucm_SS.lib``    aedf61fce114 timing view of the block, SS
+``tevel_ucm_TT.lib``    ca15fef9e997 timing view of the block, TT
+``tevel_ucm_FF.lib``    7e522578e5d3 timing view of the block, FF
+``tevel_ucm_func.sdc``  1c0c37e891de functional constraints, budgets resolved
+``tevel_ucm_shift.sdc`` 7341e419533a scan shift constraints, budgets resolved
+``ucm_bank.gds``        a4ab86efee55 tile
+``ucm_bank.v``          585df6ab0f6e final netlist of the tile, with its scan chain
+``ucm_bank.spef``       0ba8fd7a27f5 routed parasitics of the tile
+``ucm_bank.lef``        96cca3e83d43 abstract of the tile
+``ucm_bank_SS.lib``     d16c76e5bb9d timing view of the tile, SS
+``ucm_bank_TT.lib``     43a972d83995 timing view of the tile, TT
+``ucm_bank_FF.lib``     2578b0dfc199 timing view of the tile, FF
+``sdc/``                             the ten constraint files of both levels, as
+                                     committed
+======================= ============ ===============================================
+
+The kit has no layout of the SRAM, ``fakeram_256x128``, so both GDS files
+hold it as a cell with its outline only (layer 100/0), and the tile's DRC
+and LVS in sign-off took it as a black box. The chip's GDS must supply the
+SRAM's layout. In release-2 sign-off's DRC of the block ran on 183 of its
+912 windows, and since ASAP7 has no LVS deck, LVS traced the metal and vias
+to the cells' pins without extracting devices.
+The block's netlist and parasitics refer to ``ucm_bank`` as a macro, so the
+tile's files go with the block's wherever the block is timed or tested on
+its own. The floorplan note (tevel-ucm floorplan) shows the bank placement
+and the crossbar routing.
+
+Pins
+----
+
+The floorplan script (``flow/top/floorplan.tcl``, section Pins) places the
+pins by edge. The positions below are those of the final DEF of release-2.
+Every signal pin is a 0.024 x 0.084 um shape at the die edge.
+
+====== ===== =========================================== ===== ====================
+edge   layer ports                                       pins  position (um)
+====== ===== =========================================== ===== ====================
+west   M4    ``req_tvalid``, ``req_tready``,             307   y 80.4 to 160.2
+             ``req_tdata[255:0]``, ``req_tkeep[31:0]``,
+             ``req_tlast``, ``req_tuser[15:0]``
+east   M4    ``res_tvalid``, ``res_tready``,             66    y 108.7 to 126.8,
+             ``res_tdata[63:0]``                               within the channel
+north  M5    ``s_axil_*``, ``axil_clk``, ``axil_rst_n``  114   x 0.7 to 98.0
+south  M5    ``clk``, ``rst_n``, ``scan_en``,            35    x 0.7 to 98.0
+             ``scan_in[15:0]``, ``scan_out[15:0]``
+top    M9    ``VDD``, ``VSS``                            70    35 straps a rail,
+                                                               south to north
+====== ===== =========================================== ===== ====================
+
+The north and south pins sit over the west region, where M5 is free of the
+tile rows. ``s_axil_awprot`` and ``s_axil_arprot`` are not read, and may be
+tied.
 
 Clocks
 ------
 
-============ ====== ============= ============== ==========================
-clock        edge   function      scan shift     driven by (assumed)
-============ ====== ============= ============== ==========================
-``clk``      south  1.0 ns        10.0 ns        ``BUFx4_ASAP7_75t_L``
-``axil_clk`` north  2.0 ns        10.0 ns        ``BUFx4_ASAP7_75t_L``
-============ ====== ============= ============== ==========================
+============ ====== ======== ========== ===================== ===============
+clock        edge   function scan shift driven by (assumed)   insertion at SS
+============ ====== ======== ========== ===================== ===============
+``clk``      south  1.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 266 to 359 ps
+``axil_clk`` north  2.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 320 to 342 ps
+============ ====== ======== ========== ===================== ===============
 
 ``axil_clk`` must be divided from the source of ``clk``, with each of its
 rising edges on a rising edge of ``clk``. The block times every path between
-the two as synchronous, in one cycle of ``clk``, and its sign-off
-configuration times both clocks from one edge at its pins, with 30 ps of
-setup uncertainty (8 ps for hold). The chip must therefore deliver the two
-clocks to the block's pins aligned, and keep any offset between them within
-that uncertainty. In scan shift both clocks run at 100 MHz from the same
-source.
+the two as synchronous, in one cycle of ``clk``, and its constraints create
+both clocks at time 0 at their pins. Inside the block the clock tree stage
+balances ``axil_clk`` against ``clk`` with buffers at the root of
+``axil_clk``. In release-2 it inserted four, and sign-off then found the
+mean arrival at ``axil_clk``'s port registers 15.3 ps after that at
+``clk``'s (350.6 against 335.3 ps at SS).
 
-Resets
-------
-
-``rst_n`` resets the core and ``axil_rst_n`` the register file. Both are
-active low and asynchronous at their pins. Each goes through a two-stage
-synchronizer into each clock domain, so a reset takes effect at once and is
-released on the second rising edge of each clock after the pin rises. Every
-other flop resets synchronously, so the clocks must run while a reset is
-asserted, and each reset must be held for at least two cycles of
-``axil_clk``.
-
-The two resets may be asserted and released in either order. After ``rst_n``
-is released the block clears both tables, which takes about 258 cycles of
-``clk``. Until then ``req_tready`` is low and STATUS shows not ready, and
-software must wait for ready before its first command. Note that ``rst_n`` clears the
-tables, so software has to write them again after any core reset. What each
-reset does alone, in the middle of traffic or of a command, is given in the
-specification, section Clocks and resets. In short, ``rst_n`` alone drops
-the requests and results in flight and aborts a command in progress, and
-``axil_rst_n`` alone clears the register file and lets a command in progress
-finish.
+The chip must therefore bring the two rising edges to the block's pins
+aligned. The specification allows 30 ps between them (section Clocks and
+resets), which is the setup uncertainty. Note that hold between the two
+domains is timed with 8 ps of uncertainty, and that these paths lie inside
+the block, so the chip's timing against the views cannot see them. The
+insertion delays in the table are the clock tree arcs of release-2's views
+for an ideal edge (minimum to maximum). A chip tree that balances each pin
+to these figures would set the two pins about 17 ps apart, so the two pins
+must be balanced to each other instead.
 
 Port timing
 -----------
 
 Every budget counts from the mean clock arrival at the block's own port
-registers, so the block's clock insertion delay is not part of it. A
-neighbour clocked at the same time as those registers may use the whole
-budget. Timing views of the block must carry the insertion delay in their
-arcs from the clock pins, as the tile's views do, so that the chip's timing
-against them comes out the same. Minimum delays are 0 ps on every port, and
-the block meets hold on its side with buffers at its inputs.
+registers, so the block's insertion delay is not part of it. A neighbour
+clocked at the same time as those registers may use the whole budget.
+Minimum delays are 0 ps on every port, and the block meets hold on its side
+with buffers at its inputs.
 
 ================================= ====== ============ ======= =======
 ports                             edge   clock        input   output
@@ -79,79 +142,186 @@ request inputs                    west   ``clk``      650 ps
 The request inputs are every ``req_t*`` port but ``req_tready``. Every input
 is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 ``res_tready`` reaches the result flops through one level of logic, and
-``req_tready`` and the result outputs come straight from flops.
-The resets are asynchronous and have no budget.
+``req_tready`` and the result outputs come straight from flops. In sign-off
+(release-2) the port registers were within 19.7 ps of their clock's mean at
+SS. ``scan_en`` is a constant in each mode, and the resets are asynchronous
+and have no budget.
 
-Hand-off views
---------------
+Resets
+------
 
-``make handoff`` collects these views of the routed block and its tile into
-one folder, with a list of their digests:
+Both resets are active low and asynchronous at their pins. Each goes through
+a two-stage ``ucm_sync`` into each clock domain, so the block has four
+synchronizers, eight ``DFFASRHQNx1`` flops off the scan chains.
 
-=============================== ====================================================
-view                            contents
-=============================== ====================================================
-GDS                             the block with its twenty bank tiles and SRAMs
-                                merged, and the tile alone
-scan-inserted netlist           the block after scan stitching at global placement,
-                                for test generation
-final netlist                   the block and the tile after routing, with clock,
-                                hold and repair buffers
-SPEF                            the routed block's and the tile's parasitics
-LEF                             the block's abstract, with obstructions on M1 to
-                                M9 over the whole block and its supply pins on M9,
-                                and the tile's, with obstructions on M1 to M5
-Liberty                         timing views of the block and of the tile at SS
-                                0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
-SDC                             the block's functional and scan shift constraints
-                                with the port budgets resolved against the built
-                                tree, and the project's constraint files of both
-                                levels
-=============================== ====================================================
+============== ====== ================================ ============
+reset          edge   synchronizer                     clock
+============== ====== ================================ ============
+``rst_n``      south  ``u_control.u_sync_core``        ``clk``
+``rst_n``      south  ``u_control.u_sync_core_axil``   ``axil_clk``
+``axil_rst_n`` north  ``u_control.u_sync_axil``        ``axil_clk``
+``axil_rst_n`` north  ``u_control.u_sync_axil_core``   ``clk``
+============== ====== ================================ ============
 
-The block's timing views come from its final database and parasitics, one
-session a corner, with the constraints of the views (functional clocks,
-``scan_en`` free and no port drivers). The port budgets of the project's
-constraints count from the mean clock arrival at the port registers, which a
-helper of the sign-off installation computes. The resolved files give each
-budget as a delay with a reference pin, so they stand without it.
+A reset takes effect at once and is released on the second rising edge of
+each clock after the pin rises. Every other flop resets synchronously, so
+the clocks must run while a reset is asserted, and each reset must be held
+for at least two cycles of ``axil_clk``. The wire from each reset pin to its
+synchronizers is bounded to 1,000 ps, and sign-off (release-2) found 456 ps
+of recovery slack at the synchronizers at SS.
 
-The SRAMs are the kit's ``fakeram_256x128``, which has a typical view only.
-Every timing figure of the block that passes through an SRAM, and the block's
-power, rests on that view and is an estimate.
+The two resets may be asserted and released in either order. After ``rst_n``
+is released the block clears both tables, which takes about 258 cycles of
+``clk``. Until then ``req_tready`` is low and STATUS shows not ready, and
+software must wait for ready before its first command. Note that ``rst_n``
+clears the tables, so software has to write them again after any core
+reset. What each reset does alone, in the middle of traffic or of a command,
+is given in the specification, section Clocks and resets. In short, ``rst_n``
+alone drops the requests and results in flight and aborts a command in
+progress, and ``axil_rst_n`` alone clears the register file and lets a
+command in progress finish.
+
+Timing views and corners
+------------------------
+
+Each corner's view of the block comes from its own timing session on the
+final database and parasitics, with the views' constraints (functional
+clocks, ``scan_en`` free and no port drivers). The views carry the clock
+insertion delay as clock tree arcs from ``clk`` and ``axil_clk``, as the
+tile's views do.
+
+====== ============== =============== ======================== =========================
+corner supply, temp.  used for        block view               tile view
+====== ============== =============== ======================== =========================
+SS     0.63 V, 100 C  setup, 5% OCV   ``tevel_ucm_SS.lib``     ``ucm_bank_SS.lib``
+TT     0.70 V, 25 C   power, slew     ``tevel_ucm_TT.lib``     ``ucm_bank_TT.lib``
+FF     0.77 V, 0 C    hold            ``tevel_ucm_FF.lib``     ``ucm_bank_FF.lib``
+====== ============== =============== ======================== =========================
+
+Every corner uses the one routed SPEF of each level, so only the cells
+change between corners, not the wires. The Liberty area of the block in
+release-2's views (49,126 um2) is the sum of its instances' areas, and the
+outline is the LEF's.
+
+The SRAMs are the kit's ``fakeram_256x128``, which has a typical view only,
+and that view is read at all three corners. These figures rest on it and are
+estimates:
+
+- the timing of every path inside a tile that starts or ends at an SRAM pin,
+  and the SRAM's minimum period check (0.843 ns of slack at SS, TT and FF
+  alike, release-2),
+- the block's power (146.3 mW) and the tile's (6.227 mW), and so every
+  static drop figure below.
+
+Both levels register their ports, so apart from ``scan_en``, which is a
+constant in both modes, no arc of the block's or the tile's views passes
+through an SRAM.
+
+Constraints of the two modes
+----------------------------
+
+``tevel_ucm_func.sdc`` and ``tevel_ucm_shift.sdc`` time the block on its own,
+with its final netlist and SPEF. ``flow/top/handoff_sdc.tcl`` writes them
+from the final database.
+
+======================= ======== ========== ============ ===========
+file                    mode     ``clk``    ``axil_clk`` ``scan_en``
+======================= ======== ========== ============ ===========
+``tevel_ucm_func.sdc``  function 1.0 ns     2.0 ns       0
+``tevel_ucm_shift.sdc`` shift    10.0 ns    10.0 ns      1
+======================= ======== ========== ============ ===========
+
+The project's constraints place each port budget at the clock's mean
+arrival at the port registers, which a script of the sign-off installation
+finds once the tree is built, so the files under ``sdc/`` need that
+installation. The resolved files give each budget as a delay against a
+reference pin instead, the clock pin of the register nearest that mean
+(``u_probe_xbar.g_requester[3].u_requester.queue_sig[18]$_DFFE_PP_/CLK`` for
+``clk``, ``u_control.u_regs.cmd_sig[35]$_DFFE_PP_/CLK`` for ``axil_clk``),
+so they stand alone. They also carry the propagated clocks, the uncertainty
+(30 ps setup, 8 ps hold), the 5% derate, the port drivers and loads, and the
+reset pins' bound. The two files differ only in the clock periods and the
+value of ``scan_en``. No run has yet timed the block from these two files
+alone.
+
+Abstract and layers
+-------------------
+
+The block's LEF is a ``CLASS BLOCK`` of 379.296 x 238.68 um. Its signal pins
+are on M4 (west and east, 373 pins) and M5 (north and south, 149 pins).
+``VDD`` and ``VSS`` have their pins on M9 only, 35 straps each, 0.8 um wide
+and 0.5 um apart, with a pair every 10.8 um, running from y 1.07 to
+237.61 um. Every layer from M1 to M9, and the kit's threshold-voltage
+layers, is obstructed over the whole block, so the chip routes around it
+and lands its supply on the M9 straps.
+
+Inside, signals are routed on M1 to M7 only, and M8 and M9 hold the
+block's supply mesh and nothing else. No signal net of the final DEF of
+release-2 has a wire on either layer, and sign-off (release-2) measured no
+signal wire length there. M8 therefore appears in the LEF only as
+obstruction, and M9 as the supply pins and obstruction. The tile's LEF
+(28.08 x 88.56 um) has its 217 signal pins and its supply pins on M5 and
+obstructs M1 to M5.
+
+Power and supply drop
+---------------------
+
+The block has one supply pair. Each SRAM is counted at 3 mW on top of its
+Liberty power, and the power comes from the testbench's workload at TT,
+one request every four cycles and an insert every 1,000 cycles.
+
+============================== ========================================= =================
+figure                         value                                     run
+============================== ========================================= =================
+power of the block             146.3 mW, about 209 mA at 0.70 V          release-1 and
+                                                                         release-2
+of it, the twenty tiles        124.5 mW, 6.227 mW each (5.83 mW of it    release-2, tile's
+                               the SRAM)                                 sign-off
+static drop, top level         VDD 1.51%, VSS 1.71% (12.0 mV)            release-2
+static drop, tile              VDD 0.35%, VSS 0.37% (2.6 mV)             release-2
+both levels                    2.09% (1.71% + 0.37%, worst rail of each) release-1 and
+                                                                         release-2
+left to the chip               0.91% of the supply a rail, 6.4 mV at
+                               0.70 V
+============================== ========================================= =================
+
+The limit is 3% of the supply on each rail, from the chip's supply to a
+cell's pin, and the drops of the levels add. Sign-off measured the block's
+drop from its M9 pins with an ideal supply on all 35 straps of each rail,
+and the tile's from its M5 pins. The block takes 2.09% of the 3%, so the
+chip's own grid may drop at most 0.91% of the supply up to those pins, and
+it should reach every strap to match the measurement.
 
 Scan
 ----
 
 The block has sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``, and
-full scan except for the reset synchronizers. ``scan_en`` is 1 in shift and 0
-in function. While it is 1 every clock gate is open and every SRAM is
-disabled. Fifteen chains run on ``clk`` and one on ``axil_clk``, and no chain
-mixes the two. Shift at 100 MHz with both clocks running.
+full scan except for the reset synchronizers. Each tile's chain (388 flops)
+is stitched whole into one of the ``clk`` chains, and no chain mixes the two
+clocks. The scan-inserted netlist gives each chain's order. The lengths
+below are those that the scan shift check (``make check-scan``) found in
+release-2, equal to the stitch report.
 
-=================== ============ ====== ========
-chains              clock        flops  inverted
-=================== ============ ====== ========
-0                   ``axil_clk`` 339    yes
-3, 8 and 13         ``clk``      1,611  yes
-the other twelve    ``clk``      1,610  no
-=================== ============ ====== ========
+========================== ============ ===== ====== ========
+chains                     clock        tiles flops  inverted
+========================== ============ ===== ====== ========
+0                          ``axil_clk`` 0     339    yes
+1, 2, 4 and 5              ``clk``      2     1,610  no
+3                          ``clk``      2     1,611  yes
+6, 7, 9 to 12, 14 and 15   ``clk``      1     1,610  no
+8 and 13                   ``clk``      1     1,611  yes
+========================== ============ ===== ====== ========
 
 The kit's scan flop has an inverted output only, so a chain inverts its data
 exactly when its length is odd. The longest chain loads in 1,611 cycles,
-16.11 us. Run checks-1 shifted data through all sixteen chains of the final
-netlists at these lengths, and the scan-inserted netlist gives each chain's
-order.
+16.11 us at 100 MHz. Shift runs with both clocks at 10 ns from the same
+source and both resets held high, as in the check.
 
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 over
-the whole block. The chip's grid should land on them evenly across the
-block. Each SRAM is counted at 3 mW on top of its Liberty power. The static
-drop inside the block is at most 3% of the supply on each rail, measured from
-its M9 pins and split as 2% at the top level and 1% in each tile. The drop
-of the chip's own grid up to those pins is not part of that figure.
+``scan_en`` is 1 in shift and 0 in function. While it is 1 every SRAM is
+disabled and every clock gate is open. The gates are ``ICG`` cells with their
+test enable on ``scan_en``, 905 at the top (those of synthesis) and two in
+each tile (``ucm_clock_gate``). In the final netlists of release-2 each of
+these test enables is driven from ``scan_en`` through buffers only.
 
 Writing the tables
 ------------------

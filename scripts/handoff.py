@@ -12,7 +12,7 @@ OUT = ROOT / "build" / "handoff"
 VIEWS = [
     ("GDS of the top, tiles merged", "build/tevel_ucm/final/tevel_ucm.gds", "tevel_ucm.gds"),
     ("final netlist of the top", "build/tevel_ucm/final/tevel_ucm.v", "tevel_ucm.v"),
-    ("scan-inserted netlist of the top", "build/tevel_ucm/gplace/tevel_ucm.v", "tevel_ucm_scan.v"),
+    ("scan-inserted netlist of the top, chains in their final order", "build/tevel_ucm/cts/tevel_ucm.v", "tevel_ucm_scan.v"),
     ("parasitics of the top", "build/tevel_ucm/final/tevel_ucm.spef", "tevel_ucm.spef"),
     ("abstract of the top", "build/tevel_ucm/views/tevel_ucm.lef", "tevel_ucm.lef"),
     ("timing view of the top, SS", "build/tevel_ucm/views/tevel_ucm_SS.lib", "tevel_ucm_SS.lib"),
@@ -22,6 +22,7 @@ VIEWS = [
     ("constraints of the top, shift, budgets resolved", "build/tevel_ucm/views/tevel_ucm_shift.sdc", "tevel_ucm_shift.sdc"),
     ("GDS of the tile", "build/ucm_bank/final/ucm_bank.gds", "ucm_bank.gds"),
     ("final netlist of the tile", "build/ucm_bank/final/ucm_bank.v", "ucm_bank.v"),
+    ("scan-inserted netlist of the tile", "build/ucm_bank/place/ucm_bank.v", "ucm_bank_scan.v"),
     ("parasitics of the tile", "build/ucm_bank/final/ucm_bank.spef", "ucm_bank.spef"),
     ("abstract of the tile", "build/ucm_bank/views/ucm_bank.lef", "ucm_bank.lef"),
     ("timing view of the tile, SS", "build/ucm_bank/views/ucm_bank_SS.lib", "ucm_bank_SS.lib"),
@@ -29,6 +30,11 @@ VIEWS = [
     ("timing view of the tile, FF", "build/ucm_bank/views/ucm_bank_FF.lib", "ucm_bank_FF.lib"),
 ]
 SDC = sorted((ROOT / "constraints").glob("*.sdc"))
+
+
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
 
 missing = [source for _, source, _ in VIEWS if not (ROOT / source).is_file()]
 if missing:
@@ -43,11 +49,11 @@ if OUT.exists():
 lines = []
 for name, source, target in VIEWS:
     shutil.copyfile(ROOT / source, OUT / target)
-    digest = hashlib.sha256((OUT / target).read_bytes()).hexdigest()[:12]
-    lines.append(f"{target:24} {digest}  {name}")
+    lines.append(f"{target:24} {digest(OUT / target)}  {name}")
 for sdc in SDC:
-    shutil.copyfile(sdc, OUT / "sdc" / sdc.name)
-    lines.append(f"sdc/{sdc.name:20} constraints")
+    target = f"sdc/{sdc.name}"
+    shutil.copyfile(sdc, OUT / target)
+    lines.append(f"{target:24} {digest(OUT / target)}  constraints")
 
 (OUT / "manifest.txt").write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
