@@ -487,25 +487,35 @@ can route M6 and M7 across it.
 Across it M4 (48 nm) gives 1,237 horizontal tracks and M6 (64 nm) gives 928,
 2,165 in all. Each domain tile has 56 request bits (valid, operation, row,
 signature and slot) and 23 response bits, and the engine's write data and
-read-back buses add another 133 at every tile. The requesters sit at the
-west end of the channel, so the buses of nearly every tile, with the path
-probe's keys, pass the cut just east of them. About 2,500 nets cross
-x = 170 um, more than the channel's M4 and M6 tracks alone, and the global
-route ends above its derated capacity there, with no gcell edge short of
-real tracks (the floorplan note, section Crossbar routing). M6 over each tile
+read-back buses add another 133 at every tile. The requesters' request
+registers sit in the west region and at the channel's west end, so the
+buses of nearly every tile, with the path probe's keys, run the length of
+the channel's west half, and the global route ends above its derated
+capacity there, with no gcell edge short of real tracks (the floorplan
+note, section Crossbar routing). M6 over each tile
 row gives another 1,383 tracks, less the via stacks down to the tiles'
 supply straps.
 
-**Farthest crossbar wire.** Placement puts the requesters' registers at
-about x = 120 to 135 um, at the west end of the channel, next to the lanes
-in the west region and to ``ucm_resolve``. The farthest domain tiles are
-then D7 and D15, at the east end of the domain field, with their channel
-edges from x = 294.6 to 322.7 um. Their ports lie 160 to 203 um from the
-requesters along the channel and at most 59.4 um across it, a route of up
-to about 260 um. With ``BUFx8`` repeaters every 50 to 65 um of M6, the
-kit's SS Liberty and the platform's layer resistance and capacitance
-(11.9 ohm and 0.18 fF per um) give 37 to 42 ps a stage, about 0.7 ps per um,
-so 260 um takes about 190 ps with the 5% derate.
+**Farthest crossbar wire.** The plan put the requesters' registers at about
+x = 120 to 135 um, at the west end of the channel, next to the lanes in the
+west region and to ``ucm_resolve``. The farthest domain tiles are then D7
+and D15, at the east end of the domain field, with their channel edges from
+x = 294.6 to 322.7 um. Their ports lie 160 to 203 um from the requesters
+along the channel and at most 59.4 um across it, a route of up to about
+260 um. With ``BUFx8`` repeaters every 50 to 65 um of M6, the kit's SS
+Liberty and the platform's layer resistance and capacitance (11.9 ohm and
+0.18 fF per um) give 37 to 42 ps a stage, about 0.7 ps per um, so 260 um
+takes about 190 ps with the 5% derate.
+
+In the release layout (run size-4) placement has split each requester's
+registers by direction instead. The registers that start the request paths
+are placed in the west region beside the lanes (median x = 87 um, 90% of
+them west of x = 144 um), and those that end the response paths at the east
+end of the domain field, in the channel between D7 and D15 (x = 308 to
+330 um). Each direction therefore crosses the whole field in its cycle. The
+longest request route is 361 um, to D7, and the longest response route
+282 um, from D0. Every crossbar path keeps at least 105 ps of setup at SS
+(the floorplan note, section Crossbar routing).
 
 **Probe cycles at SS.** The figures below are for LVT cells at SS with the 5%
 derate. The tile registers its inputs at its ports and drives its outputs
@@ -547,7 +557,9 @@ crowded channel add to the paths. In flat timing of the routed design (run
 flat-1) cycle 1 into the farthest tile, D15, keeps 88 ps at SS and cycle 4
 keeps 110 ps. In the routed tile (run bank-1) cycle 3 takes 587 ps of logic
 after the SRAM's 240 ps and keeps 135 ps, and it is the tile's longest path
-between registers.
+between registers. In the release layout (run size-4) the farthest tile is
+D7, and flat timing keeps 101.7 ps into the tiles and 132.5 ps out of them
+at SS.
 
 **Port budgets.** Budgets count from the mean clock arrival at the port
 registers, so the clock tree's latency cancels, and those registers must
@@ -636,13 +648,17 @@ for the logic the table gives where placement puts it.
 region           place (um)                       holds
 ================ ================================ =============================================
 west region      x 0.43 to 98.06, full height     request capture flops at the west pins,
-                                                  ``ucm_req_in``, ``ucm_normalizer``, the lanes
+                                                  ``ucm_req_in``, ``ucm_normalizer``, the lanes,
+                                                  most of ``ucm_resolve`` (median x 90), the
+                                                  requesters and their request registers
+                                                  (x about 66 to 144, into the channel)
 north tile row   y 149.04 to 237.60,              D0 to D7, then P0 and P1, each tile
                  x 98.06 to 378.86                28.08 um wide
-central channel  y 89.64 to 149.04,               requesters at its west end (x about 120 to
-                 x 98.06 to 378.86                135), arbiters, crossbar, ``ucm_resolve``,
-                                                  stash and insert engine, and toward the east
-                                                  end ``ucm_path_probe`` and ``ucm_result``
+central channel  y 89.64 to 149.04,               arbiters, crossbar, stash
+                 x 98.06 to 378.86                and insert engine, the requesters' response
+                                                  registers between D7 and D15 (x about 308 to
+                                                  330), and toward the east end
+                                                  ``ucm_path_probe`` and ``ucm_result``
 south tile row   y 1.08 to 89.64,                 D8 to D15, then P2 and P3, mirrored about the
                  x 98.06 to 378.86                x axis
 ================ ================================ =============================================

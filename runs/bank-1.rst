@@ -159,3 +159,20 @@ slacks of probe cycles 2 and 3 and the SRAM's part of the power and IR drop
 are estimates. ASAP7 has no antenna rules and no LVS deck, so LVS is a trace
 of the GDS's metal to the cells' pins. The DRC deck ran on all 27 windows of
 the die. The tile's views were not yet read by a top that is routed.
+
+Floorplan trials
+----------------
+
+Two settings of the tile's floorplan were chosen by trial on this netlist,
+each judged at global route. The gap between the logic strip and the SRAM's
+pins was 0.54 um at first, and the global route then filled the gcells
+beside the read and write data pins to 104% of what the detailed router can
+use. With 1.08 um the worst gcell came to 102%, in the corner where the
+read data pins meet the band under the SRAM. Global placement aims at 50%
+density, which spreads the logic along the SRAM's pins. At 70% the logic
+gathered at the ports, and the worst path between registers had 147 ps of
+slack instead of 197 ps.
+
+Before sign-off, the flow's own drop estimate, with the typical view, the
+SRAM at 3 mW on top of its Liberty power and 7.1 mW for the tile, gave
+0.43% against the tile's 1%. Sign-off's ir check measured 0.37%.

@@ -51,3 +51,21 @@ unknown state, a reset with a request in flight and the data outputs. The
 stitch report is read from the global placement log, which assumes that the
 later stages change no chain's order; the shift itself shows that none lost
 or gained a flop.
+
+Checks of the layout stages
+---------------------------
+
+Every layout stage stops on a constraint that matches nothing, an endpoint
+without a constraint, a block that is off the manufacturing grid, outside
+the core or on another block, and a supply pin that no supply net reaches
+(``flow/common.tcl``). When these checks were written (commit dc08297),
+each was seen to stop a stage on a bad input: a constraint file with an
+extra port name, one without the output delays of ``resp_*``, a tile moved
+onto its neighbour and one moved out of the core, and a register with its
+VSS pin taken off its net.
+
+The clock report (``flow/top/clock_report.tcl``) stops on a database whose
+clock port still drives registers, that is one without a tree, and on a tile
+view without tree delays. Both were seen when the report was written
+(commit 330e13e), on the placed database and on a copy of the view with
+those tables taken out.

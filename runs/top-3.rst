@@ -30,7 +30,9 @@ The miss at placement is on ``u_path_lanes.state`` with ideal clocks; the
 repair after the tree clears it. The global route ends 3,167 tracks over
 its derated capacity on 2,924 gcell edges, none short of real tracks, with
 1.63 m of wire. The tightest gcell, at (122.0, 130.0) um, is at 111% of what
-the detailed router can fill, and 2.5% of the die is over 100%.
+the detailed router can fill, and 2.5% of the die is over 100%. The
+remaining overflow lies in the channel's west half, at 5 to 11% over the
+capacity that the global router keeps after its 25% derate.
 
 The clock tree after routing, from ``make clock-report-top``:
 

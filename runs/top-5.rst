@@ -80,3 +80,51 @@ setup slack (``func``, SS) and +9 ps of hold slack (``func``, FF):
 
 Not run on this layout: DRC and LVS (a whole run passed both on top-3), and
 the logic checks, which do not depend on the grid.
+
+Figures by stage
+----------------
+
+Timing is at SS and FF with the 5% derates and 30 ps of setup and 8 ps of
+hold uncertainty of the layout's constraints, with ideal clocks before the
+tree. The layout's constraints also time ``scan_en`` as an input on ``clk``.
+The top is timed by the tiles' views, so paths inside a tile are not in
+these figures. The tile's views are those of the routed tile.
+
+=========================== ========== ========== ========== ========== ==========
+figure                      placement  clock tree global     detailed   final,
+                                                  route      route      extracted
+=========================== ========== ========== ========== ========== ==========
+setup worst slack (ps)      -17        +24        +37                   +45
+total negative slack (ps)   -38        0          0                     0
+hold worst slack (ps)       +17        +15        +9                    +9
+hold buffers added                     3,623      1,408
+overflow, tracks (derated)                        3,178
+router violations                                            0          0
+cell area (um2)             14,797     14,913     17,132                17,132
+=========================== ========== ========== ========== ========== ==========
+
+Cell areas include the 6,000 taps. The final top has 120,754 standard
+cells besides taps and fillers, 45,020 of them buffers, with 18% SLVT cells.
+Every port that switches has a ``BUFx3`` of its own (339 inputs and 120
+outputs). Cells, taps and tiles fill 75% of the core. The global route's
+wire is 1.61 m, and 0.3% of the die is above what the detailed router can
+fill before repair, 1.9% after repair adds its hold buffers. The router found no antenna violation (the kit has no antenna
+rules). The SRAM's figures rest on its typical-only view and are estimates.
+
+The stages of this layout took the times below, on 8 threads. They vary
+with the machine's load.
+
+============================ ================================================= ==========
+target                       stage                                             time (s)
+============================ ================================================= ==========
+``floorplan-top``            outline, tiles, scan swap, rows, taps, grid, pins 5
+``gplace-top``               global placement, scan chains                     23
+``place-top``                port buffers, repair, legal placement             17
+``cts-top``                  clock tree, ``axil_clk`` balance, setup repair at 49
+                             SS, hold at FF
+``groute-top``               global route, repair on its wires, routes again   44
+``route-top``                detailed route, antenna check                     36
+``final-top``                fill, final database, netlist, extraction, SPEF   15
+``gds-top``                  KLayout merge with the kit's and the tile's GDS   about 270
+``clock-report-top``         clock report of the tree and of the final layout  20
+============================ ================================================= ==========
