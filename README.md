@@ -16,18 +16,13 @@ beside the request pins.
 The picture is the routed top of runs top-5 and release-1 (`make gds-top`,
 drawn by `flow/image.tcl`), 379 x 239 um.
 
-**Status: both levels pass sign-off at their targets in the frozen outline.**
-`make signoff` from a clean checkout gave SIGNOFF PASS for `ucm_bank` (27
-checks) and `tevel_ucm` (29 checks), with every own script passing, twice:
-run release-1 at commit 1326b5f and run release-2 at commit a09c599, which
-also built the block's hand-off views. Both rebuilt the same layout, bit for
-bit. Whole runs under the release bars (`--release`) on the present cases
-passed at both levels too (run release-2). The RTL is frozen at commit
-2f15ac3, and the outline with it (core 378.432 x 236.52 um, die 379.296 x
-238.68 um). The plan's size estimate is missed, and a few weaknesses stay
-open; both are listed below and in `signoff/pending`. Figures in this file
-come from the runs named in the table, up to release-2 (commits a09c599 and
-1ca77ec).
+**Status: release 1.0 is being signed off.** The layout of run size-4
+cut the placed size from 148,194 to 118,732 cells, and its own checks,
+flat timing (setup +57.8 ps, hold +8.7 ps) and the routed database pass.
+The figures below are those of the earlier layout, signed off in runs
+release-1 and release-2 (commits 1326b5f and a09c599). The RTL is frozen at
+commit 2f15ac3, and the outline with it (core 378.432 x 236.52 um, die
+379.296 x 238.68 um).
 
 ## Targets and results
 
@@ -58,19 +53,18 @@ figures `runs/signoff.csv`, written by `signoff run --record`).
 
 ## Open items
 
-- Size: the plan estimated about 50,000 cells as placed. The design has
-  148,194 (listed in `signoff/pending`). `LANES` is at its lowest accepted
-  value of 6, the top has 16,740 registers, and repair and hold fixing add
-  45,020 buffers. The synthesized top is within its limit.
-- Five of the top's 50 mutants survive, each shown in the verification
-  document (section Mutants) to be invisible at the ports. Six of the tile's
-  survive the top's testbench alone: four shown invisible there, and two not
-  yet worked through, which the tile testbench catches. The bars pass at
-  both levels, the tile's also under the release bars.
+- Size: the plan estimated about 50,000 cells as placed. The layout of run
+  size-4 has 118,732 (top 91,292, tile 1,372 x 20), down from 148,194 after
+  three recorded attempts (runs size-1 to size-4). The synthesized top is
+  75,085 cells with 16,740 registers at `LANES` = 6, its lowest accepted
+  value, so the estimate is out of reach of the layout. Listed in
+  `signoff/pending`.
+- Five of the top's 50 mutants and six of the tile's (by the top's
+  testbench alone) survive, each shown in the verification document
+  (section Mutants) not to be visible at the ports from reset. The bars
+  pass at both levels.
 - The SRAM has a typical view only. Every timing and power figure through it
   is an estimate.
-- The testbench prints BENCH FAIL on a miss but ends with exit 0, so a run is
-  judged by its last line, as sign-off does.
 
 ## Building and testing
 
