@@ -22,6 +22,10 @@ synthesize = $(SYNTH) tools/synth.tcl -top $(1) -sdc $(2) -out $(3) -threads $(T
 bank_synth_options = -macro $(SRAM_VIEWS)
 top_synth_options = -blackbox ucm_bank $(if $(SYNTH_BANK_LIB),-macro $(SYNTH_BANK_LIB) $(SYNTH_BANK_LEF))
 
+# Folders that a synthesis run leaves for the equivalence checker, cleared
+# before the next: $(call synth_scratch,OUT)
+synth_scratch = $(1)/stages $(1)/hints
+
 # The log line with the cell count and the estimated slack: $(call synth_headline,LOG)
 synth_headline = grep -h 'Note: \[FLOW-040\]' $(1)
 
