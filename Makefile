@@ -38,7 +38,7 @@ $(BANK_SYNTH)/inputs.sha256: FORCE
 	$(call stamp,$(BANK_RTL) $(BANK_SDC) /opt/signoff/sdc.tcl tools/synth.tcl,$(BANK_SYNTH_COMMAND))
 
 $(BANK_SYNTH)/ucm_bank.v: $(BANK_SYNTH)/inputs.sha256
-	rm -rf $(BANK_SYNTH)/stages $(BANK_SYNTH)/hints
+	rm -rf $(call synth_scratch,$(BANK_SYNTH))
 	$(BANK_SYNTH_COMMAND)
 	cp $(BANK_SDC) $(BANK_SYNTH)/
 	@$(call synth_headline,$(BANK_SYNTH)/synth.log)
@@ -52,7 +52,7 @@ $(TOP_SYNTH)/inputs.sha256: FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_BANK_LIB) $(SYNTH_BANK_LEF) /opt/signoff/sdc.tcl tools/synth.tcl,$(TOP_SYNTH_COMMAND))
 
 $(TOP_SYNTH)/tevel_ucm.v: $(TOP_SYNTH)/inputs.sha256
-	rm -rf $(TOP_SYNTH)/stages $(TOP_SYNTH)/hints
+	rm -rf $(call synth_scratch,$(TOP_SYNTH))
 	$(TOP_SYNTH_COMMAND)
 	cp $(TOP_SDC) $(TOP_SYNTH)/
 	@$(call synth_headline,$(TOP_SYNTH)/synth.log)
