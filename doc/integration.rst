@@ -13,52 +13,88 @@ in the interface document (Tevel-ucm interface), and the function in the
 specification (tevel-ucm specification).
 
 Both levels, the block and its bank tile ``ucm_bank``, passed sign-off in
-runs release-1 and release-2, with +50.9 ps of setup slack at SS and +9.1 ps
-of hold slack at FF at the top. Every figure below names the run that made
-it.
+run release-1.0, a clean ``make signoff`` of commit e99787e, with +65.5 ps
+of setup slack at SS and +8.1 ps of hold slack at FF at the top. Every
+figure below names the run that made it. The tile's layout is unchanged
+since release-1, and release-1.0 rebuilt it bit for bit and signed it off
+again.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of the routed block and its tile into
-``build/handoff`` and writes ``manifest.txt``, which gives the first twelve
-hex digits of each file's sha256. The digests below are those of run
-release-2, a clean build of commit a09c599. No design, constraint or flow
-file changed between that commit and c335344, so they are the views of
-c335344's layout too. They will be refreshed at the release run.
+``build/handoff`` and writes ``manifest.txt``, which gives the full sha256
+of every file, the constraint files included.
 
-======================= ============ ===============================================
-file                    sha256       contents
-======================= ============ ===============================================
-``tevel_ucm.gds``       00614027976a block, with its twenty tiles merged
-``tevel_ucm.v``         d6f8ed5ead46 final netlist of the block, with clock, hold and
-                                     repair buffers
-``tevel_ucm_scan.v``    7048ba7b3c69 block netlist after scan stitching at global
-                                     placement, for test generation
-``tevel_ucm.spef``      623955646f27 routed parasitics of the block
-``tevel_ucm.lef``       dd5036cb7705 abstract of the block
-``tevel_ucm_SS.lib``    aedf61fce114 timing view of the block, SS
-``tevel_ucm_TT.lib``    ca15fef9e997 timing view of the block, TT
-``tevel_ucm_FF.lib``    7e522578e5d3 timing view of the block, FF
-``tevel_ucm_func.sdc``  1c0c37e891de functional constraints, budgets resolved
-``tevel_ucm_shift.sdc`` 7341e419533a scan shift constraints, budgets resolved
-``ucm_bank.gds``        a4ab86efee55 tile
-``ucm_bank.v``          585df6ab0f6e final netlist of the tile, with its scan chain
-``ucm_bank.spef``       0ba8fd7a27f5 routed parasitics of the tile
-``ucm_bank.lef``        96cca3e83d43 abstract of the tile
-``ucm_bank_SS.lib``     d16c76e5bb9d timing view of the tile, SS
-``ucm_bank_TT.lib``     43a972d83995 timing view of the tile, TT
-``ucm_bank_FF.lib``     2578b0dfc199 timing view of the tile, FF
-``sdc/``                             the ten constraint files of both levels, as
-                                     committed
-======================= ============ ===============================================
+======================= ===================================================
+file                    contents
+======================= ===================================================
+``tevel_ucm.gds``       block, with its twenty tiles merged
+``tevel_ucm.v``         final netlist of the block, with clock, hold and
+                        repair buffers
+``tevel_ucm_scan.v``    block netlist of the clock tree stage, with the
+                        scan chains in their final order, for test
+                        generation
+``tevel_ucm.spef``      routed parasitics of the block
+``tevel_ucm.lef``       abstract of the block
+``tevel_ucm_SS.lib``    timing view of the block, SS
+``tevel_ucm_TT.lib``    timing view of the block, TT
+``tevel_ucm_FF.lib``    timing view of the block, FF
+``tevel_ucm_func.sdc``  functional constraints, budgets resolved
+``tevel_ucm_shift.sdc`` scan shift constraints, budgets resolved
+``ucm_bank.gds``        tile
+``ucm_bank.v``          final netlist of the tile, with its scan chain
+``ucm_bank_scan.v``     tile netlist after scan stitching at placement,
+                        for test generation
+``ucm_bank.spef``       routed parasitics of the tile
+``ucm_bank.lef``        abstract of the tile
+``ucm_bank_SS.lib``     timing view of the tile, SS
+``ucm_bank_TT.lib``     timing view of the tile, TT
+``ucm_bank_FF.lib``     timing view of the tile, FF
+``sdc/``                the ten constraint files of both levels, as
+                        committed
+======================= ===================================================
+
+These are the lines of ``manifest.txt`` that ``make handoff`` wrote in
+release-1.0:
+
+::
+
+    tevel_ucm.gds            ebe5d11f405034426e0c1a810df15d8ff4c29c756251f7765a9be2e5f7e69a0b  GDS of the top, tiles merged
+    tevel_ucm.v              91d09221bbdec39b6f6be5780649c26bd072c75efb296971c35915538d24439c  final netlist of the top
+    tevel_ucm_scan.v         308908f7befe6181e43836cbdaaacc772535e904a96dd076896a2ea9a7851adc  scan-inserted netlist of the top, chains in their final order
+    tevel_ucm.spef           1f2906a76417659212c578e5b1876921c647a9572d674e9eb70f33322a1ef7d9  parasitics of the top
+    tevel_ucm.lef            dd5036cb770589c0eaa9ebba5c9e50355e67890f93d18e99f2e7350cb6223bcd  abstract of the top
+    tevel_ucm_SS.lib         33d0a09b1aea6180e868ff1ef16a86fa1eba6470c57bb706016b49a627f2022e  timing view of the top, SS
+    tevel_ucm_TT.lib         509972ddbb45a69ea5b7caac914574fee74d7da667224b8e3afb9d364b9950c5  timing view of the top, TT
+    tevel_ucm_FF.lib         6b0920731053427570e0ccc7c73ca3049adbb520935047b97ed28154a3ce9c11  timing view of the top, FF
+    tevel_ucm_func.sdc       6ff13213c8ea155b211382da517ce9b1a19b07d138192ad47cb06be43a9b8b5b  constraints of the top, function, budgets resolved
+    tevel_ucm_shift.sdc      3ca32af289e76938422babd35ac59ae18845eea89d12ae43f9514ac4ebee5882  constraints of the top, shift, budgets resolved
+    ucm_bank.gds             a4ab86efee5582b514b6b5eb37b07eb60aedd799a50bf1634d76e2bd2b927b4c  GDS of the tile
+    ucm_bank.v               585df6ab0f6ef7294ee0b8e02ae108ec15c7378f7c4d0bcb1aeda54dc2025e73  final netlist of the tile
+    ucm_bank_scan.v          9934f485efb6e90f163c6ac6172fea9607e528e2596459fda4c8a3b4a35bc593  scan-inserted netlist of the tile
+    ucm_bank.spef            0ba8fd7a27f5a1d989212f6128bc0c715cd67b784955d5f5571ebead3b9ef9a8  parasitics of the tile
+    ucm_bank.lef             96cca3e83d43915e9224d9e73af7e8131cbd17785bbbec11498f19ea92272f0d  abstract of the tile
+    ucm_bank_SS.lib          d16c76e5bb9d42d3af3540a354e7a4fe8bf49364e82042c8912a0090df34e389  timing view of the tile, SS
+    ucm_bank_TT.lib          43a972d83995eb812fdd6be81febb326c49595fef03c03d8d0e45a052858996f  timing view of the tile, TT
+    ucm_bank_FF.lib          2578b0dfc19987ee660d0cd0e41f2c1c6602b9c3d214297334ca7f9ba171d7b5  timing view of the tile, FF
+    sdc/tevel_ucm_common.sdc 6a6796d4c3a3f3ccfde0e24b38ef3045622ef840a4fd257149f16070950ff390  constraints
+    sdc/tevel_ucm_flow.sdc   39d4349fc2a5f98d604c723d69a4b2dab65a351557a2ab0c737bbbca6e209306  constraints
+    sdc/tevel_ucm_func.sdc   f591636a9ae80f5b977941a4e9a113a01eb41415154b9206bcdf6ca0bdb012bd  constraints
+    sdc/tevel_ucm_shift.sdc  5ec85248ab323a9ec3522f50fbc6176b932465ad6474ab2b1f7571958a284ca0  constraints
+    sdc/tevel_ucm_views.sdc  7978c0d4af9824eb7669bb5a4400706dbecd51950a5857cfd8f8e9333863a0d2  constraints
+    sdc/ucm_bank_common.sdc  2a3ecefcb75ec5aa7caf433fab07392adffe397ec78dfde5f9fd6dee820132e7  constraints
+    sdc/ucm_bank_flow.sdc    ba8b5647c9ec4ac0f4bbaf7c56e0c0563213a91b9f153e9cc54070d42c1beb57  constraints
+    sdc/ucm_bank_func.sdc    412866e0ff492839087fd22705d0bf2119c13d4372b33e82ce364750d6055aa6  constraints
+    sdc/ucm_bank_shift.sdc   1cedf0c07a04e816819b161c510e1236c7626789705b96cd6573105e063455b5  constraints
+    sdc/ucm_bank_views.sdc   5fadceabdbb2440d0d42686b8c44a33424ba2d18446eed1bb3fc8240901e9866  constraints
 
 The kit has no layout of the SRAM, ``fakeram_256x128``, so both GDS files
 hold it as a cell with its outline only (layer 100/0), and the tile's DRC
 and LVS in sign-off took it as a black box. The chip's GDS must supply the
-SRAM's layout. In release-2 sign-off's DRC of the block ran on 183 of its
-912 windows, and since ASAP7 has no LVS deck, LVS traced the metal and vias
-to the cells' pins without extracting devices.
+SRAM's layout. In release-1.0 sign-off's DRC of the block ran on 183 of its
+912 windows. Since ASAP7 has no LVS deck, LVS traced the metal and vias to the
+cells' pins without extracting devices.
 The block's netlist and parasitics refer to ``ucm_bank`` as a macro, so the
 tile's files go with the block's wherever the block is timed or tested on
 its own. The floorplan note (tevel-ucm floorplan) shows the bank placement
@@ -68,8 +104,8 @@ Pins
 ----
 
 The floorplan script (``flow/top/floorplan.tcl``, section Pins) places the
-pins by edge. The positions below are those of the final DEF of release-2.
-Every signal pin is a 0.024 x 0.084 um shape at the die edge.
+pins by edge. The positions below are those of the final DEF of
+release-1.0. Every signal pin is a 0.024 x 0.084 um shape at the die edge.
 
 ====== ===== =========================================== ===== ====================
 edge   layer ports                                       pins  position (um)
@@ -96,8 +132,8 @@ Clocks
 ============ ====== ======== ========== ===================== ===============
 clock        edge   function scan shift driven by (assumed)   insertion at SS
 ============ ====== ======== ========== ===================== ===============
-``clk``      south  1.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 266 to 359 ps
-``axil_clk`` north  2.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 320 to 342 ps
+``clk``      south  1.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 280 to 366 ps
+``axil_clk`` north  2.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 324 to 347 ps
 ============ ====== ======== ========== ===================== ===============
 
 ``axil_clk`` must be divided from the source of ``clk``, with each of its
@@ -105,19 +141,19 @@ rising edges on a rising edge of ``clk``. The block times every path between
 the two as synchronous, in one cycle of ``clk``, and its constraints create
 both clocks at time 0 at their pins. Inside the block the clock tree stage
 balances ``axil_clk`` against ``clk`` with buffers at the root of
-``axil_clk``. In release-2 it inserted four, and sign-off then found the
-mean arrival at ``axil_clk``'s port registers 15.3 ps after that at
-``clk``'s (350.6 against 335.3 ps at SS).
+``axil_clk``. In release-1.0 it inserted five, and sign-off then found the
+mean arrival at ``axil_clk``'s port registers 7.4 ps after that at
+``clk``'s (358.2 against 350.7 ps at SS).
 
 The chip must therefore bring the two rising edges to the block's pins
 aligned. The specification allows 30 ps between them (section Clocks and
 resets), which is the setup uncertainty. Note that hold between the two
 domains is timed with 8 ps of uncertainty, and that these paths lie inside
 the block, so the chip's timing against the views cannot see them. The
-insertion delays in the table are the clock tree arcs of release-2's views
-for an ideal edge (minimum to maximum). A chip tree that balances each pin
-to these figures would set the two pins about 17 ps apart, so the two pins
-must be balanced to each other instead.
+insertion delays in the table are the clock tree arcs of release-1.0's
+views for an ideal rising edge (minimum to maximum). A chip tree that
+balances each pin to these figures would set the two pins about 19 ps
+apart, so the two pins must be balanced to each other instead.
 
 Port timing
 -----------
@@ -143,9 +179,9 @@ The request inputs are every ``req_t*`` port but ``req_tready``. Every input
 is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 ``res_tready`` reaches the result flops through one level of logic, and
 ``req_tready`` and the result outputs come straight from flops. In sign-off
-(release-2) the port registers were within 19.7 ps of their clock's mean at
-SS. ``scan_en`` is a constant in each mode, and the resets are asynchronous
-and have no budget.
+(release-1.0) the port registers were within 14.5 ps of their clock's mean
+at SS. ``scan_en`` is a constant in each mode, and the resets are
+asynchronous and have no budget.
 
 Resets
 ------
@@ -167,8 +203,8 @@ A reset takes effect at once and is released on the second rising edge of
 each clock after the pin rises. Every other flop resets synchronously, so
 the clocks must run while a reset is asserted, and each reset must be held
 for at least two cycles of ``axil_clk``. The wire from each reset pin to its
-synchronizers is bounded to 1,000 ps, and sign-off (release-2) found 456 ps
-of recovery slack at the synchronizers at SS.
+synchronizers is bounded to 1,000 ps, and sign-off (release-1.0) found
+682 ps of recovery slack at the synchronizers at SS.
 
 The two resets may be asserted and released in either order. After ``rst_n``
 is released the block clears both tables, which takes about 258 cycles of
@@ -200,8 +236,8 @@ FF     0.77 V, 0 C    hold            ``tevel_ucm_FF.lib``     ``ucm_bank_FF.lib
 
 Every corner uses the one routed SPEF of each level, so only the cells
 change between corners, not the wires. The Liberty area of the block in
-release-2's views (49,126 um2) is the sum of its instances' areas, and the
-outline is the LEF's.
+release-1.0's views (46,483 um2) is the sum of its instances' areas, and
+the outline is the LEF's.
 
 The SRAMs are the kit's ``fakeram_256x128``, which has a typical view only,
 and that view is read at all three corners. These figures rest on it and are
@@ -209,9 +245,9 @@ estimates:
 
 - the timing of every path inside a tile that starts or ends at an SRAM pin,
   and the SRAM's minimum period check (0.843 ns of slack at SS, TT and FF
-  alike, release-2),
-- the block's power (146.3 mW) and the tile's (6.227 mW), and so every
-  static drop figure below.
+  alike, release-1.0),
+- the block's power (144.2 mW) and the tile's (6.227 mW), both of
+  release-1.0, and so every static drop figure below.
 
 Both levels register their ports, so apart from ``scan_en``, which is a
 constant in both modes, no arc of the block's or the tile's views passes
@@ -236,8 +272,9 @@ arrival at the port registers, which a script of the sign-off installation
 finds once the tree is built, so the files under ``sdc/`` need that
 installation. The resolved files give each budget as a delay against a
 reference pin instead, the clock pin of the register nearest that mean
-(``u_probe_xbar.g_requester[3].u_requester.queue_sig[18]$_DFFE_PP_/CLK`` for
-``clk``, ``u_control.u_regs.cmd_sig[35]$_DFFE_PP_/CLK`` for ``axil_clk``),
+(``u_control.u_engine.place[51]$_DFFE_PP_/CLK`` for ``clk``,
+``u_control.u_regs.key_lo[4]$_DFFE_PP_/CLK`` for ``axil_clk``, in
+release-1.0's files),
 so they stand alone. They also carry the propagated clocks, the uncertainty
 (30 ps setup, 8 ps hold), the 5% derate, the port drivers and loads, and the
 reset pins' bound. The two files differ only in the clock periods and the
@@ -257,8 +294,8 @@ and lands its supply on the M9 straps.
 
 Inside, signals are routed on M1 to M7 only, and M8 and M9 hold the
 block's supply mesh and nothing else. No signal net of the final DEF of
-release-2 has a wire on either layer, and sign-off (release-2) measured no
-signal wire length there. M8 therefore appears in the LEF only as
+release-1.0 has a wire on either layer, and sign-off (release-1.0) measured
+no signal wire length there. M8 therefore appears in the LEF only as
 obstruction, and M9 as the supply pins and obstruction. The tile's LEF
 (28.08 x 88.56 um) has its 217 signal pins and its supply pins on M5 and
 obstructs M1 to M5.
@@ -270,26 +307,26 @@ The block has one supply pair. Each SRAM is counted at 3 mW on top of its
 Liberty power, and the power comes from the testbench's workload at TT,
 one request every four cycles and an insert every 1,000 cycles.
 
-============================== ========================================= =================
+============================== ========================================= ==================
 figure                         value                                     run
-============================== ========================================= =================
-power of the block             146.3 mW, about 209 mA at 0.70 V          release-1 and
-                                                                         release-2
-of it, the twenty tiles        124.5 mW, 6.227 mW each (5.83 mW of it    release-2, tile's
+============================== ========================================= ==================
+power of the block             144.2 mW, about 206 mA at 0.70 V          release-1.0
+of it, the twenty tiles        124.5 mW, 6.227 mW each (5.83 mW of it    release-1.0, tile's
                                the SRAM)                                 sign-off
-static drop, top level         VDD 1.51%, VSS 1.71% (12.0 mV)            release-2
-static drop, tile              VDD 0.35%, VSS 0.37% (2.6 mV)             release-2
-both levels                    2.09% (1.71% + 0.37%, worst rail of each) release-1 and
-                                                                         release-2
-left to the chip               0.91% of the supply a rail, 6.4 mV at
+static drop, top level         VDD 1.507%, VSS 1.712% (11.98 mV)         release-1.0
+static drop, tile              VDD 0.350%, VSS 0.373% (2.61 mV)          release-1.0, tile's
+                                                                         sign-off
+both levels                    2.085% (1.712% + 0.373%, worst rail of    release-1.0
+                               each)
+left to the chip               0.915% of the supply a rail, 6.4 mV at
                                0.70 V
-============================== ========================================= =================
+============================== ========================================= ==================
 
 The limit is 3% of the supply on each rail, from the chip's supply to a
 cell's pin, and the drops of the levels add. Sign-off measured the block's
 drop from its M9 pins with an ideal supply on all 35 straps of each rail,
-and the tile's from its M5 pins. The block takes 2.09% of the 3%, so the
-chip's own grid may drop at most 0.91% of the supply up to those pins, and
+and the tile's from its M5 pins. The block takes 2.085% of the 3%, so the
+chip's own grid may drop at most 0.915% of the supply up to those pins, and
 it should reach every strap to match the measurement.
 
 Scan
@@ -298,9 +335,14 @@ Scan
 The block has sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``, and
 full scan except for the reset synchronizers. Each tile's chain (388 flops)
 is stitched whole into one of the ``clk`` chains, and no chain mixes the two
-clocks. The scan-inserted netlist gives each chain's order. The lengths
-below are those that the scan shift check (``make check-scan``) found in
-release-2, equal to the stitch report.
+clocks. The chains are stitched by location at global placement, and the
+clock tree stage then reorders each of them so that the registers on one
+clock leaf follow each other. A chain keeps its registers, its tiles, its
+first and last element and its ports. ``tevel_ucm_scan.v`` is the netlist
+of that stage and gives each chain in its final order, which later stages
+keep. The lengths below are those that the scan shift check
+(``make check-scan``) found on the final netlists of release-1.0, equal to
+the stitch report.
 
 ========================== ============ ===== ====== ========
 chains                     clock        tiles flops  inverted
@@ -320,8 +362,9 @@ source and both resets held high, as in the check.
 ``scan_en`` is 1 in shift and 0 in function. While it is 1 every SRAM is
 disabled and every clock gate is open. The gates are ``ICG`` cells with their
 test enable on ``scan_en``, 905 at the top (those of synthesis) and two in
-each tile (``ucm_clock_gate``). In the final netlists of release-2 each of
-these test enables is driven from ``scan_en`` through buffers only.
+each tile (``ucm_clock_gate``). In the final netlists of release-1.0 each of
+these test enables is driven from ``scan_en`` through buffers and repeater
+inverters only, with an even number of inverters on every path.
 
 Writing the tables
 ------------------

@@ -34,3 +34,10 @@ release-2,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,a09c599,SIGNOFF PASS 27 checks; 
 release-2,tevel_ucm,signoff,50.9,0,9.1,,0,16957,a09c599,SIGNOFF PASS 29 checks; layout identical to release-1; block hand-off views built; own checks pass
 release-2,ucm_bank,signoff --release,45.1,0,9.4,0,0,232.5,1ca77ec,SIGNOFF PASS 28 checks under the release bars; mutants 26/30 and 18/20 by the top's testbench alone
 release-2,tevel_ucm,signoff --release,50.9,0,9.1,,0,16957,2e6a36f,SIGNOFF PASS 30 checks under the release bars; coverage 98.6% and 97.9%; mutants 27/30 and 18/20
+size-2,tevel_ucm,groute,37.6,0,13.3,2269,,14707,77d2a65,work-tree change on this commit (see record); router's crosstalk buffering off; 95238 cells against 120754
+size-3,tevel_ucm,groute,22.5,0,8.9,3153,,14539,77d2a65,work-tree change on this commit (see record); no repeaters kept from timed global placement; hold kept to 5 ps at the clock tree; 92351 cells
+trunks-1,tevel_ucm,groute,13.7,0,6.7,3905,,14682,77d2a65,work-tree change on this commit (see record); long channel nets held to M6 and M7; crossbar slack fell 66 and 90 ps; not kept
+size-4,tevel_ucm,groute,39.3,0,8.5,2669,,14489,b771685,scan chains reordered by clock leaf; 91292 cells; hold buffers on scan hops 668 against 3054
+size-4,tevel_ucm,final,57.8,0,8.7,,0,14489,b771685,118732 cells as placed with the tiles; flat timing +57.8 and +8.7 ps
+release-1.0,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,e99787e,SIGNOFF PASS 27 checks; make signoff from a clean checkout; layout equal to release-2's
+release-1.0,tevel_ucm,signoff,65.5,0,8.1,,0,14314,e99787e,SIGNOFF PASS 29 checks with the outline goal; layout of size-4; 144.2 mW; drop 1.71%; mutants 27/30 and 18/20; own checks pass

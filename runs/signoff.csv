@@ -1,18 +1,18 @@
 name,figure,value
 tevel_ucm,bench_cycles_per_request,4
-tevel_ucm,cell_area_um2,16957.4
+tevel_ucm,cell_area_um2,14313.8
 tevel_ucm,core_area_um2,89506.7
 tevel_ucm,die_area_um2,90530.4
 tevel_ucm,excepted_endpoints,32
 tevel_ucm,exceptions,4
-tevel_ucm,hold_slack_ns,0.009066
+tevel_ucm,hold_slack_ns,0.008106
 tevel_ucm,max_delays_ns,1
 tevel_ucm,period_ns,1
-tevel_ucm,power_mw,146.348
-tevel_ucm,setup_slack_ns,0.050865
+tevel_ucm,power_mw,144.197
+tevel_ucm,setup_slack_ns,0.065544
 tevel_ucm,synth_cells,75085
 tevel_ucm,timed_endpoints,73514
-tevel_ucm,wire_length_um,1.30302e+06
+tevel_ucm,wire_length_um,1.32009e+06
 ucm_bank,bench_cycles_per_request,4
 ucm_bank,cell_area_um2,232.507
 ucm_bank,core_area_um2,2433.58

@@ -11,18 +11,23 @@ two rows around a central channel that holds the requesters and the probe
 crossbar. The capture flops, normalizer and hash lanes sit in the west region
 beside the request pins.
 
-![tevel_ucm routed, the twenty tiles in blue around the channel](doc/images/tevel_ucm_routed.png)
+![tevel_ucm floorplan: bank tiles D0 to D15 and P0 to P3 around the central channel, the top's cells in grey](doc/images/tevel_ucm_tiles.png)
 
-The picture is the routed top of runs top-5 and release-1 (`make gds-top`,
-drawn by `flow/image.tcl`), 379 x 239 um.
+The picture is the final layout of release 1.0, 379 x 239 um, drawn by
+`flow/top/pictures.py` (`make floorplan-pictures`). The floorplan note
+(`doc/floorplan.rst`) has the floorplan, the crossbar routes and the power
+grid.
 
-**Status: release 1.0 is being signed off.** The layout of run size-4
-cut the placed size from 148,194 to 118,732 cells, and its own checks,
-flat timing (setup +57.8 ps, hold +8.7 ps) and the routed database pass.
-The figures below are those of the earlier layout, signed off in runs
-release-1 and release-2 (commits 1326b5f and a09c599). The RTL is frozen at
-commit 2f15ac3, and the outline with it (core 378.432 x 236.52 um, die
-379.296 x 238.68 um).
+**Status: release 1.0, commit e99787e (tag `v1.0`), is signed off at both
+levels in the frozen outline.** `make signoff` from a clean checkout of that
+commit gave SIGNOFF PASS for `ucm_bank` (27 checks) and `tevel_ucm`
+(29 checks), with every own script passing (run release-1.0). The
+block holds 118,732 cells as placed, down from 148,194 in the earlier
+releases (runs size-1 to size-4). The RTL is frozen at commit 2f15ac3, and
+the outline with it (core 378.432 x 236.52 um, die 379.296 x 238.68 um). The
+size estimate is missed and a few weaknesses stay open; they are listed
+below and in `signoff/pending`. Figures in this file come from run
+release-1.0 unless another run is named.
 
 ## Targets and results
 
@@ -32,24 +37,24 @@ figures `runs/signoff.csv`, written by `signoff run --record`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 30 ps uncertainty | tile +45.1 ps, top +50.9 ps (sign-off, through the tile's views); flat across both levels +49.0 ps | release-1 |
-| hold at FF | 8 ps uncertainty | tile +9.4 ps, top +9.1 ps (sign-off); flat +9.1 ps | release-1 |
-| AXI4-Lite and scan clocks | 2.0 ns, 10 ns | both modes at every corner pass (42 of 42 slack items at the top) | release-1 |
-| request and result budgets | 650/450 ps west, 400/450 ps east, 800 ps AXI4-Lite | constrained from the mean clock arrival at the port registers, which stay within 19.7 ps of it | release-1 |
+| core clock, setup at SS | 1.0 ns, 30 ps uncertainty | tile +45.1 ps, top +65.5 ps (sign-off, through the tile's views); flat across both levels +57.8 ps | release-1.0 |
+| hold at FF | 8 ps uncertainty | tile +9.4 ps, top +8.1 ps (sign-off); flat +8.7 ps | release-1.0 |
+| AXI4-Lite and scan clocks | 2.0 ns, 10 ns | both modes at every corner pass (42 of 42 slack items at the top) | release-1.0 |
+| request and result budgets | 650/450 ps west, 400/450 ps east, 800 ps AXI4-Lite | constrained from the mean clock arrival at the port registers, which stay within 14.5 ps of it | release-1.0 |
 | throughput | at most 4.0 cycles a request, inserts at 1 per 1,000 cycles | 4.00 | bench `workload` |
 | domain probe latency | four cycles for every bank | RTL assertion on every requester and bank; equal end-to-end latency into all 16 banks in the bench | bench `banks` |
-| outline | about 1.6:1 at 48% starting utilization | 1.600:1 (core), 48.0% | synth-2, `scripts/check_outline.py` |
-| layers | signals M1 to M7, power M8 and M9 | top signals to M7, tile to M5; supplies to M9 | release-1, `scripts/check_floorplan.py` |
-| Vt mix | at most 32% SLVT | 15.9% in the final netlists of both levels, 3.8% synthesized | release-1, `scripts/check_vt_mix.py` |
-| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%, top 1.71%, both 2.09% | release-1, `scripts/check_ir_share.py` |
-| power | 3 mW a SRAM at full read rate | 146.3 mW on the workload at TT, 124.5 mW in the SRAMs | release-1 |
-| size | about 50,000 cells as placed (plan) | 148,194 as placed (top 120,754, tile 1,372 x 20); 93,125 synthesized, top 74,968 against its limit of 96,000 | release-1 |
-| scan | full scan, every flop on a chain | 16 chains of 339 to 1,611 registers through the tiles' chains, all shift | release-1, `make check-scan` |
-| reset | no control output unknown after reset | 0 unknown, each reset alone and both | release-1, `make check-reset` |
-| clock tree | slew within 60 ps at TT | 31.5 ps; skew 47 ps, insertion 351 ps at SS | release-1 |
-| coverage | 90% of lines and branches | top 98.6% and 97.9%, tile 100% | release-2 (1ca77ec) |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 18, tile 26 and 18 by the top's testbench alone (release bars), 30 and 20 with the tile testbench | release-2 (1ca77ec) |
-| hand-off | GDS, netlists, LEF, Liberty, SPEF, SDC | `make handoff`: both levels' GDS, netlists and SPEF, the block's and the tile's LEF and Liberty at three corners, resolved SDC of each mode | release-2 |
+| outline | about 1.6:1 at 48% starting utilization; die at most 90,531 um2 | 1.600:1 (core), 48.0%; die 90,530 um2 | release-1.0, `scripts/check_outline.py` |
+| layers | signals M1 to M7, power M8 and M9 | top signals to M7, tile to M5; supplies to M9 | release-1.0, `scripts/check_floorplan.py` |
+| Vt mix | at most 32% SLVT | 10.9% in the final netlists of both levels | release-1.0, `scripts/check_vt_mix.py` |
+| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.37%, top 1.71%, both 2.085% | release-1.0, `scripts/check_ir_share.py` |
+| power | 3 mW a SRAM at full read rate | 144.2 mW on the workload at TT, 6.227 mW in each tile | release-1.0 |
+| size | about 50,000 cells as placed (plan) | 118,732 as placed (top 91,292, tile 1,372 x 20); synthesized top 74,968 by sign-off's count against its bar of 96,000 | size-4, release-1.0 |
+| scan | full scan, every flop on a chain | 16 chains of 339 to 1,611 registers through the tiles' chains, in clock-leaf order, all shift | release-1.0, `make check-scan` |
+| reset | no control output unknown after reset | 0 unknown, each reset alone and both | release-1.0, `make check-reset` |
+| clock tree | slew within 60 ps at TT | 35.8 ps; skew 42 ps, insertion 358 ps at SS | release-1.0 |
+| coverage | 90% of lines and branches | top 98.6% and 97.9%, tile 100% | release-1.0 |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18; tile 26 and 18 by the top's testbench alone under the release bars, 30 and 20 with the tile testbench | release-1.0, tile release run of c335344's cases |
+| hand-off | GDS, netlists, LEF, Liberty, SPEF, SDC | `make handoff`: both levels' GDS, final and scan-inserted netlists and SPEF, the block's and the tile's LEF and Liberty at three corners, resolved SDC of each mode, each with its sha256 | release-1.0 |
 
 ## Open items
 
@@ -65,6 +70,10 @@ figures `runs/signoff.csv`, written by `signoff run --record`).
   pass at both levels.
 - The SRAM has a typical view only. Every timing and power figure through it
   is an estimate.
+- The crossbar's long nets run in the channel. Holding them to M6 and M7,
+  which are free over the tile rows, lost 66 and 90 ps of crossbar slack
+  and raised the overflow (run trunks-1); route guides over the rows were
+  not tried.
 
 ## Building and testing
 
@@ -72,8 +81,9 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after checking the machine. It runs the bench,
-coverage and mutants of both levels, the layout through global placement
+which `.ci/run` calls after checking the machine. It runs the own checks'
+bad cases and the testbench's (`make bench-bad`), the bench, coverage and
+mutants of both levels, the layout through global placement
 of the top on the tile's routed views, equivalence of the placed top with the
 RTL, early sign-off of both levels and the project's own floorplan, Vt and
 outline checks. `make gds-top` takes both levels to GDS, `make handoff`
@@ -82,6 +92,10 @@ scan shift and reset simulations and flat timing across both levels, each
 with its bad case. `make signoff` does all of that from the RTL, signs off
 the tile and then the top with `signoff run signoff/NAME.toml --record`, and
 runs the floorplan, outline, Vt and drop scripts; it takes about two hours.
+`make bench` runs every run of both testbenches and stops at the first that
+fails. `make cell-classes` counts each level's cells by class at every
+stage, `make crossbar-timing` gives the crossbar slack of every domain tile,
+and `make floorplan-pictures` draws the floorplan note's pictures.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform under `$FLOW_HOME`, OpenROAD, KLayout and Verilator, and
