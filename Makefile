@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include checks.mk
 
 .DEFAULT_GOAL := synth
@@ -119,12 +120,34 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Hand-off views of both levels: GDS, netlists, parasitics, LEF, Liberty, SDC
-.PHONY: handoff signoff
-handoff: layout-bank gds-top views-top
+.PHONY: handoff handoff-1.0 signoff signoff-1.0 eco-checks
+handoff-1.0: layout-bank gds-top views-top
 	python3 scripts/handoff.py
 
-# Every level from the RTL to GDS, then sign-off and the own checks
-signoff: handoff checks
+# Release 1.1: the top after the ECO in eco/$(ECO)
+handoff: layout-bank eco-layout eco-views
+	python3 scripts/handoff.py --top-build $(ECO_BUILD) --scan-netlist $(ECO_BUILD)/final/tevel_ucm.v
+
+# The own checks on the ECO's layout and the patched RTL
+eco-checks: eco-source eco-layout
+	$(MAKE) checks SCAN_TOP_NETLIST=$(ECO_BUILD)/final/tevel_ucm.v SCAN_TOP_STITCH=$(ECO_BUILD)/final/eco.log \
+	  FLAT_TOP_NETLIST=$(ECO_BUILD)/final/tevel_ucm.v FLAT_TOP_SPEF=$(ECO_BUILD)/final/tevel_ucm.spef \
+	  RESET_RTL_DIR=$(ECO_SRC)/rtl RESET_RTL="$(ECO_TOP_RTL)" CHECKS_BUILD=build/checks_eco FLAT_BUILD=build/flat_eco
+
+# Every level from the RTL to GDS, the ECO of release 1.1 on the top, then
+# sign-off of the tile and of the top after the ECO, and the own checks
+signoff: handoff eco-equiv eco-checks
+	signoff run signoff/ucm_bank.toml -j 4 --record
+	signoff run signoff/tevel_ucm_eco1.toml -j 8 --record --out build/signoff/tevel_ucm_eco1
+	python3 scripts/check_floorplan.py tile
+	python3 scripts/check_floorplan.py top --def $(ECO_BUILD)/final/tevel_ucm.def
+	python3 scripts/check_outline.py
+	python3 scripts/check_vt_mix.py --top $(ECO_SYNTH)/tevel_ucm.v
+	python3 scripts/check_vt_mix.py --top $(ECO_BUILD)/final/tevel_ucm.v --tile $(BANK_BUILD)/final/ucm_bank.v
+	python3 scripts/check_ir_share.py --top build/signoff/tevel_ucm_eco1/report.json
+
+# Release 1.0's top, as it was signed off
+signoff-1.0: handoff-1.0 checks
 	signoff run signoff/ucm_bank.toml -j 4 --record
 	signoff run signoff/tevel_ucm.toml -j 8 --record --out build/signoff/tevel_ucm
 	python3 scripts/check_floorplan.py tile

@@ -2,7 +2,7 @@
 # outputs after reset on the RTL, flat timing of both levels. Included by the
 # Makefile.
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD ?= build/checks
 CHECK_SIMULATE := tools/simulate.sh
 CHECK_MODELS := --model tests/scan/ICGx1_ASAP7_75t_L.v --model tb/fakeram_256x128.sv
 
@@ -12,7 +12,7 @@ CHECK_MODELS := --model tests/scan/ICGx1_ASAP7_75t_L.v --model tb/fakeram_256x12
 # tree stage reorders each chain by clock leaf, keeping what it holds.
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/final/tevel_ucm.v) $(TOP_BUILD)/gplace/tevel_ucm.v)
 SCAN_BANK_NETLIST ?= $(firstword $(wildcard $(BANK_BUILD)/final/ucm_bank.v) $(BANK_BUILD)/views/ucm_bank.v)
-SCAN_TOP_STITCH := $(TOP_BUILD)/gplace/gplace.log
+SCAN_TOP_STITCH ?= $(TOP_BUILD)/gplace/gplace.log
 SCAN_BANK_STITCH := $(BANK_BUILD)/place/place.log
 
 # $(call scan_shift,TOP_NETLIST,BUILD)
@@ -29,7 +29,7 @@ reset_x = python3 scripts/check_reset_x.py --rtl $(1) $(CHECK_MODELS) \
 # Flat timing
 # Both levels' routed netlists and parasitics in one session a mode and
 # corner, two sessions at a time on two threads each
-FLAT_BUILD := build/flat
+FLAT_BUILD ?= build/flat
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final/tevel_ucm.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/final/tevel_ucm.spef
 FLAT_TILE_NETLIST ?= $(BANK_BUILD)/final/ucm_bank.v
@@ -52,12 +52,15 @@ check-scan-bad:
 	  echo "check-scan-bad: the check passed a broken chain"; exit 1; \
 	else echo "check-scan-bad: the broken chain was caught"; fi
 
+RESET_RTL_DIR ?= rtl
+RESET_RTL ?= $(TOP_RTL)
+
 check-reset:
-	$(call reset_x,$(TOP_RTL),$(CHECKS_BUILD)/reset)
+	$(call reset_x,$(RESET_RTL),$(CHECKS_BUILD)/reset)
 
 check-reset-bad:
-	python3 tests/cases/bad_reset/make_bad_rtl.py rtl $(CHECKS_BUILD)/bad_reset/rtl
-	@if $(call reset_x,$(patsubst rtl/%,$(CHECKS_BUILD)/bad_reset/rtl/%,$(TOP_RTL)),$(CHECKS_BUILD)/bad_reset); then \
+	python3 tests/cases/bad_reset/make_bad_rtl.py $(RESET_RTL_DIR) $(CHECKS_BUILD)/bad_reset/rtl
+	@if $(call reset_x,$(patsubst $(RESET_RTL_DIR)/%,$(CHECKS_BUILD)/bad_reset/rtl/%,$(RESET_RTL)),$(CHECKS_BUILD)/bad_reset); then \
 	  echo "check-reset-bad: the check passed an unreset flop"; exit 1; \
 	else echo "check-reset-bad: the unreset flop was caught"; fi
 

@@ -1,25 +1,34 @@
 #!/usr/bin/env python3
-"""Collect the hand-off views of both levels into build/handoff."""
+"""Collect the hand-off views of both levels into build/handoff, or for an
+ECO of the top into the folder given."""
+import argparse
 import hashlib
 import shutil
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-OUT = ROOT / "build" / "handoff"
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--top-build", default="build/tevel_ucm", help="the top's build folder (final/ and views/)")
+parser.add_argument("--scan-netlist", default="build/tevel_ucm/cts/tevel_ucm.v",
+                    help="the top's scan-inserted netlist with the chains in their final order")
+parser.add_argument("--out", default="build/handoff")
+arguments = parser.parse_args()
+OUT = ROOT / arguments.out
+TOP = arguments.top_build
 
 # view name, source, destination
 VIEWS = [
-    ("GDS of the top, tiles merged", "build/tevel_ucm/final/tevel_ucm.gds", "tevel_ucm.gds"),
-    ("final netlist of the top", "build/tevel_ucm/final/tevel_ucm.v", "tevel_ucm.v"),
-    ("scan-inserted netlist of the top, chains in their final order", "build/tevel_ucm/cts/tevel_ucm.v", "tevel_ucm_scan.v"),
-    ("parasitics of the top", "build/tevel_ucm/final/tevel_ucm.spef", "tevel_ucm.spef"),
-    ("abstract of the top", "build/tevel_ucm/views/tevel_ucm.lef", "tevel_ucm.lef"),
-    ("timing view of the top, SS", "build/tevel_ucm/views/tevel_ucm_SS.lib", "tevel_ucm_SS.lib"),
-    ("timing view of the top, TT", "build/tevel_ucm/views/tevel_ucm_TT.lib", "tevel_ucm_TT.lib"),
-    ("timing view of the top, FF", "build/tevel_ucm/views/tevel_ucm_FF.lib", "tevel_ucm_FF.lib"),
-    ("constraints of the top, function, budgets resolved", "build/tevel_ucm/views/tevel_ucm_func.sdc", "tevel_ucm_func.sdc"),
-    ("constraints of the top, shift, budgets resolved", "build/tevel_ucm/views/tevel_ucm_shift.sdc", "tevel_ucm_shift.sdc"),
+    ("GDS of the top, tiles merged", f"{TOP}/final/tevel_ucm.gds", "tevel_ucm.gds"),
+    ("final netlist of the top", f"{TOP}/final/tevel_ucm.v", "tevel_ucm.v"),
+    ("scan-inserted netlist of the top, chains in their final order", arguments.scan_netlist, "tevel_ucm_scan.v"),
+    ("parasitics of the top", f"{TOP}/final/tevel_ucm.spef", "tevel_ucm.spef"),
+    ("abstract of the top", f"{TOP}/views/tevel_ucm.lef", "tevel_ucm.lef"),
+    ("timing view of the top, SS", f"{TOP}/views/tevel_ucm_SS.lib", "tevel_ucm_SS.lib"),
+    ("timing view of the top, TT", f"{TOP}/views/tevel_ucm_TT.lib", "tevel_ucm_TT.lib"),
+    ("timing view of the top, FF", f"{TOP}/views/tevel_ucm_FF.lib", "tevel_ucm_FF.lib"),
+    ("constraints of the top, function, budgets resolved", f"{TOP}/views/tevel_ucm_func.sdc", "tevel_ucm_func.sdc"),
+    ("constraints of the top, shift, budgets resolved", f"{TOP}/views/tevel_ucm_shift.sdc", "tevel_ucm_shift.sdc"),
     ("GDS of the tile", "build/ucm_bank/final/ucm_bank.gds", "ucm_bank.gds"),
     ("final netlist of the tile", "build/ucm_bank/final/ucm_bank.v", "ucm_bank.v"),
     ("scan-inserted netlist of the tile", "build/ucm_bank/place/ucm_bank.v", "ucm_bank_scan.v"),
