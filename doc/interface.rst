@@ -82,6 +82,7 @@ address name       kind fields
 0x020   RESULT     RO   [3:0] outcome of the last command; [7:4] kick-outs
                         made; [8] the kick-out path ended in the stash (its
                         last victim went there)
+0x024   DEFAULT    RW   [15:0] category of a good result of kind none
 0x030   ROW0       RO   row read, bits 31:0
 0x034   ROW1       RO   row read, bits 63:32
 0x038   ROW2       RO   row read, bits 95:64
@@ -124,3 +125,58 @@ command, the command goes on, STATUS shows busy after the reset until it
 ends, and its result is then written to RESULT (and the row to ROW0 to
 ROW3). A command that ended before the reset leaves RESULT at 0. After both
 resets RESULT is 0 and no command is in progress.
+
+Default category
+----------------
+
+Release 1.1 adds ``DEFAULT``, as an ECO on the layout of release 1.0. A
+good request (error 0) whose lookup ends with kind none returns the
+category in ``DEFAULT`` in ``res_tdata[31:16]``. Its kind stays none and
+every other field is as before. Results with an error keep category 0, and
+domain and path hits are unchanged. With ``DEFAULT`` at its reset value of 0
+every result is that of release 1.0, bit for bit.
+
+The result stage reads ``DEFAULT`` as a result moves into the output
+register. A result held there by ``res_tready`` low keeps the value it was
+loaded with. So a write to ``DEFAULT`` splits the results like this, with
+``E`` the ``clk`` rising edge at which the write is taken (``awvalid``,
+``awready``, ``wvalid`` and ``wready`` all high) and ``B`` the first
+``clk`` rising edge at which ``bvalid`` of that write is high:
+
+=============================================== ===========================
+result                                          category of kind none
+=============================================== ===========================
+left (``res_tvalid`` and ``res_tready`` high)   old value
+at or before ``E``
+request's first beat taken at ``B + 1`` or      new value
+later (N = 1 ``clk`` cycle)
+every other result                              old or new value
+=============================================== ===========================
+
+Since ``axil_clk`` rises on every second rising edge of ``clk``, ``B`` is
+``E + 2`` when the master holds ``bready`` high.
+
+**axil_rst_n alone.** ``DEFAULT`` returns to 0 at the third rising edge of
+``axil_clk`` after ``axil_rst_n`` falls at the pin, at the latest. The
+request and result streams go on. Results that left before ``axil_rst_n``
+fell carry the old value, every request whose first beat is taken 8 or
+more ``clk`` cycles after it fell carries 0, and the results between carry
+either. A read of ``DEFAULT`` in the first cycle after ``axil_rst_n`` is
+released is taken once ``arready`` rises, two ``axil_clk`` cycles later, and
+answers OKAY with 0. A request in that first cycle is taken as usual, and a
+result of kind none carries 0.
+
+**rst_n alone.** ``DEFAULT`` keeps its value, as the whole register file
+does, and the results in flight are dropped. The tables are cleared, so
+after the clear every good request has kind none and carries ``DEFAULT``.
+A request shown in the first cycle after ``rst_n`` is released waits for
+``req_tready``, which rises when the clear ends, and its result carries the
+value written before the reset. A read of ``DEFAULT`` in that first cycle
+answers OKAY with that value.
+
+**Crossing.** The sixteen ``DEFAULT`` flops are on ``axil_clk`` in the
+register file, and the category select ahead of the result output register
+reads them directly. There is no copy register on ``clk`` and no
+synchronizer. The path is timed as a single-cycle path of ``clk``, like the
+command registers, because ``axil_clk`` is divided from the source of
+``clk`` and its rising edges fall on rising edges of ``clk``.

@@ -13,6 +13,12 @@ Ports, registers and the order of events at the ports are given in the
 interface document (Tevel-ucm interface). This document gives the function,
 the hash, the pipeline, the floorplan and the clocking.
 
+This document describes release 1.1. It differs from release 1.0 in one
+register, ``DEFAULT``, which gives a category to good requests that hit
+neither table. ``DEFAULT`` was added by an ECO on the routed layout of
+release 1.0 (section Release 1.1 below), so the RTL in the repository stays
+that of release 1.0 and the change is a patch applied to a copy of it.
+
 Parameters
 ----------
 
@@ -83,7 +89,7 @@ For ``/news/sports/a.html`` the prefixes are ``/news``, ``/news/sports`` and
 ``/`` has no prefixes.
 
 A request with an error is not looked up. It still gives a result, in order,
-with the error code, kind none and category 0.
+with the error code, kind none and category 0, whatever ``DEFAULT`` holds.
 
 =====  =========  ==========================================================
 code   name       cause, in order of priority
@@ -216,7 +222,8 @@ seeded with the winner's signature. The deepest present one wins: its
 category replaces the domain category, the kind is path and its depth is
 reported. With no path hit the domain result stands.
 
-With no domain hit the kind is none and the category 0.
+With no domain hit the kind is none and the category is that in ``DEFAULT``
+(0 after reset), or 0 when the request has an error.
 
 Result
 ------
@@ -225,7 +232,8 @@ Result
 bits    field           meaning
 ======  ==============  ======================================================
 15:0    tag             ``req_tuser`` of the request's first beat
-31:16   category        category of the winner, or 0
+31:16   category        category of the winner; for kind none, ``DEFAULT``
+                        on a good request and 0 on an error
 33:32   kind            0 none, 1 domain, 2 path
 39:34   labels          ``m`` of the domain winner, or 0
 42:40   depth           ``d`` of the path winner, or 0
@@ -428,8 +436,9 @@ Every flop but the synchronizers' is a scan flop. The top has sixteen chains,
 which pass through the tiles' own chains, and each tile has one. No chain
 mixes ``clk`` and ``axil_clk``, and none ends on a synchronizer. Clock gates
 are ``ICGx1`` cells, behind ``ucm_clock_gate`` where the RTL places them.
-Synthesis also turns every register word with a load enable into gated
-flops, one gate for each 16 bits or fewer (905 gates at the top). The
+Synthesis also turns every register word with a load enable and no reset
+into gated flops, one gate for each 16 bits or fewer (905 gates at the top).
+Registers with a synchronous reset keep a hold mux. The
 layout's scan swap puts the test enable of every gate on ``scan_en``, so
 that every flop shifts.
 
@@ -705,3 +714,25 @@ tiles' 20 x 388 = 7,760 that is 24,492 flops on chains, 24,153 of them on
 flops each, three of them 1,611. A load of the longest chain takes 1,611
 cycles of 10 ns, 16.11 us. Run checks-1 shifted data through every chain of
 the final netlists and found all sixteen at these lengths.
+
+Release 1.1
+-----------
+
+``DEFAULT`` (0x024, RW, reset 0) holds the category that a good request of
+kind none returns. Its sixteen flops are on ``axil_clk`` in the register
+file. Like the other RW registers they reset synchronously, so synthesis
+gives them a hold mux and no clock gate. The result stage selects them in place
+of the category as a result moves into its output register (the interface
+document, section Default category, gives what the ports see). The select
+reads the flops directly, as a single-cycle path of ``clk``, like the command
+registers.
+
+The change was made as an ECO on the routed database of release 1.0, so
+that the layout, its timing and its sign-off could be kept. The RTL,
+testbench and model changes are a patch in ``eco/default_category``. The
+patched RTL is synthesized as release 1.0 was, the fan-in cones of the new
+and changed registers are copied from that netlist into the routed database,
+and gates that no longer drive anything are removed. Only the new cells are
+placed, every other cell keeps its place, and the changed nets are routed
+again. The new flops join chain 0, the ``axil_clk`` chain, which grows from
+339 to 355 flops.

@@ -51,9 +51,9 @@ ECO_CELL_LEFS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
 ECO_CELL_LIBS  = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))
 
-$(ECO_CONES)/edits.tsv: $(TOP_SYNTH)/tevel_ucm.v $(ECO_SYNTH)/tevel_ucm.v $(TOP_FINAL) scripts/eco_cones.py $(ECO_DIR)/settings.mk
+$(ECO_CONES)/edits.tsv: $(TOP_BUILD)/synth/tevel_ucm.v $(ECO_SYNTH)/tevel_ucm.v $(TOP_FINAL) scripts/eco_cones.py $(ECO_DIR)/settings.mk
 	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py --old $(TOP_SYNTH)/tevel_ucm.v --new $(ECO_SYNTH)/tevel_ucm.v \
+	python3 scripts/eco_cones.py --old $(TOP_BUILD)/synth/tevel_ucm.v --new $(ECO_SYNTH)/tevel_ucm.v \
 	  --routed $(TOP_BUILD)/final/tevel_ucm.v --lef $(ECO_CELL_LEFS) --liberty $(ECO_CELL_LIBS) \
 	  --scope $(ECO_SCOPE) --prefix $(ECO_PREFIX) --work $(ECO_CONES) --edits $@.new --report $(ECO_CONES)/report.txt \
 	  > $(ECO_CONES)/cones.log 2>&1 || { tail -n 20 $(ECO_CONES)/cones.log; exit 1; }
