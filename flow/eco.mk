@@ -61,14 +61,14 @@ $(ECO_CONES)/edits.tsv: $(TOP_BUILD)/synth/tevel_ucm.v $(ECO_SYNTH)/tevel_ucm.v 
 
 # The ECO on the release's final database, on the top's thread count
 ECO_FINAL     := $(ECO_BUILD)/final/tevel_ucm.odb
-ECO_STAGE_VARS = ECO_BUILD=$(ECO_BUILD)/final ECO_PREFIX=$(ECO_PREFIX) \
+ECO_STAGE_VARS = ECO_OPTIONS=tools/layout_eco.tcl ECO_BUILD=$(ECO_BUILD)/final ECO_PREFIX=$(ECO_PREFIX) \
 	ECO_START=$(TOP_FINAL) ECO_EDITS=$(ECO_CONES)/edits.tsv ECO_STITCH_LOG=$(TOP_BUILD)/gplace/gplace.log
 
 $(ECO_BUILD)/final/inputs.sha256 $(ECO_FINAL): override FLOW_THREADS = $(TOP_THREADS)
 
 $(ECO_BUILD)/final/inputs.sha256: $(ECO_CONES)/edits.tsv $(TOP_FINAL) FORCE
 	$(call stamp,$(ECO_CONES)/edits.tsv $(TOP_BUILD)/final/inputs.sha256 $(TOP_VIEWS) $(LAYOUT_TOP_SDC) \
-	  constraints/tevel_ucm_common.sdc flow/top/eco.tcl $(TOP_COMMON),eco $(TOP_STAGE_ENV) $(ECO_STAGE_VARS))
+	  constraints/tevel_ucm_common.sdc flow/top/eco.tcl tools/layout_eco.tcl $(TOP_COMMON),eco $(TOP_STAGE_ENV) $(ECO_STAGE_VARS))
 
 $(ECO_FINAL): $(ECO_BUILD)/final/inputs.sha256
 	@rm -f $@

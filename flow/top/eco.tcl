@@ -8,6 +8,7 @@
 
 source flow/common.tcl
 source $::env(LAYOUT_OPTIONS)
+source $::env(ECO_OPTIONS)
 set stage_dir $::env(ECO_BUILD)
 file mkdir $stage_dir
 set bank_views $::env(BANK_BUILD)/views
