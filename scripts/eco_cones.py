@@ -525,16 +525,20 @@ def main():
     new = Design(Netlist(args.new), lef_pins)
     routed = Design(Netlist(args.routed), lef_pins)
     proofs = {"equal": 0, "different": 0, "undecided": 0}
+    mapping = {"taken": 0, "refused": 0}
 
     def in_scope(name):
         return any(name.startswith(prefix) for prefix in args.scope)
 
-    def prove_equal(new_bit, old_bit):
-        """True only when the solver proves both signals equal."""
+    def prove_equal(new_bit, old_bit, first=None, second=None):
+        """True only when the solver proves both signals equal (of the new
+        and the old netlist, or of the two designs given)."""
+        first = first or new
+        second = second or old
         lines = ["(set-logic QF_UF)"]
         declared = set()
-        new_term = new.smt_cone(new_bit, "new", functions, lines, declared)
-        old_term = old.smt_cone(old_bit, "old", functions, lines, declared)
+        new_term = first.smt_cone(new_bit, "first", functions, lines, declared)
+        old_term = second.smt_cone(old_bit, "second", functions, lines, declared)
         return solve(lines, [new_term, old_term])
 
     def solve(lines, terms):
@@ -663,7 +667,23 @@ def main():
             return None
         return bit
 
+    # Repair may have rebuilt an old gate under its name, so a routed net
+    # stands for the old signal only where the solver proves the two equal.
     def routed_bit(old_bit):
+        target = routed_place(old_bit)
+        if target is None:
+            return None
+        if routed.hash(target) != old.hash(old_bit):
+            if routed.signature(target, functions) != old.signature(old_bit, functions):
+                mapping["refused"] += 1
+                return None
+            if not prove_equal(target, old_bit, routed, old):
+                mapping["refused"] += 1
+                return None
+        mapping["taken"] += 1
+        return target
+
+    def routed_place(old_bit):
         if old_bit.startswith("const"):
             return None
         driver = old.driver.get(old_bit)
@@ -794,7 +814,8 @@ def main():
             counts[master] += 1
         for master, count in sorted(counts.items()):
             out.write(f"    {master} {count}\n")
-        out.write(f"  signals taken from the routed design: {len(reused)}\n")
+        out.write(f"  signals taken from the routed design: {len(reused)} "
+                  f"({mapping['refused']} places refused, where the routed net differs)\n")
         out.write(f"  solver: {proofs['equal']} proved equal, {proofs['different']} different, "
                   f"{proofs['undecided']} undecided (copied)\n")
     print(open(args.report).read(), end="")
