@@ -18,8 +18,9 @@ ECO_COPIED    := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex
 ECO_TOP_RTL    = $(addprefix $(ECO_SRC)/,$(call bench_list,design.json,["files"]))
 
 # Patched copy
-# design.json of the copy names its own files, from the project's root, and
-# points every bench run at the copy's cases.
+# The patch holds the RTL, testbench and model. The copy's cases are made
+# anew by its own generator, and its design.json names its files from the
+# project's root and points every bench run at those cases.
 $(ECO_SRC)/inputs.sha256: FORCE
 	$(call stamp,$(ECO_COPIED) $(ECO_PATCH) scripts/eco_design.py,eco source)
 
@@ -30,6 +31,7 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
 	cp -r tests/cases $(ECO_SRC)/tests/
 	cp design.json $(ECO_SRC)/base.json
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	cd $(ECO_SRC) && python3 model/gen_cases.py > cases.log
 	python3 scripts/eco_design.py --design $(ECO_SRC)/base.json --root $(ECO_SRC) --out $@
 
 # Synthesis of the patched RTL, as the release's
