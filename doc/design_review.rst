@@ -253,3 +253,153 @@ Architecture change
        every four cycles for up to ``LANES`` labels and one more slot for
        each extra pass (Hash, and Pipeline, step 3).
      - The ``long`` and ``workload`` runs.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``DEFAULT`` by an ECO on the routed layout of release 1.0
+(specification, section Release 1.1). The plan of the ECO was worked through
+against the requirements and the documents of release 1.0 (E1 to E4), and
+the interface change was reviewed on its own, with only the specification,
+the interface document and the RTL change in hand (I1 to I11). Runs named
+here are those of the patched testbench (Verification, section Release 1.1),
+and layout runs those of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The plan took ``DEFAULT`` to be gated like every 16-bit word. Copied
+       without its gate, or without the hold mux that stands in for one, the
+       register reloads on every ``axil_clk`` edge, so a write of ``KEY_LO``
+       after ``DEFAULT`` = 0x0055 turns ``DEFAULT`` into the key's low bits. A
+       gate copied with its test enable low would keep the sixteen flops
+       still in shift.
+     - high
+     - Synthesis gates only words with a load enable and no reset. The RW
+       registers reset synchronously, so ``DEFAULT`` has a hold mux and no
+       gate, and the ECO copies that mux with the register's cone. No gate
+       is added, so there is no test enable to tie.
+     - ``errors`` run (``KEY_LO``, ``KEY_HI``, ``BUCKET`` and ``DATA``
+       written after 0x0055); equivalence of the ECO netlist; the scan
+       check through chain 0; sign-off's clocks check on the new sinks.
+   * - E2
+     - Stitched into the nearest chain, the new ``axil_clk`` flops could
+       land in a ``clk`` chain near the result logic, which mixes clocks in
+       one chain.
+     - high
+     - The ECO stitches them in front of the nearest start register that has
+       no clock gate and sits on a leaf of the ``axil_clk`` tree, which is
+       always in chain 0, and gives them that register's clock leaf.
+     - The floorplan check of the chains and the scan check on the ECO's
+       layout (run release-1.1).
+   * - E3
+     - Repair that resizes a start cell moves it in detailed placement, and a
+       retry after a pin-access fault reroutes untouched nets, so goals of
+       zero moved cells and of nets rerouted counted from the patch both
+       fail.
+     - medium
+     - Start cells and untouched nets are held by dont_touch and start
+       cells are locked through repair and legalization. Nets rerouted is
+       bounded by the first recorded ECO run (eco1-3), not by the patch.
+     - ``[frozen]`` placement and clock tree with cells moved and resized 0;
+       the nets-rerouted goal (runs eco1-3 and release-1.1).
+   * - E4
+     - CI that runs only the bench on the ECO's configuration lets a new
+       branch below 90% coverage or a surviving mutant through until
+       ``make signoff``.
+     - medium
+     - CI runs coverage and mutants on the ECO's configuration, in place of
+       release 1.0's frozen RTL.
+     - The CI step on the ECO's configuration.
+   * - I1
+     - The ECO takes its cones from the synthesized netlist, which has no
+       scan. Without a swap, a stitch and a test enable the new flops would
+       be plain flops, chain 0 would stay at 339, or shift would stall behind
+       a closed gate.
+     - medium
+     - The ECO swaps each new register for its scan twin, ties its scan
+       enable to the neighbour's, stitches it into chain 0 and reports the
+       chain at 355. No gate is added (E1).
+     - The scan check on the ECO's layout (chain 0 at 355).
+   * - I2
+     - The reset paragraphs said that results after a reset carry 0 or the
+       old value even when ``DEFAULT`` is written after the reset, during
+       the clear, or in the cycles before the synchronized reset arrives.
+     - low
+     - Each rule holds until ``DEFAULT`` is written again, a write then
+       follows the table, and the master keeps its valids low while
+       ``axil_rst_n`` is asserted (Default category).
+     - ``reset`` run.
+   * - I3
+     - "The third rising edge at the latest" missed a reset that falls inside
+       the first synchronizer stage's setup window, which clears ``DEFAULT``
+       one edge later.
+     - low
+     - "By the fourth rising edge". The 8-cycle rule for requests still
+       holds.
+     - ``reset`` run (0 from 8 cycles after the fall).
+   * - I4
+     - ``B`` was the first ``clk`` edge with ``bvalid`` high, which is never
+       ``E + 2``, as the text claimed.
+     - low
+     - ``E`` and ``B`` are the ``axil_clk`` edges at which the write and its
+       response are taken.
+     - ``random_1``, ``random_2``, ``errors``, ``reset`` and
+       ``backpressure`` runs, which check each result against ``E`` and
+       ``B`` at the pins.
+   * - I5
+     - A result that leaves at ``E + 1`` was loaded by ``E`` and always
+       carries the old value, but the table allowed either.
+     - low
+     - The old-value row reads "at or before ``E + 1``".
+     - As I4; the testbench also holds a result in the output register
+       across ``E`` and requires the old value.
+   * - I6
+     - The Scan section gave release 1.0's flop and chain counts.
+     - low
+     - The section gives release 1.1's counts, 355 flops in chain 0.
+     - The scan check (run release-1.1).
+   * - I7
+     - Checked, no fault: a write against results in flight, including
+       results held by ``res_tready`` low and results waiting in the buffer,
+       which take the old or the new value as they move.
+     - none
+     - none
+     - ``backpressure`` run (a result held across ``E``), ``random_1``,
+       ``random_2``, ``errors`` and ``reset`` runs.
+   * - I8
+     - Checked, no fault: each reset alone in mid-traffic. ``axil_rst_n``
+       clears ``DEFAULT`` and the streams go on; ``rst_n`` keeps it and
+       drops the results in flight.
+     - none
+     - none
+     - ``reset`` run.
+   * - I9
+     - Checked, no fault: a read of ``DEFAULT`` and a request in the first
+       cycle after each reset ends.
+     - none
+     - none
+     - ``reset`` run.
+   * - I10
+     - Checked, no fault: the new registers' scan. Chain 0 stays on
+       ``axil_clk`` alone and no ``clk`` chain grows.
+     - none
+     - none
+     - The scan check and the floorplan check of the chains (run
+       release-1.1).
+   * - I11
+     - Checked, no fault: the crossing. One ``axil_clk`` edge launches all
+       sixteen bits and one ``clk`` edge captures them, so no mixed value is
+       seen, and the path is timed in one ``clk`` cycle like the command
+       registers. Hold on it carries the same 30 ps pin alignment as setup.
+     - none
+     - none
+     - Sign-off's slack and crossings checks on the ECO's layout (run
+       release-1.1).

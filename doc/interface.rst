@@ -138,41 +138,51 @@ every result is that of release 1.0, bit for bit.
 
 The result stage reads ``DEFAULT`` as a result moves into the output
 register. A result held there by ``res_tready`` low keeps the value it was
-loaded with. So a write to ``DEFAULT`` splits the results like this, with
-``E`` the ``clk`` rising edge at which the write is taken (``awvalid``,
-``awready``, ``wvalid`` and ``wready`` all high) and ``B`` the first
-``clk`` rising edge at which ``bvalid`` of that write is high:
+loaded with. A write to ``DEFAULT`` therefore splits the results as below.
+``E`` is the rising edge of ``axil_clk`` at which the write is taken
+(``awvalid``, ``awready``, ``wvalid`` and ``wready`` all high), and ``B``
+the rising edge of ``axil_clk`` at which its response is taken (``bvalid``
+and ``bready`` high). Both are rising edges of ``clk`` too, and cycles are
+counted in ``clk``, so ``B`` is ``E + 2`` when the master holds ``bready``
+high.
 
 =============================================== ===========================
 result                                          category of kind none
 =============================================== ===========================
 left (``res_tvalid`` and ``res_tready`` high)   old value
-at or before ``E``
+at or before ``E + 1``
 request's first beat taken at ``B + 1`` or      new value
 later (N = 1 ``clk`` cycle)
 every other result                              old or new value
 =============================================== ===========================
 
-Since ``axil_clk`` rises on every second rising edge of ``clk``, ``B`` is
-``E + 2`` when the master holds ``bready`` high.
+Every result carries one of the two values. The rule for later requests
+counts from ``B`` so that software can apply it. The hardware is tighter,
+since a request spends many cycles in the pipeline before its result reaches
+the output register, but only the table is promised.
 
-**axil_rst_n alone.** ``DEFAULT`` returns to 0 at the third rising edge of
-``axil_clk`` after ``axil_rst_n`` falls at the pin, at the latest. The
-request and result streams go on. Results that left before ``axil_rst_n``
-fell carry the old value, every request whose first beat is taken 8 or
-more ``clk`` cycles after it fell carries 0, and the results between carry
-either. A read of ``DEFAULT`` in the first cycle after ``axil_rst_n`` is
-released is taken once ``arready`` rises, two ``axil_clk`` cycles later, and
-answers OKAY with 0. A request in that first cycle is taken as usual, and a
-result of kind none carries 0.
+**axil_rst_n alone.** The master must keep ``awvalid``, ``wvalid`` and
+``arvalid`` low while ``axil_rst_n`` is asserted, as AXI4-Lite requires.
+``DEFAULT`` returns to 0 by the fourth rising edge of ``axil_clk`` after
+``axil_rst_n`` falls at the pin, since the reset passes a two-stage
+synchronizer first. The request and result streams go on. Results that left
+before ``axil_rst_n`` fell carry the old value, every request whose first
+beat is taken 8 or more ``clk`` cycles after it fell carries 0 until
+``DEFAULT`` is written again, and the results between carry either. A read
+of ``DEFAULT`` in the first cycle after ``axil_rst_n`` is released is taken
+once ``arready`` rises, two ``axil_clk`` cycles later, and answers OKAY
+with 0. A request in that first cycle is taken as usual, and a result of
+kind none carries 0 unless ``DEFAULT`` is written meanwhile, in which case
+the table above applies to that write.
 
 **rst_n alone.** ``DEFAULT`` keeps its value, as the whole register file
 does, and the results in flight are dropped. The tables are cleared, so
 after the clear every good request has kind none and carries ``DEFAULT``.
 A request shown in the first cycle after ``rst_n`` is released waits for
 ``req_tready``, which rises when the clear ends, and its result carries the
-value written before the reset. A read of ``DEFAULT`` in that first cycle
-answers OKAY with that value.
+value that ``DEFAULT`` holds then. Writes to ``DEFAULT`` are taken during
+the clear, and the table above applies to them. A read of ``DEFAULT`` in
+the first cycle after ``rst_n`` is released answers OKAY with its value.
 
 **Crossing.** The sixteen ``DEFAULT`` flops are on ``axil_clk`` in the
 register file, and the category select ahead of the result output register

@@ -707,12 +707,13 @@ AXI4-Lite slave). Each tile's chain (388 flops, from the tile's registers)
 is stitched whole into one of the fifteen, so five of them carry two tiles
 and ten carry one, and the top's ``clk`` flops fill each to the same length.
 
-The top has 16,732 scan flops, the 16,740 registers of synth-2 less the
-eight synchronizer stages, and 339 of them are on ``axil_clk``. With the
-tiles' 20 x 388 = 7,760 that is 24,492 flops on chains, 24,153 of them on
-``clk``. Chain 0 holds the 339, and the fifteen ``clk`` chains hold 1,610
-flops each, three of them 1,611. A load of the longest chain takes 1,611
-cycles of 10 ns, 16.11 us. Run checks-1 shifted data through every chain of
+The top has 16,748 scan flops, the 16,756 registers of release 1.1's
+synthesis less the eight synchronizer stages, and 355 of them are on
+``axil_clk``. With the tiles' 20 x 388 = 7,760 that is 24,508 flops on
+chains, 24,153 of them on ``clk``. Chain 0 holds the 355 (339 in release
+1.0, before the sixteen ``DEFAULT`` flops), and the fifteen ``clk`` chains
+hold 1,610 flops each, three of them 1,611. A load of the longest chain
+takes 1,611 cycles of 10 ns, 16.11 us. Run checks-1 shifted data through every chain of
 the final netlists and found all sixteen at these lengths.
 
 Release 1.1

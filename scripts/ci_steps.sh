@@ -61,8 +61,16 @@ step "own checks fail their bad inputs" 5 \
 step "testbench fails a wrong expected result" 5 \
   make bench-bad
 
-start "sign-off design, bench, coverage and mutants, top" 45 \
-  signoff run signoff/tevel_ucm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_top
+# Release 1.0's RTL is frozen, so its coverage and mutants are run on the
+# patched RTL of the ECO instead, beside release 1.0's own bench
+step "patched design of the ECO" 5 \
+  make eco-source
+
+start "sign-off design, bench, coverage and mutants, ECO top" 45 \
+  signoff run signoff/tevel_ucm_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_eco
+
+start "sign-off design and bench, release 1.0 top" 20 \
+  signoff run signoff/tevel_ucm.toml --only lock,design,bench -j 2 --out build/signoff_runs/ci_top
 
 start "sign-off design, bench and mutants, tile" 45 \
   signoff run signoff/ucm_bank.toml --only lock,design,bench,mutants -j 3 --out build/signoff_runs/ci_bank
@@ -91,7 +99,8 @@ step "Vt mix" 5 \
 step "outline" 5 \
   python3 scripts/check_outline.py
 
-finish "sign-off design, bench, coverage and mutants, top"
+finish "sign-off design, bench, coverage and mutants, ECO top"
+finish "sign-off design and bench, release 1.0 top"
 finish "sign-off design, bench and mutants, tile"
 finish "early sign-off, top"
 
