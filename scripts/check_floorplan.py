@@ -353,7 +353,7 @@ class Floorplan:
                     component = self.design.components[instance]
                     if pin == "SI" and instance in flops or component.master == TILE and pin == "scan_in":
                         found.append((instance, pin))
-                    elif PASS_THROUGH.match(component.master) and depth < 8 and (instance, "Y") in net_of:
+                    elif PASS_THROUGH.match(component.master) and depth < 32 and (instance, "Y") in net_of:
                         waiting.append((net_of[(instance, "Y")], depth + 1))
             return [one for one in found if one not in seen]
 
