@@ -398,7 +398,10 @@ and layout runs those of the run records.
      - Checked, no fault: the crossing. One ``axil_clk`` edge launches all
        sixteen bits and one ``clk`` edge captures them, so no mixed value is
        seen, and the path is timed in one ``clk`` cycle like the command
-       registers. Hold on it carries the same 30 ps pin alignment as setup.
+       registers. Hold is timed with 8 ps of uncertainty, not with the
+       30 ps by which the pins' edges may differ, so the margin was read:
+       the paths from ``DEFAULT`` to the result register keep 73.9 ps of
+       hold at FF (run eco1-3).
      - none
      - none
      - Sign-off's slack and crossings checks on the ECO's layout (run

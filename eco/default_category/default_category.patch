@@ -859,14 +859,16 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
        settle();
        if (!monitor_on || in_core_reset) begin
          holding = 1'b0;
-@@ -625,6 +801,27 @@
+@@ -625,6 +801,29 @@
      end
    end
  
-+  // Edges of a DEFAULT write at the pins: E is the first clk edge with
-+  // awvalid, awready, wvalid and wready high, B the first after it with
-+  // bvalid high. Results present at E or before carry the old value, and
-+  // requests from B + 1 on the new one.
++  // Edges of a DEFAULT write at the pins. awvalid, awready, wvalid and
++  // wready are first seen high one clk edge after an axil_clk edge, and the
++  // write is taken at the next axil_clk edge E, two clk edges on. A result
++  // loaded into the output register at E or before carries the old value,
++  // and a request whose first beat is taken two edges after bvalid is first
++  // seen, or later, the new one.
 +  initial begin
 +    forever begin
 +      clk_drive();
@@ -875,7 +877,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
 +        if (event_old_edge[armed_event] == NEVER) begin
 +          if (s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_wvalid && s_axil_wready === 1'b1 &&
 +              s_axil_awaddr == ADDR_DEFAULT) begin
-+            event_old_edge[armed_event] = cycle + 1;
++            event_old_edge[armed_event] = cycle + 3;
 +          end
 +        end else if (event_new_edge[armed_event] == NEVER && s_axil_bvalid === 1'b1) begin
 +          event_new_edge[armed_event] = cycle + 2;
@@ -887,7 +889,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
    // Resets
    // Both resets fall before the first clock edge, so that flops with an
    // asynchronous reset see an edge whatever their power-up state.
-@@ -721,13 +918,26 @@
+@@ -721,13 +920,26 @@
      axil_rst_n = 1'b1;
    endtask
  
@@ -915,7 +917,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      expect_read(12'h040, 32'h0, SLVERR);
      expect_read(12'hffc, 32'h0, SLVERR);
      expect_write(12'h00c, 32'h1, 4'hf, SLVERR);
-@@ -777,6 +987,65 @@
+@@ -777,6 +989,65 @@
      expect_read(ADDR_RESULT, 32'h0, OKAY);
      axil_read_ok(ADDR_STATUS, data);
      if (data[4:0] !== 5'b00010) fail($sformatf("STATUS %08x after reset, expected ready and idle", data));
@@ -981,7 +983,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
    endtask
  
    // The first command is written a second time while busy, as a delete
-@@ -798,7 +1067,8 @@
+@@ -798,7 +1069,8 @@
        end else begin
          while (first_accepted <= int'(w[191:160]) && !abort_traffic) clk_drive();
        end
@@ -991,7 +993,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      end
    endtask
  
-@@ -882,26 +1152,50 @@
+@@ -882,26 +1154,50 @@
      int gate = info_mem[15];
      int d = info_mem[16];
      int probe_both = info_mem[17];
@@ -1045,7 +1047,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
  
      // Core reset in mid-command
      command_sequence(a, b);
-@@ -921,11 +1215,13 @@
+@@ -921,11 +1217,13 @@
        end
      join_none
      wait (branch_done[0] && branch_done[1]);
@@ -1061,7 +1063,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      command_sequence(b + 1, c);
      branch_done = '{default: 1'b0};
      fork
-@@ -939,6 +1235,7 @@
+@@ -939,6 +1237,7 @@
          register_reset(4);
          expect_read(ADDR_ID, ID_VALUE, OKAY);
          expect_read(ADDR_KEY_LO, 32'h0, OKAY);
@@ -1069,7 +1071,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
          expect_read(ADDR_RESULT, 32'h0, OKAY);
          axil_read_ok(ADDR_STATUS, status);
          if (status[0] !== 1'b1) fail($sformatf("STATUS %08x after register reset: command not shown busy", status));
-@@ -951,7 +1248,9 @@
+@@ -951,7 +1250,9 @@
      wait (branch_done[0] && branch_done[1]);
      if (gate > r2) fail("reset case gate beyond its traffic");
  
@@ -1080,7 +1082,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      axil_acquire();
      s_axil_bready = 1'b0;
      axil_drive();
-@@ -981,10 +1280,13 @@
+@@ -981,10 +1282,13 @@
      expect_read(ADDR_RESULT, 32'h0, OKAY);
      expect_read(ADDR_ROW0, 32'h0, OKAY);
      expect_read(ADDR_KEY_LO, 32'h1234, OKAY);
@@ -1095,7 +1097,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      command_start(d);
      wait_cycles(3);
      both_reset(6);
-@@ -1000,6 +1302,7 @@
+@@ -1000,6 +1304,7 @@
          axil_read_ok(ADDR_STATUS, status);
          if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08x right after both resets, expected not ready and idle", status));
          expect_read(ADDR_RESULT, 32'h0, OKAY);
@@ -1103,7 +1105,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
          branch_done[1] = 1'b1;
        end
      join_none
-@@ -1009,7 +1312,8 @@
+@@ -1009,7 +1314,8 @@
      wait_results(2000);
  
      // Both resets for the shortest time allowed, after an odd number of
@@ -1113,7 +1115,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      @(posedge axil_clk);
      #(period_ns * 0.3);
      rst_n = 1'b0;
-@@ -1024,14 +1328,17 @@
+@@ -1024,14 +1330,17 @@
        if (status[0] !== 1'b0) fail($sformatf("STATUS %08x: a command started after a short reset of both domains", status));
      end
      expect_read(ADDR_RESULT, 32'h0, OKAY);
@@ -1131,7 +1133,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      staggered_reset(1'b0);
      after_staggered_reset(probe_both);
    endtask
-@@ -1071,6 +1378,7 @@
+@@ -1071,6 +1380,7 @@
        end
      end
      expect_read(ADDR_RESULT, 32'h0, OKAY);
@@ -1139,7 +1141,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      wait_results(2000);
    endtask
  
-@@ -1100,10 +1408,63 @@
+@@ -1100,10 +1410,63 @@
      in_core_reset = 1'b0;
    endtask
  
@@ -1204,7 +1206,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
      branch_done = '{default: 1'b0};
      fork
        begin
-@@ -1113,7 +1474,13 @@
+@@ -1113,7 +1476,13 @@
          branch_done[0] = 1'b1;
        end
        begin
@@ -1219,7 +1221,7 @@ diff -ruN a/tb/tevel_ucm_tb.sv b/tb/tevel_ucm_tb.sv
          axil_read_ok(ADDR_STATUS, status);
          if (status[1] !== 1'b0) fail($sformatf("STATUS %08x shows ready right after a core reset", status));
          expect_read(ADDR_KEY_LO, key_lo, OKAY);
-@@ -1164,8 +1531,10 @@
+@@ -1164,8 +1533,10 @@
                                          : {case_folder, "/", test_name};
      load_cases();
      start_from_reset();
