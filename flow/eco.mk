@@ -116,6 +116,14 @@ $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256
 	$(call prove,tevel_ucm,$(ECO_BUILD)/final/tevel_ucm.v,$(ECO_SYNTH),$(ECO_EQUIV),$(ECO_TOP_RTL))
 	cp $< $@
 
+# Picture of the cells that the ECO added, for its run record
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL) flow/top/pictures.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/top/pictures.py --def $(ECO_BUILD)/final/tevel_ucm.def --eco-start $(TOP_BUILD)/final/tevel_ucm.def \
+	  --tile-lef $(BANK_LEF) --platform $(PLATFORM_DIR) --out doc/images --width 640 > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/picture.log; exit 1; }
+	@cat $(ECO_BUILD)/picture.log
+
 .PHONY: eco-source eco-synth eco-cones eco-layout eco-views eco-equiv eco
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_SYNTH)/tevel_ucm.v

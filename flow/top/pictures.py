@@ -813,6 +813,58 @@ def draw_small(design, floorplan, macros, path, width):
     picture.save(path, db.DBox(x0 - 3, y0 - 27, x1 + 3, y1 + 3), width)
 
 
+def start_cells(path):
+    """Instance names of a start DEF's components."""
+    names = set()
+    inside = False
+    with open_input(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1])
+    if not names:
+        fail(f"{path} has no components")
+    return names
+
+
+def draw_eco(design, floorplan, macros, start, start_path, path, width):
+    """The cells that an ECO added, over the start's cells in grey."""
+    picture = Picture()
+    draw_outline(picture, floorplan, regions=False)
+    draw_names(picture, floorplan, 0.0, 7.0)
+    cells = picture.layer("start cells", GREY)
+    added = picture.layer("added cells", 0xd62728, z=6)
+    registers = picture.layer("new registers", 0x1f5fd0, z=7)
+    counts = {"added": 0, "registers": 0}
+    for instance, (master, x, y, _) in design.components.items():
+        if master == TILE_MASTER or master not in macros or not macros[master]["size"] \
+                or master.startswith(("FILLER", "TAPCELL")):
+            continue
+        cell_width, cell_height = macros[master]["size"]
+        x0, y0 = x / design.units, y / design.units
+        if instance in start:
+            picture.box(cells, x0, y0, x0 + cell_width, y0 + cell_height)
+            continue
+        counts["added"] += 1
+        layer = added
+        if master.startswith("SDF"):
+            layer = registers
+            counts["registers"] += 1
+        # Drawn larger than life, so that single cells show at this scale
+        picture.box(layer, x0 - 0.6, y0 - 0.6, x0 + cell_width + 0.6, y0 + cell_height + 0.6)
+    if not counts["added"]:
+        fail(f"{design.path} adds no cell to {start_path}")
+    x0, y0, x1, y1 = floorplan.die
+    note = picture.layer("notes", INK, z=10)
+    picture.text(note, f"red: {counts['added'] - counts['registers']} cells added, blue: {counts['registers']} new "
+                 f"registers, grey: the start's cells", x0, y0 - 3, None, LEFT, TOP)
+    picture.text(note, f"{design.name} against its start, drawn by {SCRIPT}", x0, y0 - 14, None, LEFT, TOP)
+    picture.save(path, db.DBox(x0 - 3, y0 - 27, x1 + 3, y1 + 3), width)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/tevel_ucm/final/tevel_ucm.def")
@@ -821,6 +873,7 @@ def main():
     parser.add_argument("--out", default="doc/images")
     parser.add_argument("--width", type=int, default=960)
     parser.add_argument("--small-width", type=int, default=480)
+    parser.add_argument("--eco-start", help="the start DEF of an ECO: draws only the cells that the ECO added")
     arguments = parser.parse_args()
 
     macros = {}
@@ -832,6 +885,12 @@ def main():
 
     design = Design(arguments.def_file)
     floorplan = Floorplan(design, macros)
+    if arguments.eco_start:
+        os.makedirs(arguments.out, exist_ok=True)
+        print(f"pictures: {design.path}, sha256 {design.digest.hexdigest()}")
+        draw_eco(design, floorplan, macros, start_cells(arguments.eco_start), arguments.eco_start,
+                 os.path.join(arguments.out, "tevel_ucm_eco.png"), arguments.width)
+        return
     netlist = Netlist(design, macros)
     print(f"pictures: {design.path}, sha256 {design.digest.hexdigest()}, {len(design.components)} placed cells and "
           f"blocks, {len(floorplan.tiles)} tiles")
