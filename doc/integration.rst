@@ -92,13 +92,45 @@ release-1.0:
 The kit has no layout of the SRAM, ``fakeram_256x128``, so both GDS files
 hold it as a cell with its outline only (layer 100/0), and the tile's DRC
 and LVS in sign-off took it as a black box. The chip's GDS must supply the
-SRAM's layout. In release-1.0 sign-off's DRC of the block ran on 183 of its
-912 windows. Since ASAP7 has no LVS deck, LVS traced the metal and vias to the
-cells' pins without extracting devices.
+SRAM's layout. Since ASAP7 has no LVS deck, LVS traced the metal and vias to
+the cells' pins without extracting devices.
 The block's netlist and parasitics refer to ``ucm_bank`` as a macro, so the
 tile's files go with the block's wherever the block is timed or tested on
 its own. The floorplan note (tevel-ucm floorplan) shows the bank placement
 and the crossbar routing.
+
+DRC and crosstalk
+-----------------
+
+Sign-off's DRC runs the kit's deck on a sample of the die's windows. In
+release-1.0 it ran on 183 of the block's 912 windows and found no violation
+of the rules that it judges. In those windows it also marked 94,882 places
+in 17 rules that stock ASAP7 blocks break too, which it does not judge. The
+block's GDS carries them, and the chip's DRC will see them, and more of
+them in the windows that were not run:
+
+=============== ======= =============== ======= =============== =======
+rule            markers rule            markers rule            markers
+=============== ======= =============== ======= =============== =======
+V5.M6.AUX.2     32,404  M4.S.5          6,051   M4.S.3          57
+V4.M5.AUX.2     24,300  V7.M8.AUX.2     4,467   M9.S.8          35
+V2.M3.AUX.2     11,972  M5.S.5          1,712   M4.S.4          35
+M1.S.2          6,807   V0.S.1          407     M8.S.8          19
+LIG.S.4-5       6,300   LIG.LISD.S.7    238     V1.S.4          8
+GATE.S.1        66      LIG.SDT.S.8     4
+=============== ======= =============== ======= =============== =======
+
+Crosstalk delay and noise were not analyzed. The flow and sign-off time the
+block without coupling, and the router's own crosstalk repair is turned off
+(run size-2), since it added about 24,900 buffers at global route. The crossbar's long request and response buses run side by side
+on M4 and M6 along the central channel, whose global route ended 2,669
+tracks over its derated capacity (run size-4, no gcell edge short of real
+tracks), so neighbours are close over long parallel runs. The margin left
+for coupling is the crossbar's slack: +105.2 ps of setup into the farthest
+tile, +125.8 ps out of the tiles and +78.4 ps of hold (floorplan note,
+section Crossbar routing), and +57.8 ps of setup and +8.7 ps of hold for
+the block as a whole in flat timing. The chip team should run its own
+crosstalk analysis on the block's SPEF before it relies on these figures.
 
 Pins
 ----

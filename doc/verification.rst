@@ -420,6 +420,85 @@ could not be run alone. The run gave ``SIGNOFF PASS ucm_bank`` with the same
 six survivors as before. The top's mutants check was not run again for this
 change.
 
+Release 1.1
+-----------
+
+``DEFAULT`` was added by an ECO, so release 1.0's testbench, model and cases
+stay as they are and the patched ones live in the patch in
+``eco/default_category``. ``make eco-source`` applies it to a copy in
+``build/eco_default_category/src`` and writes that copy's cases with its own
+generator. Sign-off runs the patched bench through the ECO's configuration
+(``signoff/tevel_ucm_eco1.toml``). The patched bench keeps the twelve runs,
+and seven of them (``banks``, ``conflict``, ``kickout``, ``long``,
+``update``, ``stash`` and ``workload``) have the same cases as in release
+1.0, since ``DEFAULT`` stays 0 there and every result is as before.
+
+The case files gain three things. Info word 6 holds the run's first
+``DEFAULT`` value. Bits 135 to 128 of a request word number the ``DEFAULT``
+change that it belongs to, with its result before and after the change in
+bits 79 to 0 and 127 to 80. A command word can be a ``DEFAULT`` write among
+the traffic: bit 267 marks it, bit 268 asks for a no-hit result to be held
+at the output across it, bits 279 to 272 number it, and the value written
+and the value read back after it are in bits 127 to 96 and 255 to 224.
+
+=====================  =======================================================
+run                    what it checks of ``DEFAULT``
+=====================  =======================================================
+``errors``             Reset value 0, all ones read back as ``0x0000ffff``,
+                       rewrites with address and data in either order, a read
+                       taken with a write (old value), each partial strobe and
+                       the neighbouring addresses answering SLVERR. Then
+                       ``DEFAULT`` = 0x0055 and writes of ``KEY_LO``,
+                       ``KEY_HI``, ``BUCKET`` and ``DATA`` and of read-only
+                       registers, after which it still reads 0x0055 and
+                       no-hit results carry it. Error results of every code
+                       keep category 0, and hits are unchanged, under 0x0055,
+                       0xffff and 0xaaaa. Two writes during traffic.
+``random_1``,          No-hit results under five values each (0x5a3c, 0xa5c3,
+``random_2``           0xffff, 0x0001, 0x8000; 0xc3a5, 0x3c5a, 0, 0x7ffe,
+                       0x00ff), four writes during traffic in each run.
+``backpressure``       Three writes, each with a no-hit result held in the
+                       output register by ``res_tready`` low across the write,
+                       which must keep the old value; error results and hits
+                       through the output buffer.
+``reset``              ``axil_rst_n`` alone in mid-traffic (old value before
+                       the fall, 0 for requests from 8 cycles after it, the
+                       streams going on); ``rst_n`` alone in mid-traffic
+                       (``DEFAULT`` kept, results in flight dropped); a
+                       no-hit request and a read of ``DEFAULT`` in the first
+                       cycle after each reset ends; both resets and the short
+                       and staggered resets clearing a non-zero value.
+=====================  =======================================================
+
+Each write's edges are taken at the pins. The register file takes the write
+at the ``axil_clk`` edge ``E`` after ``awvalid``, ``awready``, ``wvalid``
+and ``wready`` are seen high. A result loaded into the output register at
+``E`` or before must carry the old value, and a request whose first beat is
+taken after ``E`` the new one. That is tighter than the interface's table,
+which leaves the results between ``E + 1`` and ``B + 1`` free, so every
+result near a write is checked exactly. A run fails unless each change has
+been seen from both sides by no-hit results, and the held result in
+``backpressure`` on the old side.
+
+On the unpatched RTL every run fails, first on the read of ``DEFAULT``
+(SLVERR) and then on no-hit results with category 0. Faults planted in
+copies of the patched RTL were all caught: the error or kind term dropped
+from either arm's select, either select inverted, a bit of ``DEFAULT``
+stuck, the reset lost, partial strobes taken, ``DEFAULT`` cleared by
+``rst_n``, the address moved, a held result following ``DEFAULT``, and the
+new value taking effect 32 cycles late. Ignoring bit 3 of the error code
+was not caught and cannot be, since codes stop at 5.
+
+Sign-off on the ECO's configuration gave coverage of 98.6% of lines and
+97.9% of branches and caught 27 of 30 and 18 of 20 mutants (run eco1-3, on
+the patch before its last change to the edges of a write). The five
+survivors are those of release 1.0, described above. No mutant was drawn in
+the ``DEFAULT`` logic.
+
+Not checked: a ``DEFAULT`` write with ``bready`` held low, and one while a
+command is busy. The held result in ``backpressure`` comes from the bench's
+own hold of ``res_tready``, not from its random stalls.
+
 Readings of the specification
 -----------------------------
 
