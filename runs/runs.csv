@@ -41,3 +41,6 @@ size-4,tevel_ucm,groute,39.3,0,8.5,2669,,14489,b771685,scan chains reordered by 
 size-4,tevel_ucm,final,57.8,0,8.7,,0,14489,b771685,118732 cells as placed with the tiles; flat timing +57.8 and +8.7 ps
 release-1.0,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,e99787e,SIGNOFF PASS 27 checks; make signoff from a clean checkout; layout equal to release-2's
 release-1.0,tevel_ucm,signoff,65.5,0,8.1,,0,14314,e99787e,SIGNOFF PASS 29 checks with the outline goal; layout of size-4; 144.2 mW; drop 1.71%; mutants 27/30 and 18/20; own checks pass
+eco1-1,tevel_ucm,eco,-103.3,-1423.3,8.7,,0,,-,work tree only; DEFAULT selected behind the output mux; 225 cells added and 129 swept; not kept
+eco1-2,tevel_ucm,eco,57.8,0,8.7,,0,,011aae0,default chosen in each arm of the output select; 370 cells added and 210 swept; equivalence fails on s_axil_rresp[1]
+eco1-3,tevel_ucm,eco,40.8,0,8.7,,0,,3bde246,routed nets proved equal before reuse; 521 cells added and 211 removed by sign-off's count; 1939 nets rerouted; equivalent
