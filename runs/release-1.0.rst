@@ -1,7 +1,7 @@
 release-1.0: release 1.0 signed off in the frozen outline
 ==========================================================
 
-Release 1.0 is commit e99787e, tagged ``v1.0``. It carries the layout of
+Release 1.0 is commit e99787e. It carries the layout of
 run size-4 (the router's crosstalk buffering off, no repeaters kept from
 the heaped placement, 5 ps of hold at the clock tree and the scan chains in
 clock-leaf order), the testbenches that end a failing run with a non-zero
