@@ -294,7 +294,27 @@ placement keeps none of the repeaters it adds while the cells are still
 heaped, and the router's repair does not buffer against crosstalk (runs
 size-2 and size-3). Every stage stops on a constraint that matches nothing,
 an endpoint without a constraint, a misplaced block and a supply pin that no
-supply net reaches (run checks-1). The flow has no ECO stage, since the
-routed databases of release-1 passed sign-off as they came out of the final
-stage. The run records give each stage's figures and time, and release-1.0
-the sign-off of this layout.
+supply net reaches (run checks-1). The run records give each stage's
+figures and time, and release-1.0 the sign-off of this layout.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 keeps release 1.0's layout and adds ``DEFAULT`` with an ECO
+stage (``make eco``, script ``flow/top/eco.tcl``). It places each new cell
+at the mean place of the cells it connects to and legalizes it with every
+start cell locked, hangs the sixteen new registers on the clock leaves of
+their nearest ungated ``axil_clk`` registers and stitches them into chain 0,
+repairs with new buffers and new cells only, and routes the changed nets
+again with the rest of the wiring kept. The new registers (blue) sit at
+the north edge of the channel beside the register file. Most of the new
+gates and buffers (red) lie along the channel's north edge and at its east
+end beside the result registers, and a column of them at the west end of
+the north tile row (picture from run eco1-3, ``make eco-picture``):
+
+.. image:: images/tevel_ucm_eco.png
+   :alt: the ECO's added cells in red and the sixteen DEFAULT registers in blue, over release 1.0's cells in grey
+
+No start cell moved or changed size, the router left no violation, and the
+ECO's 521 cells took the worst setup path to +40.8 ps, through the new
+select, from release 1.0's +57.8 ps (run eco1-3).

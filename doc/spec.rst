@@ -722,11 +722,21 @@ Release 1.1
 ``DEFAULT`` (0x024, RW, reset 0) holds the category that a good request of
 kind none returns. Its sixteen flops are on ``axil_clk`` in the register
 file. Like the other RW registers they reset synchronously, so synthesis
-gives them a hold mux and no clock gate. The result stage selects them in place
-of the category as a result moves into its output register (the interface
-document, section Default category, gives what the ports see). The select
-reads the flops directly, as a single-cycle path of ``clk``, like the command
-registers.
+gives them a hold mux and no clock gate. The result stage selects them in
+place of the category as a result moves into its output register (the
+interface document, section Default category, gives what the ports see).
+The select reads the flops directly, as a single-cycle path of ``clk``, like
+the command registers.
+
+The select is made in each arm of the output register's input: once for a
+result that bypasses the buffer, from ``fin_kind`` and the error code, and
+once for the buffer's read word, from its stored kind and error. The
+buffer's empty flag then chooses between the two arms, as in release 1.0.
+That flag settles last, and a select behind it, fed by the output word's
+kind and error bits and driving sixteen muxes, missed setup by 103 ps in
+the first ECO (run eco1-1). In each arm the new logic works beside the
+empty flag instead, and the worst path through it keeps +40.8 ps (run
+eco1-3).
 
 The change was made as an ECO on the routed database of release 1.0, so
 that the layout, its timing and its sign-off could be kept. The RTL,
@@ -737,3 +747,8 @@ and gates that no longer drive anything are removed. Only the new cells are
 placed, every other cell keeps its place, and the changed nets are routed
 again. The new flops join chain 0, the ``axil_clk`` chain, which grows from
 339 to 355 flops.
+
+The ECO added 521 cells, 16 registers, 357 gates of the patched netlist and
+148 repair buffers, and removed 211 gates, so the block holds 119,042 cells
+as placed. The patched synthesis has 75,030 top cells and 16,756 registers
+(run eco1-3).

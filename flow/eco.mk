@@ -120,7 +120,7 @@ $(ECO_EQUIV)/passed: $(ECO_EQUIV)/inputs.sha256
 .PHONY: eco-picture
 eco-picture: $(ECO_FINAL) flow/top/pictures.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/top/pictures.py --def $(ECO_BUILD)/final/tevel_ucm.def --eco-start $(TOP_BUILD)/final/tevel_ucm.def \
-	  --tile-lef $(BANK_LEF) --platform $(PLATFORM_DIR) --out doc/images --width 640 > $(ECO_BUILD)/picture.log 2>&1 \
+	  --tile-lef $(BANK_LEF) --platform $(PLATFORM_DIR) --out doc/images --width 800 > $(ECO_BUILD)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO_BUILD)/picture.log; exit 1; }
 	@cat $(ECO_BUILD)/picture.log
 

@@ -24,10 +24,10 @@ names are copied instead of reused.
 
 The sixteen ``DEFAULT`` registers sit at the north edge of the channel, at
 x = 203 to 232 um, beside the register file, on the clock leaves of their
-nearest ungated ``axil_clk`` registers. The new gates of the result select
-sit at the channel's east end beside the result registers, and those of the
-read-data mux between the register file and the north pins. Repair added
-148 buffers and sized new cells only.
+nearest ungated ``axil_clk`` registers. Most new gates and buffers lie
+along the channel's north edge and at its east end beside the result
+registers (picture below). Repair added 148 buffers and sized new cells
+only.
 
 ======================================  ===========  ===========
 figure                                  eco1-2       eco1-3
