@@ -22,9 +22,10 @@ again.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed block and its tile into
-``build/handoff`` and writes ``manifest.txt``, which gives the full sha256
-of every file, the constraint files included.
+``make handoff`` collects the views of the routed block after the ECO of
+release 1.1, and of its tile, into ``build/handoff`` and writes
+``manifest.txt``, which gives the full sha256 of every file, the constraint
+files included. ``make handoff-1.0`` collects release 1.0's instead.
 
 ======================= ===================================================
 file                    contents
@@ -32,9 +33,9 @@ file                    contents
 ``tevel_ucm.gds``       block, with its twenty tiles merged
 ``tevel_ucm.v``         final netlist of the block, with clock, hold and
                         repair buffers
-``tevel_ucm_scan.v``    block netlist of the clock tree stage, with the
-                        scan chains in their final order, for test
-                        generation
+``tevel_ucm_scan.v``    block netlist with the scan chains in their final
+                        order, for test generation; in release 1.1 the
+                        ECO's final netlist, equal to ``tevel_ucm.v``
 ``tevel_ucm.spef``      routed parasitics of the block
 ``tevel_ucm.lef``       abstract of the block
 ``tevel_ucm_SS.lib``    timing view of the block, SS
@@ -56,20 +57,22 @@ file                    contents
 ======================= ===================================================
 
 These are the lines of ``manifest.txt`` that ``make handoff`` wrote in
-release-1.0:
+release-1.1. The ECO changed the block's GDS, netlists, parasitics, timing
+views and resolved constraints. The block's abstract and every file of the
+tile are those of release 1.0, with the same sha256.
 
 ::
 
-    tevel_ucm.gds            ebe5d11f405034426e0c1a810df15d8ff4c29c756251f7765a9be2e5f7e69a0b  GDS of the top, tiles merged
-    tevel_ucm.v              91d09221bbdec39b6f6be5780649c26bd072c75efb296971c35915538d24439c  final netlist of the top
-    tevel_ucm_scan.v         308908f7befe6181e43836cbdaaacc772535e904a96dd076896a2ea9a7851adc  scan-inserted netlist of the top, chains in their final order
-    tevel_ucm.spef           1f2906a76417659212c578e5b1876921c647a9572d674e9eb70f33322a1ef7d9  parasitics of the top
+    tevel_ucm.gds            66fe78106ab6f4c0dbecbd39b1773ece5bc34047b10a11b7cdbcf0ce544cb5eb  GDS of the top, tiles merged
+    tevel_ucm.v              3ac5a1d1b68c143efd879f3eb587ffa223abcbce75c43fe980c9a85d98b7fc89  final netlist of the top
+    tevel_ucm_scan.v         3ac5a1d1b68c143efd879f3eb587ffa223abcbce75c43fe980c9a85d98b7fc89  scan-inserted netlist of the top, chains in their final order
+    tevel_ucm.spef           ea19d979245149eb96747c3288bdf3b04dc7e06227a5dd9a8288bfd383db2c2b  parasitics of the top
     tevel_ucm.lef            dd5036cb770589c0eaa9ebba5c9e50355e67890f93d18e99f2e7350cb6223bcd  abstract of the top
-    tevel_ucm_SS.lib         33d0a09b1aea6180e868ff1ef16a86fa1eba6470c57bb706016b49a627f2022e  timing view of the top, SS
-    tevel_ucm_TT.lib         509972ddbb45a69ea5b7caac914574fee74d7da667224b8e3afb9d364b9950c5  timing view of the top, TT
-    tevel_ucm_FF.lib         6b0920731053427570e0ccc7c73ca3049adbb520935047b97ed28154a3ce9c11  timing view of the top, FF
-    tevel_ucm_func.sdc       6ff13213c8ea155b211382da517ce9b1a19b07d138192ad47cb06be43a9b8b5b  constraints of the top, function, budgets resolved
-    tevel_ucm_shift.sdc      3ca32af289e76938422babd35ac59ae18845eea89d12ae43f9514ac4ebee5882  constraints of the top, shift, budgets resolved
+    tevel_ucm_SS.lib         e43a51430a5b5fc141846ef429a2c068d8d6c7851fa441556e1e8458663e46d9  timing view of the top, SS
+    tevel_ucm_TT.lib         41d7ba0ea8b5ef799d0502c414a284101433fddcec2891d69543d2df40f7fef6  timing view of the top, TT
+    tevel_ucm_FF.lib         2ab2c6be46420a1edba34f84fb107d3e76b64c9c36065083f8dc3835f7602c7a  timing view of the top, FF
+    tevel_ucm_func.sdc       2cd2dc35f5d639f641aecc4490edd382f87a2188def2a924c3652e605ac197fa  constraints of the top, function, budgets resolved
+    tevel_ucm_shift.sdc      711c99e1afc29970d383784713cae0733bdaade7894adc20bf074c6eb8e8793f  constraints of the top, shift, budgets resolved
     ucm_bank.gds             a4ab86efee5582b514b6b5eb37b07eb60aedd799a50bf1634d76e2bd2b927b4c  GDS of the tile
     ucm_bank.v               585df6ab0f6ef7294ee0b8e02ae108ec15c7378f7c4d0bcb1aeda54dc2025e73  final netlist of the tile
     ucm_bank_scan.v          9934f485efb6e90f163c6ac6172fea9607e528e2596459fda4c8a3b4a35bc593  scan-inserted netlist of the tile
@@ -372,14 +375,17 @@ clock tree stage then reorders each of them so that the registers on one
 clock leaf follow each other. A chain keeps its registers, its tiles, its
 first and last element and its ports. ``tevel_ucm_scan.v`` is the netlist
 of that stage and gives each chain in its final order, which later stages
-keep. The lengths below are those that the scan shift check
-(``make check-scan``) found on the final netlists of release-1.0, equal to
+keep. The ECO of release 1.1 put its sixteen ``DEFAULT`` registers into
+chain 0 in front of ``u_control.u_regs.s_axil_rdata[0]``, and that netlist is
+the final one (``tevel_ucm_scan.v`` and ``tevel_ucm.v`` are then the same
+file). The lengths below are those that the scan shift check
+(``make check-scan``) found on the final netlists of release-1.1, equal to
 the stitch report.
 
 ========================== ============ ===== ====== ========
 chains                     clock        tiles flops  inverted
 ========================== ============ ===== ====== ========
-0                          ``axil_clk`` 0     339    yes
+0                          ``axil_clk`` 0     355    yes
 1, 2, 4 and 5              ``clk``      2     1,610  no
 3                          ``clk``      2     1,611  yes
 6, 7, 9 to 12, 14 and 15   ``clk``      1     1,610  no
