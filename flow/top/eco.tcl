@@ -56,8 +56,21 @@ proc find_net {name} {
   return $net
 }
 
+# The database keeps a bracket inside a name escaped, as its netlist reader
+# does (u_regs.key_lo\[0\]$_DFFE_PP_), and writes such a name to DEF with
+# the escapes. A cell created under the netlist's plain name would reach DEF
+# with bare brackets, which readers take for a bus index: its pins would then
+# match neither the netlist nor the parasitics. New cells take the escaped
+# form, and lookups of start cells use it.
+proc db_name {name} {
+  return [regsub -all {(?:\\)?([][])} $name {\\\1}]
+}
+
 proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance $name"
   }
@@ -90,7 +103,10 @@ while {[gets $channel line] >= 0} {
       if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
         error "eco: register $name is a $master_name, which has no scan twin"
       }
-      set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+      set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "eco: register $name exists already"
+      }
       lappend new_registers $inst
       lappend new_cells $inst
     }
@@ -100,7 +116,11 @@ while {[gets $channel line] >= 0} {
       if {$master eq "NULL"} {
         error "eco: no cell $master_name"
       }
-      lappend new_cells [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "eco: cell $name exists already"
+      }
+      lappend new_cells $inst
     }
     net {
       set net [odb::dbNet_create $block [lindex $fields 1]]
