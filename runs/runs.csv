@@ -44,3 +44,4 @@ release-1.0,tevel_ucm,signoff,65.5,0,8.1,,0,14314,e99787e,SIGNOFF PASS 29 checks
 eco1-1,tevel_ucm,eco,-103.3,-1423.3,8.7,,0,,-,work tree only; DEFAULT selected behind the output mux; 225 cells added and 129 swept; not kept
 eco1-2,tevel_ucm,eco,57.8,0,8.7,,0,,011aae0,default chosen in each arm of the output select; 370 cells added and 210 swept; equivalence fails on s_axil_rresp[1]
 eco1-3,tevel_ucm,eco,40.8,0,8.7,,0,,3bde246,routed nets proved equal before reuse; 521 cells added and 211 removed by sign-off's count; 1939 nets rerouted; equivalent
+eco1-4,tevel_ucm,signoff,48.3,0,6.7,,0,14354,c751f89,clean make signoff; SIGNOFF FAIL on parasitics power ir: 16 new registers named with bare brackets in the DEF; fixed in 104186a
