@@ -259,7 +259,8 @@ Release 1.1
 
 Release 1.1 adds ``DEFAULT`` by an ECO on the routed layout of release 1.0
 (specification, section Release 1.1). The plan of the ECO was worked through
-against the requirements and the documents of release 1.0 (E1 to E4), and
+against the requirements and the documents of release 1.0 (E1 to E4; E5
+was found by a release run), and
 the interface change was reviewed on its own, with only the specification,
 the interface document and the RTL change in hand (I1 to I11). Runs named
 here are those of the patched testbench (Verification, section Release 1.1),
@@ -318,6 +319,19 @@ and layout runs those of the run records.
      - CI runs coverage and mutants on the ECO's configuration, in place of
        release 1.0's frozen RTL.
      - The CI step on the ECO's configuration.
+   * - E5
+     - Found by the first clean release run (eco1-4). The ECO created its
+       registers under the netlist's plain names, with bare brackets, where
+       the database keeps a bracket in a name escaped. The DEF then gave the
+       sixteen names as bus bits, and a reader of the DEF found their pins
+       on none of the 53 nets that reach them, so sign-off's parasitics
+       check failed and its power and drop runs stopped. The ECO's own
+       netlist and parasitics, and the checks that read them, were right.
+     - high
+     - The ECO script gives new cells the escaped names. The layout is the
+       same but for the sixteen names.
+     - Sign-off's parasitics, power and drop checks on the ECO's layout
+       (runs eco1-4 and release-1.1).
    * - I1
      - The ECO takes its cones from the synthesized netlist, which has no
        scan. Without a swap, a stitch and a test enable the new flops would
