@@ -12,12 +12,17 @@ cluster, and all four are the same hard block. Ports and registers are given
 in the interface document (Tevel-ucm interface), and the function in the
 specification (tevel-ucm specification).
 
-Both levels, the block and its bank tile ``ucm_bank``, passed sign-off in
-run release-1.0, a clean ``make signoff`` of commit e99787e, with +65.5 ps
+Release 1.1 adds the register ``DEFAULT`` (interface document, section
+Default category) by an ECO on release 1.0's routed block. Both levels, the
+block after the ECO and its bank tile ``ucm_bank``, passed sign-off in run
+release-1.1, a clean ``make signoff`` of commit 104186a, with +48.3 ps
 of setup slack at SS and +8.1 ps of hold slack at FF at the top. Every
-figure below names the run that made it. The tile's layout is unchanged
-since release-1, and release-1.0 rebuilt it bit for bit and signed it off
-again.
+figure below names the run that made it; figures of release 1.0's layout
+(run release-1.0, a clean ``make signoff`` of commit e99787e) stand where
+the ECO did not change them, and say so. The tile's layout is unchanged
+since release-1, and release-1.1 rebuilt it bit for bit and signed it off
+again. The ECO kept every cell, pin and port of release 1.0 in place, so
+the outline, pins, abstract and supply grid below are release 1.0's.
 
 Hand-off views
 --------------
@@ -106,33 +111,42 @@ DRC and crosstalk
 -----------------
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows. In
-release-1.0 it ran on 183 of the block's 912 windows and found no violation
-of the rules that it judges. In those windows it also marked 94,882 places
-in 17 rules that stock ASAP7 blocks break too, which it does not judge. The
-block's GDS carries them, and the chip's DRC will see them, and more of
-them in the windows that were not run:
+release-1.1 it ran on 183 of the block's 912 windows and found no violation
+of the rules that it judges. In those windows it also marked 95,739 places
+in 17 rules that stock ASAP7 blocks break too, which it does not judge
+(94,882 on release 1.0's layout, run release-1.0). The block's GDS carries
+them, and the chip's DRC will see them, and more of them in the windows
+that were not run. The counts by rule are those of sign-off's marker list
+of run release-1.1:
 
 =============== ======= =============== ======= =============== =======
 rule            markers rule            markers rule            markers
 =============== ======= =============== ======= =============== =======
-V5.M6.AUX.2     32,404  M4.S.5          6,051   M4.S.3          57
-V4.M5.AUX.2     24,300  V7.M8.AUX.2     4,467   M9.S.8          35
-V2.M3.AUX.2     11,972  M5.S.5          1,712   M4.S.4          35
-M1.S.2          6,807   V0.S.1          407     M8.S.8          19
-LIG.S.4-5       6,300   LIG.LISD.S.7    238     V1.S.4          8
-GATE.S.1        66      LIG.SDT.S.8     4
+V5.M6.AUX.2     33,180  M4.S.5          6,270   M4.S.3          57
+V4.M5.AUX.2     24,202  V7.M8.AUX.2     4,451   M9.S.8          35
+V2.M3.AUX.2     11,923  M5.S.5          1,774   M4.S.4          35
+M1.S.2          6,826   V0.S.1          392     M8.S.8          19
+LIG.S.4-5       6,281   LIG.LISD.S.7    238     V1.S.4          8
+GATE.S.1        44      LIG.SDT.S.8     4
 =============== ======= =============== ======= =============== =======
 
 Crosstalk delay and noise were not analyzed. The flow and sign-off time the
 block without coupling, and the router's own crosstalk repair is turned off
-(run size-2), since it added about 24,900 buffers at global route. The crossbar's long request and response buses run side by side
-on M4 and M6 along the central channel, whose global route ended 2,669
+(run size-2), since it added about 24,900 buffers at global route. The
+crossbar's long request and response buses run side by side on M4 and M6
+along the central channel, whose global route ended 2,669
 tracks over its derated capacity (run size-4, no gcell edge short of real
 tracks), so neighbours are close over long parallel runs. The margin left
 for coupling is the crossbar's slack: +105.2 ps of setup into the farthest
 tile, +125.8 ps out of the tiles and +78.4 ps of hold (floorplan note,
-section Crossbar routing), and +57.8 ps of setup and +8.7 ps of hold for
-the block as a whole in flat timing. The chip team should run its own
+section Crossbar routing, release 1.0's layout), and +40.8 ps of setup and
++8.7 ps of hold for the block as a whole in flat timing after the ECO of
+release 1.1 (run release-1.1), whose worst path ends at the result port,
+not in the crossbar. The ECO changed the wiring of 6 of the
+6,517 nets that reach the crossbar's registers, and of 1,207 nets
+in all, beside the 521 it added and 211 it removed
+(``scripts/def_net_diff.py`` on the final DEFs of release 1.0 and 1.1, run
+release-1.1; sign-off's own count of rerouted nets is 1,939). The chip team should run its own
 crosstalk analysis on the block's SPEF before it relies on these figures.
 
 Pins
@@ -168,7 +182,7 @@ Clocks
 clock        edge   function scan shift driven by (assumed)   insertion at SS
 ============ ====== ======== ========== ===================== ===============
 ``clk``      south  1.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 280 to 366 ps
-``axil_clk`` north  2.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 324 to 347 ps
+``axil_clk`` north  2.0 ns   10.0 ns    ``BUFx4_ASAP7_75t_L`` 325 to 354 ps
 ============ ====== ======== ========== ===================== ===============
 
 ``axil_clk`` must be divided from the source of ``clk``, with each of its
@@ -178,17 +192,20 @@ both clocks at time 0 at their pins. Inside the block the clock tree stage
 balances ``axil_clk`` against ``clk`` with buffers at the root of
 ``axil_clk``. In release-1.0 it inserted five, and sign-off then found the
 mean arrival at ``axil_clk``'s port registers 7.4 ps after that at
-``clk``'s (358.2 against 350.7 ps at SS).
+``clk``'s (358.2 against 350.7 ps at SS). The ECO of release 1.1 hung the
+sixteen ``DEFAULT`` registers on three leaves of the ``axil_clk`` tree and
+added no clock buffer; sign-off then found that mean 10.9 ps after
+``clk``'s (361.6 against 350.7 ps at SS, run release-1.1).
 
 The chip must therefore bring the two rising edges to the block's pins
 aligned. The specification allows 30 ps between them (section Clocks and
 resets), which is the setup uncertainty. Note that hold between the two
 domains is timed with 8 ps of uncertainty, and that these paths lie inside
 the block, so the chip's timing against the views cannot see them. The
-insertion delays in the table are the clock tree arcs of release-1.0's
+insertion delays in the table are the clock tree arcs of release-1.1's
 views for an ideal rising edge (minimum to maximum). A chip tree that
-balances each pin to these figures would set the two pins about 19 ps
-apart, so the two pins must be balanced to each other instead.
+balanced each pin to these figures would not align the two domains inside
+the block, so the two pins must be balanced to each other instead.
 
 Port timing
 -----------
@@ -214,8 +231,9 @@ The request inputs are every ``req_t*`` port but ``req_tready``. Every input
 is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 ``res_tready`` reaches the result flops through one level of logic, and
 ``req_tready`` and the result outputs come straight from flops. In sign-off
-(release-1.0) the port registers were within 14.5 ps of their clock's mean
-at SS. ``scan_en`` is a constant in each mode, and the resets are
+(release-1.1) the port registers were within 14.5 ps of their clock's
+mean at SS (13.3 ps for ``axil_clk``, whose 211 port registers now
+include the sixteen ``DEFAULT`` registers behind ``s_axil_wdata``). ``scan_en`` is a constant in each mode, and the resets are
 asynchronous and have no budget.
 
 Resets
@@ -238,7 +256,7 @@ A reset takes effect at once and is released on the second rising edge of
 each clock after the pin rises. Every other flop resets synchronously, so
 the clocks must run while a reset is asserted, and each reset must be held
 for at least two cycles of ``axil_clk``. The wire from each reset pin to its
-synchronizers is bounded to 1,000 ps, and sign-off (release-1.0) found
+synchronizers is bounded to 1,000 ps, and sign-off (release-1.1) found
 682 ps of recovery slack at the synchronizers at SS.
 
 The two resets may be asserted and released in either order. After ``rst_n``
@@ -271,7 +289,8 @@ FF     0.77 V, 0 C    hold            ``tevel_ucm_FF.lib``     ``ucm_bank_FF.lib
 
 Every corner uses the one routed SPEF of each level, so only the cells
 change between corners, not the wires. The Liberty area of the block in
-release-1.0's views (46,483 um2) is the sum of its instances' areas, and
+release-1.1's views (46,523 um2, 46,483 in release 1.0's) is the sum of
+its instances' areas, and
 the outline is the LEF's.
 
 The SRAMs are the kit's ``fakeram_256x128``, which has a typical view only,
@@ -280,9 +299,9 @@ estimates:
 
 - the timing of every path inside a tile that starts or ends at an SRAM pin,
   and the SRAM's minimum period check (0.843 ns of slack at SS, TT and FF
-  alike, release-1.0),
+  alike, release-1.1, tile's sign-off),
 - the block's power (144.2 mW) and the tile's (6.227 mW), both of
-  release-1.0, and so every static drop figure below.
+  release-1.1, and so every static drop figure below.
 
 Both levels register their ports, so apart from ``scan_en``, which is a
 constant in both modes, no arc of the block's or the tile's views passes
@@ -307,9 +326,9 @@ arrival at the port registers, which a script of the sign-off installation
 finds once the tree is built, so the files under ``sdc/`` need that
 installation. The resolved files give each budget as a delay against a
 reference pin instead, the clock pin of the register nearest that mean
-(``u_control.u_engine.place[51]$_DFFE_PP_/CLK`` for ``clk``,
-``u_control.u_regs.key_lo[4]$_DFFE_PP_/CLK`` for ``axil_clk``, in
-release-1.0's files),
+(``u_probe_xbar.g_requester[3].u_requester.queue_sig[51]$_DFFE_PP_/CLK`` for ``clk``,
+``u_control.u_regs.key_lo[1]$_DFFE_PP_/CLK`` for ``axil_clk``, in
+release-1.1's files),
 so they stand alone. They also carry the propagated clocks, the uncertainty
 (30 ps setup, 8 ps hold), the 5% derate, the port drivers and loads, and the
 reset pins' bound. The two files differ only in the clock periods and the
@@ -329,8 +348,9 @@ and lands its supply on the M9 straps.
 
 Inside, signals are routed on M1 to M7 only, and M8 and M9 hold the
 block's supply mesh and nothing else. No signal net of the final DEF of
-release-1.0 has a wire on either layer, and sign-off (release-1.0) measured
-no signal wire length there. M8 therefore appears in the LEF only as
+release-1.0 has a wire on either layer, the ECO of release 1.1 routed its
+nets on M2 to M7, and sign-off (release-1.1) measured no signal wire length
+on M8 or M9 and no net above M7. M8 therefore appears in the LEF only as
 obstruction, and M9 as the supply pins and obstruction. The tile's LEF
 (28.08 x 88.56 um) has its 217 signal pins and its supply pins on M5 and
 obstructs M1 to M5.
@@ -345,17 +365,19 @@ one request every four cycles and an insert every 1,000 cycles.
 ============================== ========================================= ==================
 figure                         value                                     run
 ============================== ========================================= ==================
-power of the block             144.2 mW, about 206 mA at 0.70 V          release-1.0
-of it, the twenty tiles        124.5 mW, 6.227 mW each (5.83 mW of it    release-1.0, tile's
+power of the block             144.2 mW, about 206 mA at 0.70 V          release-1.1
+of it, the twenty tiles        124.5 mW, 6.227 mW each (5.83 mW of it    release-1.1, tile's
                                the SRAM)                                 sign-off
-static drop, top level         VDD 1.507%, VSS 1.712% (11.98 mV)         release-1.0
-static drop, tile              VDD 0.350%, VSS 0.373% (2.61 mV)          release-1.0, tile's
+static drop, top level         VDD 1.507%, VSS 1.712% (11.98 mV)         release-1.1
+static drop, tile              VDD 0.350%, VSS 0.373% (2.61 mV)          release-1.1, tile's
                                                                          sign-off
-both levels                    2.085% (1.712% + 0.373%, worst rail of    release-1.0
+both levels                    2.085% (1.712% + 0.373%, worst rail of    release-1.1
                                each)
 left to the chip               0.915% of the supply a rail, 6.4 mV at
                                0.70 V
 ============================== ========================================= ==================
+
+Release 1.0's figures were the same to the digits given (run release-1.0).
 
 The limit is 3% of the supply on each rail, from the chip's supply to a
 cell's pin, and the drops of the levels add. Sign-off measured the block's
@@ -402,7 +424,8 @@ disabled and every clock gate is open. The gates are ``ICG`` cells with their
 test enable on ``scan_en``, 905 at the top (those of synthesis) and two in
 each tile (``ucm_clock_gate``). In the final netlists of release-1.0 each of
 these test enables is driven from ``scan_en`` through buffers and repeater
-inverters only, with an even number of inverters on every path.
+inverters only, with an even number of inverters on every path. The ECO of
+release 1.1 added no clock gate.
 
 Writing the tables
 ------------------

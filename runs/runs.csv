@@ -45,3 +45,5 @@ eco1-1,tevel_ucm,eco,-103.3,-1423.3,8.7,,0,,-,work tree only; DEFAULT selected b
 eco1-2,tevel_ucm,eco,57.8,0,8.7,,0,,011aae0,default chosen in each arm of the output select; 370 cells added and 210 swept; equivalence fails on s_axil_rresp[1]
 eco1-3,tevel_ucm,eco,40.8,0,8.7,,0,,3bde246,routed nets proved equal before reuse; 521 cells added and 211 removed by sign-off's count; 1939 nets rerouted; equivalent
 eco1-4,tevel_ucm,signoff,48.3,0,6.7,,0,14354,c751f89,clean make signoff; SIGNOFF FAIL on parasitics power ir: 16 new registers named with bare brackets in the DEF; fixed in 104186a
+release-1.1,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,104186a,SIGNOFF PASS 27 checks; make signoff from a clean checkout; layout equal to release-1.0's
+release-1.1,tevel_ucm_eco1,signoff,48.3,0,8.1,,0,14354,104186a,SIGNOFF PASS 30 checks with the ECO goals; ECO of DEFAULT on release 1.0 (44e5f7ae9e8e rebuilt); 144.2 mW; drop 1.71%; mutants 27/30 and 18/20; own checks pass

@@ -13,6 +13,20 @@ tevel_ucm,setup_slack_ns,0.065544
 tevel_ucm,synth_cells,75085
 tevel_ucm,timed_endpoints,73514
 tevel_ucm,wire_length_um,1.32009e+06
+tevel_ucm_eco1,bench_cycles_per_request,4
+tevel_ucm_eco1,cell_area_um2,14354
+tevel_ucm_eco1,core_area_um2,89506.7
+tevel_ucm_eco1,die_area_um2,90530.4
+tevel_ucm_eco1,excepted_endpoints,32
+tevel_ucm_eco1,exceptions,4
+tevel_ucm_eco1,hold_slack_ns,0.008106
+tevel_ucm_eco1,max_delays_ns,1
+tevel_ucm_eco1,period_ns,1
+tevel_ucm_eco1,power_mw,144.236
+tevel_ucm_eco1,setup_slack_ns,0.048343
+tevel_ucm_eco1,synth_cells,75030
+tevel_ucm_eco1,timed_endpoints,73578
+tevel_ucm_eco1,wire_length_um,1.34555e+06
 ucm_bank,bench_cycles_per_request,4
 ucm_bank,cell_area_um2,232.507
 ucm_bank,core_area_um2,2433.58
