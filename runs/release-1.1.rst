@@ -84,7 +84,7 @@ clock slew at TT, skew, insertion   35.8, 42, 358   36.8, 41, 362
 SLVT share, final netlists          10.9%           11.1%
 coverage, lines and branches        98.6%, 97.9%    98.6%, 97.9%
 mutants, top                        27/30, 18/20    27/30, 18/20
-DRC stock-rule markers, 183 windows 94,882          95,739
+DRC stock markers, 183 windows      94,882          95,739
 die area (um2)                      90,530          90,530
 ==================================  ==============  ==============
 
