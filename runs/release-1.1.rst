@@ -25,6 +25,12 @@ parasitics. The ECO's log:
 The equivalence checker proved the ECO's netlist equal to the patched RTL
 with ``scan_en`` held at 0 (``Verdict: EQUIVALENT (exit 0)``).
 
+The layout is that of run eco1-3 but for the names, so its picture stands
+(``make eco-picture``):
+
+.. image:: ../doc/images/tevel_ucm_eco.png
+   :alt: cells that the ECO added, in red, and the sixteen DEFAULT registers, in blue, over release 1.0's cells
+
 Sign-off
 --------
 
