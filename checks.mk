@@ -85,3 +85,55 @@ flat-timing-bad:
 	else echo "flat-timing-bad: the missing parasitics were caught"; fi
 
 checks: check-scan check-scan-bad check-reset check-reset-bad flat-timing flat-timing-bad
+
+# Crosstalk
+# The router's coupling model on each level's final database, judged against
+# sign-off's own timing of the same layout (the per-end slacks that its
+# timing check writes), so sign-off of that layout runs first: make signoff
+# runs it after sign-off, make xtalk-analysis runs sign-off's parasitics and
+# slack checks alone beforehand. Four sessions at a time on two threads each.
+XTALK_BUILD        ?= build/xtalk
+XTALK_TILE_DB      ?= $(BANK_BUILD)/final/ucm_bank.odb
+XTALK_TILE_DEF     ?= $(BANK_BUILD)/final/ucm_bank.def
+XTALK_TILE_SIGNOFF ?= build/signoff/ucm_bank
+XTALK_TOP_DB       ?= $(ECO_BUILD)/final/tevel_ucm.odb
+XTALK_TOP_DEF      ?= $(ECO_BUILD)/final/tevel_ucm.def
+XTALK_TOP_SIGNOFF  ?= build/signoff/tevel_ucm_eco1
+XTALK_TOP_VIEWS    ?= $(BANK_BUILD)/views
+XTALK_TILE_CONFIG  ?= signoff/ucm_bank.toml
+XTALK_TOP_CONFIG   ?= signoff/tevel_ucm_eco1.toml
+
+# $(call xtalk,OPTIONS)
+xtalk = python3 scripts/xtalk.py --pnr '$(PNR)' --options tools/xtalk.tcl --jobs 4 --threads 2 $(1)
+xtalk_tile = $(call xtalk,--level tile --db $(XTALK_TILE_DB) --def $(XTALK_TILE_DEF) --signoff $(XTALK_TILE_SIGNOFF) $(1))
+xtalk_top = $(call xtalk,--level top --db $(XTALK_TOP_DB) --def $(XTALK_TOP_DEF) --signoff $(XTALK_TOP_SIGNOFF) \
+	--tile-lef $(XTALK_TOP_VIEWS)/ucm_bank.lef --tile-lib-dir $(XTALK_TOP_VIEWS) $(1))
+
+.PHONY: xtalk xtalk-tile xtalk-top xtalk-bad xtalk-analysis
+xtalk-tile:
+	$(call xtalk_tile,--judge --out $(XTALK_BUILD)/tile)
+
+xtalk-top:
+	$(call xtalk_top,--judge --out $(XTALK_BUILD)/top)
+
+xtalk: xtalk-tile xtalk-top
+
+# Sign-off's parasitics and slack of the same layouts, then the analysis
+xtalk-analysis:
+	signoff run $(XTALK_TILE_CONFIG) --only parasitics,slack -j 4 --out $(XTALK_BUILD)/signoff_tile
+	signoff run $(XTALK_TOP_CONFIG) --only parasitics,slack -j 8 --out $(XTALK_BUILD)/signoff_top
+	$(MAKE) xtalk XTALK_TILE_SIGNOFF=$(XTALK_BUILD)/signoff_tile XTALK_TOP_SIGNOFF=$(XTALK_BUILD)/signoff_top
+
+# Each bad case passes only when the analysis fails: the tile's clock 10%
+# faster, and the tile timed from its extraction written and read back, so
+# that its couplings are timed as ground
+xtalk-bad:
+	@mkdir -p $(XTALK_BUILD)/bad/constraints
+	cp constraints/ucm_bank_*.sdc $(XTALK_BUILD)/bad/constraints/
+	sed -i -e 's/-period 1000 /-period 900 /' $(XTALK_BUILD)/bad/constraints/ucm_bank_func.sdc
+	@if $(call xtalk_tile,--judge --sdc-dir $(XTALK_BUILD)/bad/constraints --out $(XTALK_BUILD)/bad/clock); then \
+	  echo "xtalk-bad: the analysis passed a tighter clock"; exit 1; \
+	else echo "xtalk-bad: the tighter clock was caught"; fi
+	@if $(call xtalk_tile,--judge --read-back --out $(XTALK_BUILD)/bad/read_back); then \
+	  echo "xtalk-bad: the analysis passed couplings timed as ground"; exit 1; \
+	else echo "xtalk-bad: the couplings timed as ground were caught"; fi
