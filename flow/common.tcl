@@ -149,11 +149,19 @@ proc report_stage_timing {file} {
   set channel [open $file w]
   puts $channel $report
   close $channel
+  # The worst register-to-register slack over every path group: the end
+  # report lists each group's worst end, clk's and axil_clk's among them
   set internal ""
   with_output_to_variable internal {
     report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -format end
   }
-  if {![regexp {(-?[0-9.]+)\s+\((?:MET|VIOLATED)\)} $internal -> internal_slack]} {
+  set internal_slack ""
+  foreach {- slack} [regexp -all -inline {(-?[0-9.]+)\s+\((?:MET|VIOLATED)\)} $internal] {
+    if {$internal_slack eq "" || $slack < $internal_slack} {
+      set internal_slack $slack
+    }
+  }
+  if {$internal_slack eq ""} {
     error "no register-to-register path found"
   }
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
