@@ -55,6 +55,7 @@ ECO_CELL_LIBS  = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
 
 $(ECO_CONES)/edits.tsv: $(TOP_BUILD)/synth/tevel_ucm.v $(ECO_SYNTH)/tevel_ucm.v $(TOP_FINAL) scripts/eco_cones.py $(ECO_DIR)/settings.mk
 	@mkdir -p $(@D)
+	@command -v z3 >/dev/null 2>&1 || { echo "eco: the SMT solver z3 is not installed; scripts/eco_cones.py needs it to prove the copied cones (README, tools needed)"; exit 1; }
 	python3 scripts/eco_cones.py --old $(TOP_BUILD)/synth/tevel_ucm.v --new $(ECO_SYNTH)/tevel_ucm.v \
 	  --routed $(TOP_BUILD)/final/tevel_ucm.v --lef $(ECO_CELL_LEFS) --liberty $(ECO_CELL_LIBS) \
 	  --scope $(ECO_SCOPE) --prefix $(ECO_PREFIX) --work $(ECO_CONES) --edits $@.new --report $(ECO_CONES)/report.txt \

@@ -18,6 +18,7 @@ import gzip
 import hashlib
 import random
 import re
+import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -516,6 +517,8 @@ def main():
     parser.add_argument("--edits", required=True, help="edit table for the layout's ECO script")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    if shutil.which(args.solver) is None:
+        fail(f"the SMT solver {args.solver} is not installed; the cones cannot be proved without it")
 
     lef_pins = read_lef_pins(args.lef)
     functions = read_functions(args.liberty)
