@@ -6,7 +6,11 @@ and its pins, and counts the changed nets by the top-level module of the
 registers that they reach (gates have flat names and count apart). Used to say how far an ECO's rerouting reached,
 beside sign-off's nets_rerouted figure, which counts in its own way.
 
-    python3 scripts/def_net_diff.py OLD.def NEW.def [--module u_probe_xbar]
+    python3 scripts/def_net_diff.py OLD.def NEW.def [--module u_probe_xbar] [--clocks-held] [--list FILE]
+
+With --clocks-held it fails when the wiring of a clock net changed: a net
+that reaches a clock pin (CLK, GCLK, or a tile's clk) in either DEF. --list
+writes the changed nets, one a line, with the clock nets marked.
 """
 import argparse
 import collections
@@ -51,6 +55,9 @@ def read_nets(path):
     return nets
 
 
+CLOCK_PINS = {'CLK', 'GCLK', 'clk'}
+
+
 def module_of(instance):
     # Registers keep their module's path; synthesis names gates flat
     return instance.split('.')[0] if '.' in instance else '(gates, flat names)'
@@ -62,6 +69,8 @@ def main():
     parser.add_argument('new')
     parser.add_argument('--module', action='append', default=[],
                         help='also count the nets that reach this module')
+    parser.add_argument('--clocks-held', action='store_true', help='fail when a clock net changed')
+    parser.add_argument('--list', help='write the changed nets to this file')
     args = parser.parse_args()
     old = read_nets(args.old)
     new = read_nets(args.new)
@@ -77,10 +86,22 @@ def main():
             by_module[module] += 1
     for module, count in by_module.most_common():
         print(f'  {module:24s} {count}')
+    clocks = {n for n in set(old) | set(new)
+              if any(pin in CLOCK_PINS for _, pin in (old.get(n) or new.get(n))[1])}
+    changed_clocks = [n for n in changed if n in clocks]
+    print(f'clock nets: {len(clocks)}, {len(changed_clocks)} of them changed'
+          + (f': {changed_clocks[:10]}' if changed_clocks else ''))
+    if args.list:
+        with open(args.list, 'w') as handle:
+            for name in changed:
+                handle.write(name + (' clock' if name in clocks else '') + '\n')
     for module in args.module:
         reach = [n for n in new if any(i.startswith(module + '.') for i, _ in new[n][1])]
         moved = [n for n in reach if n in common and old[n] != new[n]]
         print(f'{module}: {len(moved)} of the {len(reach)} nets that reach its registers changed')
+    if args.clocks_held and changed_clocks:
+        print(f'def_net_diff: FAIL: {len(changed_clocks)} clock nets changed their wiring')
+        return 1
     return 0
 
 

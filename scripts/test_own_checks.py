@@ -27,8 +27,25 @@ CASES = [
 ]
 
 
+# Checks that print no items: each must exit 1 and print the given line
+PLAIN_CASES = [
+    ("net diff with the clocks held",
+     ["def_net_diff.py", "tests/cases/bad_def_diff/old.def", "tests/cases/bad_def_diff/new.def", "--clocks-held"],
+     "def_net_diff: FAIL: 1 clock nets changed their wiring"),
+]
+
+
 def main():
     passed = failed = 0
+    for title, command, expected in PLAIN_CASES:
+        run = subprocess.run([sys.executable, str(ROOT / "scripts" / command[0]), *command[1:]], cwd=ROOT,
+                             capture_output=True, text=True, timeout=120)
+        good = run.returncode == 1 and expected in run.stdout.splitlines()
+        print(f"{'PASS' if good else 'FAIL'}  {title}: exit {run.returncode}"
+              + ("" if good else f"; expected the line '{expected}'"))
+        if not good:
+            print(run.stdout + run.stderr)
+        passed, failed = passed + good, failed + (not good)
     for title, command, planted in CASES:
         run = subprocess.run([sys.executable, str(ROOT / "scripts" / command[0]), *command[1:]], cwd=ROOT,
                              env=os.environ | {"OWN_CHECKS_PENDING": "0"}, capture_output=True, text=True, timeout=120)
