@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/xtalk.mk
 -include checks.mk
 
 .DEFAULT_GOAL := synth
@@ -120,13 +121,19 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Hand-off views of both levels: GDS, netlists, parasitics, LEF, Liberty, SDC
-.PHONY: handoff handoff-1.0 signoff signoff-1.0 eco-checks
+.PHONY: handoff handoff-1.0 handoff-1.1 signoff signoff-1.0 signoff-1.1 eco-checks xtalk-checks
 handoff-1.0: layout-bank gds-top views-top
 	python3 scripts/handoff.py
 
+# Release 1.2: both levels after the crosstalk ECO (flow/xtalk.mk), on
+# release 1.1's top and tile
+handoff: layout-bank eco-layout xtalk-eco xtalk-views
+	python3 scripts/handoff.py --top-build $(XE_TOP_BUILD) --tile-build $(XE_TILE_BUILD) \
+	  --scan-netlist $(XE_TOP_BUILD)/final/tevel_ucm.v
+
 # Release 1.1: the top after the ECO in eco/$(ECO)
-handoff: layout-bank eco-layout eco-views
-	python3 scripts/handoff.py --top-build $(ECO_BUILD) --scan-netlist $(ECO_BUILD)/final/tevel_ucm.v
+handoff-1.1: layout-bank eco-layout eco-views
+	python3 scripts/handoff.py --top-build $(ECO_BUILD) --scan-netlist $(ECO_BUILD)/final/tevel_ucm.v --out build/handoff-1.1
 
 # The own checks on the ECO's layout and the patched RTL
 eco-checks: eco-source eco-layout
@@ -134,9 +141,39 @@ eco-checks: eco-source eco-layout
 	  FLAT_TOP_NETLIST=$(ECO_BUILD)/final/tevel_ucm.v FLAT_TOP_SPEF=$(ECO_BUILD)/final/tevel_ucm.spef \
 	  RESET_RTL_DIR=$(ECO_SRC)/rtl RESET_RTL="$(ECO_TOP_RTL)" CHECKS_BUILD=build/checks_eco FLAT_BUILD=build/flat_eco
 
-# Every level from the RTL to GDS, the ECO of release 1.1 on the top, then
-# sign-off of the tile and of the top after the ECO, and the own checks
-signoff: handoff eco-equiv eco-checks
+# The own checks on release 1.2's layouts; the chains keep release 1.1's
+# order, which its ECO stage reports
+xtalk-checks: eco-source xtalk-eco
+	$(MAKE) checks SCAN_TOP_NETLIST=$(XE_TOP_BUILD)/final/tevel_ucm.v SCAN_TOP_STITCH=$(ECO_BUILD)/final/eco.log \
+	  SCAN_BANK_NETLIST=$(XE_TILE_BUILD)/final/ucm_bank.v \
+	  FLAT_TOP_NETLIST=$(XE_TOP_BUILD)/final/tevel_ucm.v FLAT_TOP_SPEF=$(XE_TOP_BUILD)/final/tevel_ucm.spef \
+	  FLAT_TILE_NETLIST=$(XE_TILE_BUILD)/final/ucm_bank.v FLAT_TILE_SPEF=$(XE_TILE_BUILD)/final/ucm_bank.spef \
+	  RESET_RTL_DIR=$(ECO_SRC)/rtl RESET_RTL="$(ECO_TOP_RTL)" CHECKS_BUILD=build/checks_xtalk FLAT_BUILD=build/flat_xtalk
+
+# Every level from the RTL to GDS, the ECO of release 1.1 on the top, the
+# crosstalk ECO of release 1.2 on the tile and the top, then sign-off of
+# the tile's and the top's last configurations, the own checks and the
+# crosstalk analysis of both final layouts
+signoff: handoff xtalk-equiv xtalk-equiv-tile xtalk-checks
+	signoff run signoff/ucm_bank_eco2.toml -j 4 --record --out build/signoff/ucm_bank_eco2
+	signoff run signoff/tevel_ucm_eco2.toml -j 8 --record --out build/signoff/tevel_ucm_eco2
+	python3 scripts/check_floorplan.py tile --def $(XE_TILE_BUILD)/final/ucm_bank.def
+	python3 scripts/check_floorplan.py top --def $(XE_TOP_BUILD)/final/tevel_ucm.def
+	python3 scripts/check_outline.py
+	python3 scripts/check_vt_mix.py --top $(ECO_SYNTH)/tevel_ucm.v
+	python3 scripts/check_vt_mix.py --top $(XE_TOP_BUILD)/final/tevel_ucm.v --tile $(XE_TILE_BUILD)/final/ucm_bank.v
+	python3 scripts/check_ir_share.py --tile build/signoff/ucm_bank_eco2/report.json --top build/signoff/tevel_ucm_eco2/report.json
+	python3 scripts/def_net_diff.py $(BANK_BUILD)/final/ucm_bank.def $(XE_TILE_BUILD)/final/ucm_bank.def --clocks-held \
+	  --list $(XE_TILE_BUILD)/changed_nets.txt
+	python3 scripts/def_net_diff.py $(ECO_BUILD)/final/tevel_ucm.def $(XE_TOP_BUILD)/final/tevel_ucm.def --clocks-held \
+	  --module u_probe_xbar --list $(XE_TOP_BUILD)/changed_nets.txt
+	$(MAKE) xtalk XTALK_TILE_DB=$(XE_TILE_FINAL) XTALK_TILE_DEF=$(XE_TILE_BUILD)/final/ucm_bank.def \
+	  XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_eco2 XTALK_TOP_DB=$(XE_TOP_FINAL) \
+	  XTALK_TOP_DEF=$(XE_TOP_BUILD)/final/tevel_ucm.def XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_eco2 \
+	  XTALK_TOP_VIEWS=$(XE_TILE_BUILD)/views
+
+# Release 1.1, as it was signed off
+signoff-1.1: handoff-1.1 eco-equiv eco-checks
 	signoff run signoff/ucm_bank.toml -j 4 --record
 	signoff run signoff/tevel_ucm_eco1.toml -j 8 --record --out build/signoff/tevel_ucm_eco1
 	python3 scripts/check_floorplan.py tile
