@@ -45,7 +45,8 @@ EQUAL_PS = 0.0015      # two slacks printed to 1 fs in ps are equal within round
 MOVED_PS = 0.05        # an end moved by coupling
 PROBES = 20            # nets with the largest couplings whose paths must move
 NEAR_HOLD_PS = 10.0    # hold ends within this of the margin without coupling
-NEAR_TARGET_PS = 10.0  # ends that meet the target by less than this are listed too
+NEAR_TARGET_PS = 10.0
+NOISE_MIN_FF = 1.0     # the noise screen ranks nets with at least this coupling to one neighbour  # ends that meet the target by less than this are listed too
 
 
 class Fault(Exception):
@@ -430,9 +431,11 @@ def analyse(args):
     lines.append('')
 
     sums = {(m, c): (r['wire_ff'], r['coupled_ff']) for (m, c), r in results.items()}
-    if len(set(sums.values())) != 1:
-        faults.append(f'the sessions extracted different couplings: {sums}')
     wire_ff, coupled_ff = next(iter(sums.values()))
+    # Equal but for the rounding of a sum over the nets (1 ppm)
+    if any(abs(w - wire_ff) > 1e-6 * wire_ff or abs(c - coupled_ff) > 1e-6 * max(coupled_ff, 1.0)
+           for w, c in sums.values()):
+        faults.append(f'the sessions extracted different couplings: {sums}')
     lines.append(f'Extraction: {wire_ff:.1f} fF of wire, {coupled_ff:.1f} fF of it coupled to other nets '
                  f'({100 * coupled_ff / wire_ff:.1f}%), the same in every session.')
     if coupled_ff <= 0:
@@ -591,13 +594,16 @@ def analyse(args):
 
     # Noise screen
     lines.append('')
-    lines.append('Noise screen: the 50 signal nets with the largest share of their capacitance on one neighbour')
+    lines.append('Noise screen: of the signal nets with at least 1 fF on one neighbour, the 50 with the largest share')
+    lines.append('of their capacitance on that neighbour')
     lines.append('(glitch height and its propagation into registers are not analyzed)')
     screen = []
     for name, net in spef_nets.items():
         if not net['cc'] or net['total'] <= 0 or name in clock_nets:
             continue
         other, value = net['cc'].most_common(1)[0]
+        if value < NOISE_MIN_FF:
+            continue
         screen.append((value / net['total'], name, other, value, net['total']))
     screen.sort(reverse=True)
     lines.append(f'  {"net":36s} {"share":>6s} {"total":>7s} {"length":>7s}  neighbour; driver -> receivers')
@@ -621,8 +627,9 @@ def analyse(args):
         for name, wire in wires.items():
             total = sum(wire['over'].values())
             if total > 0:
-                nets_over.append((total, name, dict(wire['over'])))
-                over.update(wire['over'])
+                layers = {layer: value for layer, value in wire['over'].items() if value > 0}
+                nets_over.append((total, name, layers))
+                over.update(layers)
         nets_over.sort(reverse=True)
         lines.append('')
         lines.append(f'Top nets over the tile rows (not analyzed across the levels): {len(nets_over)} nets; '
