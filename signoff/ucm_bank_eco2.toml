@@ -61,7 +61,7 @@ top = "ucm_bank_tb"
 files = ["tb/ucm_bank_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
-# Targets of the ECO, set from run eco2-1, the first recorded run of the
+# Targets of the ECO, set from run eco2-3, the first recorded run of the
 # stage as it stands: 70 buffers after the treated nets' drivers and 76
 # delay cells of the hold repair; nets rerouted counts the changed nets and
 # the neighbours routed again over the new cells.

@@ -2,8 +2,8 @@
 # --net-rule _0055_=spacing,cells
 # --net-rule net88=buffer,cells
 # --net-rule net91=buffer,cells
-# _0055_ (held_row[42] to scan_out and to the SRAM's wd_in[42] through _1086_): a buffer after the flop or halfway to the port added more delay at SS than it took off the coupling, and the upper layers alone lengthened the net (runs eco2-1 to eco2-6); a spacing rule, routed first, with cells for the hold of wd_in[42], met both ends
-# net88 and net91 (req_sig[38] and req_sig[40] into their flops): as guard entries alone their hold cells left the long wire on the weak input buffer, and setup missed; a buffer after the input buffer, with the hold repair, meets both
+# _0055_ (held_row[42] to scan_out and to the SRAM's wd_in[42] through _1086_): a buffer after the flop or halfway to the port added more delay at SS than it took off the coupling, and the upper layers alone lengthened the net (runs eco2-1 and eco2-2); a spacing rule, routed first, with cells for the hold of wd_in[42], met both ends (run eco2-3)
+# net88 and net91 (req_sig[38] and req_sig[40] into their flops): as guard entries alone their hold cells left the long wire on the weak input buffer, and setup missed (run eco2-2); a buffer after the input buffer, with the hold repair, meets both
 # net	rule	reason
 _0015_	cells	2.21 of 2.89 fF coupled; victim on the path to hold func u_sram.u_memory/wd_in[2] 7.8 ps; hold shift u_sram.u_memory/wd_in[2] 7.8 ps
 _0047_	cells	2.65 of 2.88 fF coupled; victim on the path to hold func u_sram.u_memory/wd_in[34] 9.6 ps; hold shift u_sram.u_memory/wd_in[34] 9.6 ps

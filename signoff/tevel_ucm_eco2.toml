@@ -1,0 +1,124 @@
+# tevel_ucm release 1.2: the crosstalk ECO on the routed top of release 1.1
+# (make xtalk-eco-top), with the tile after its own crosstalk ECO
+# (signoff/ucm_bank_eco2.toml). The treated nets are listed in
+# eco/crosstalk/tevel_ucm.nets.
+include = "signoff/tevel_ucm.limits.toml"
+design = "build/eco_default_category/src/design.json"
+
+[files]
+synth = "build/eco_default_category/synth/tevel_ucm.v"
+def = "build/tevel_ucm_xtalk/final/tevel_ucm.def"
+gds = "build/tevel_ucm_xtalk/final/tevel_ucm.gds"
+
+# Release 1.1's final layout is the start. The ECO adds delay cells and
+# buffers on the treated nets, none on a clock network, and removes, moves
+# and resizes no cell.
+[frozen]
+start = "build/eco_default_category/final/tevel_ucm.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Targets of the ECO, set from run eco2-4, the first recorded run of the
+# top's stage as it stands: 13 delay cells of the hold repair on the 32
+# treated nets; nets rerouted counts the changed nets and the neighbours
+# routed again over the new cells.
+[[goal]]
+figure = "cells_added"
+max = 13
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 124
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tevel_ucm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tevel_ucm_shift.sdc"]
+
+# Port budgets beyond the locked ones
+# Scan ports are timed on clk in both modes, with the budget that the
+# constraints give them. In shift the functional ports keep their budgets.
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["req_t*"]
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["req_tready"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["res_t*"]
+modes = ["shift"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["res_tready"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+
+# Memories and the hardened tile
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ucm_bank"
+lef = "build/ucm_bank_xtalk/views/ucm_bank.lef"
+gds = "build/ucm_bank_xtalk/views/ucm_bank.gds"
+lib = { slow = "build/ucm_bank_xtalk/views/ucm_bank_SS.lib", typical = "build/ucm_bank_xtalk/views/ucm_bank_TT.lib", fast = "build/ucm_bank_xtalk/views/ucm_bank_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, "u_bank_*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched after global placement, so the RTL ties scan_out and the tiles' chain inputs low; a tile reads its chain input only while scan_en is 1, which the tile's own equivalence run proves"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[61]", "res_tdata[62]", "res_tdata[63]"]
+reason = "result bits 63 to 61 are zero in the result format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_arprot", "s_axil_awprot"]
+reason = "the AXI4-Lite protection bits are ignored, as the port table of the interface states"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at their pins, and each passes through a two-stage ucm_sync into each clock domain"
