@@ -66,6 +66,10 @@ step "testbench fails a wrong expected result" 5 \
 step "patched design of the ECO" 5 \
   make eco-source
 
+start "sign-off lock and design, release 1.2's tile and top" 10 \
+  bash -c 'signoff run signoff/ucm_bank_eco2.toml --only lock,design --out build/signoff_runs/ci_bank_eco2 &&
+    signoff run signoff/tevel_ucm_eco2.toml --only lock,design --out build/signoff_runs/ci_eco2'
+
 start "sign-off design, bench, coverage and mutants, ECO top" 45 \
   signoff run signoff/tevel_ucm_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_eco
 
@@ -103,6 +107,7 @@ finish "sign-off design, bench, coverage and mutants, ECO top"
 finish "sign-off design and bench, release 1.0 top"
 finish "sign-off design, bench and mutants, tile"
 finish "early sign-off, top"
+finish "sign-off lock and design, release 1.2's tile and top"
 
 echo
 if [ "$failed" -gt 0 ]; then

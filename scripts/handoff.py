@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Collect the hand-off views of both levels into build/handoff, or for an
-ECO of the top into the folder given."""
+"""Collect the hand-off views of both levels into build/handoff, or those of
+another release's build folders into the folder given."""
 import argparse
 import hashlib
 import shutil
@@ -12,10 +12,12 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--top-build", default="build/tevel_ucm", help="the top's build folder (final/ and views/)")
 parser.add_argument("--scan-netlist", default="build/tevel_ucm/cts/tevel_ucm.v",
                     help="the top's scan-inserted netlist with the chains in their final order")
+parser.add_argument("--tile-build", default="build/ucm_bank", help="the tile's build folder (final/ and views/)")
 parser.add_argument("--out", default="build/handoff")
 arguments = parser.parse_args()
 OUT = ROOT / arguments.out
 TOP = arguments.top_build
+TILE = arguments.tile_build
 
 # view name, source, destination
 VIEWS = [
@@ -29,14 +31,14 @@ VIEWS = [
     ("timing view of the top, FF", f"{TOP}/views/tevel_ucm_FF.lib", "tevel_ucm_FF.lib"),
     ("constraints of the top, function, budgets resolved", f"{TOP}/views/tevel_ucm_func.sdc", "tevel_ucm_func.sdc"),
     ("constraints of the top, shift, budgets resolved", f"{TOP}/views/tevel_ucm_shift.sdc", "tevel_ucm_shift.sdc"),
-    ("GDS of the tile", "build/ucm_bank/final/ucm_bank.gds", "ucm_bank.gds"),
-    ("final netlist of the tile", "build/ucm_bank/final/ucm_bank.v", "ucm_bank.v"),
+    ("GDS of the tile", f"{TILE}/final/ucm_bank.gds", "ucm_bank.gds"),
+    ("final netlist of the tile", f"{TILE}/final/ucm_bank.v", "ucm_bank.v"),
     ("scan-inserted netlist of the tile", "build/ucm_bank/place/ucm_bank.v", "ucm_bank_scan.v"),
-    ("parasitics of the tile", "build/ucm_bank/final/ucm_bank.spef", "ucm_bank.spef"),
-    ("abstract of the tile", "build/ucm_bank/views/ucm_bank.lef", "ucm_bank.lef"),
-    ("timing view of the tile, SS", "build/ucm_bank/views/ucm_bank_SS.lib", "ucm_bank_SS.lib"),
-    ("timing view of the tile, TT", "build/ucm_bank/views/ucm_bank_TT.lib", "ucm_bank_TT.lib"),
-    ("timing view of the tile, FF", "build/ucm_bank/views/ucm_bank_FF.lib", "ucm_bank_FF.lib"),
+    ("parasitics of the tile", f"{TILE}/final/ucm_bank.spef", "ucm_bank.spef"),
+    ("abstract of the tile", f"{TILE}/views/ucm_bank.lef", "ucm_bank.lef"),
+    ("timing view of the tile, SS", f"{TILE}/views/ucm_bank_SS.lib", "ucm_bank_SS.lib"),
+    ("timing view of the tile, TT", f"{TILE}/views/ucm_bank_TT.lib", "ucm_bank_TT.lib"),
+    ("timing view of the tile, FF", f"{TILE}/views/ucm_bank_FF.lib", "ucm_bank_FF.lib"),
 ]
 SDC = sorted((ROOT / "constraints").glob("*.sdc"))
 
