@@ -124,3 +124,12 @@ xtalk-views: $(XE_BLOCK_LIBS) $(XE_VIEWS_DIR)/tevel_ucm.lef $(XE_BLOCK_SDC)
 xtalk-equiv: $(XE_EQUIV)/passed
 xtalk-equiv-tile:
 	$(MAKE) equiv-bank BANK_NETLIST=$(XE_TILE_BUILD)/final/ucm_bank.v EQ_BANK=build/equiv/xtalk_tile
+
+# Pictures of the cells that each level's ECO added, for its run records
+.PHONY: xtalk-pictures
+xtalk-pictures: $(XE_TILE_FINAL) $(XE_TOP_FINAL) flow/bank/eco_picture.py flow/top/pictures.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/bank/eco_picture.py --def $(XE_TILE_BUILD)/final/ucm_bank.def \
+	  --eco-start $(BANK_BUILD)/final/ucm_bank.def --platform $(PLATFORM_DIR) --out doc/images/ucm_bank_xtalk.png
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/top/pictures.py --def $(XE_TOP_BUILD)/final/tevel_ucm.def \
+	  --eco-start $(ECO_BUILD)/final/tevel_ucm.def --eco-name tevel_ucm_xtalk.png --tile-lef $(XE_TILE_BUILD)/views/ucm_bank.lef \
+	  --platform $(PLATFORM_DIR) --out doc/images --width 800

@@ -874,6 +874,7 @@ def main():
     parser.add_argument("--width", type=int, default=960)
     parser.add_argument("--small-width", type=int, default=480)
     parser.add_argument("--eco-start", help="the start DEF of an ECO: draws only the cells that the ECO added")
+    parser.add_argument("--eco-name", default="tevel_ucm_eco.png", help="file name of the ECO's picture")
     arguments = parser.parse_args()
 
     macros = {}
@@ -889,7 +890,7 @@ def main():
         os.makedirs(arguments.out, exist_ok=True)
         print(f"pictures: {design.path}, sha256 {design.digest.hexdigest()}")
         draw_eco(design, floorplan, macros, start_cells(arguments.eco_start), arguments.eco_start,
-                 os.path.join(arguments.out, "tevel_ucm_eco.png"), arguments.width)
+                 os.path.join(arguments.out, arguments.eco_name), arguments.width)
         return
     netlist = Netlist(design, macros)
     print(f"pictures: {design.path}, sha256 {design.digest.hexdigest()}, {len(design.components)} placed cells and "
