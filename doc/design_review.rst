@@ -420,3 +420,146 @@ and layout runs those of the run records.
      - none
      - Sign-off's slack and crossings checks on the ECO's layout (run
        release-1.1).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the block's crosstalk target and an ECO for it on release
+1.1's routed tile and top (specification, section Crosstalk). Its plan was
+worked through against the requirements, the documents, configurations and
+flow of release 1.1, and the router's and sign-off's help, twice, the second
+time with the first's fixes in hand (X7 and X9 correct those of X5 and X2).
+G1 and G2 were found by a reading of release 1.1's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - X1
+     - An added delay cell listed under ``[frozen]`` ``except`` matches no
+       change that sign-off counts, so the frozen check fails.
+     - medium
+     - ``except`` names only start cells that the ECO removes or moves and
+       cells added on a clock network. The crosstalk ECO does none of
+       these, so neither level's configuration has an ``except``; added
+       cells are bounded by the cells-added goal.
+     - Sign-off's frozen check and goals on both levels' ECO layouts (runs
+       eco2-3, eco2-4 and release-1.2).
+   * - X2
+     - The aim's coupling factor at 1 also changes clock reconvergence
+       pessimism and the charge at output ports, so a delta taken that way
+       is not coupling alone.
+     - high
+     - The run without coupling keeps the aim and turns off its crosstalk
+       terms alone, with its fitted terms off in both runs (tools notes,
+       section Crosstalk).
+     - The analysis fails unless the run without coupling equals a run
+       without the aim at every end (X9); it did at all 36,789 setup and
+       36,781 hold ends of the top and 1,009 of the tile (runs xtalk-1 and
+       xtalk-3).
+   * - X3
+     - Neither level's SPEF holds couplings across the levels, and
+       couplings read from a SPEF are timed as ground, so flat timing shows
+       no coupling there.
+     - medium
+     - Coupling across the levels stays not analyzed, and the integration
+       notes say so, with the top's nets over the tile rows listed by layer
+       and length.
+     - The integration notes, section Crosstalk; the analysis's
+       ``nets_over_tiles.tsv`` (4,457 nets, run xtalk-3).
+   * - X4
+     - A tile hold end that coupling breaks can't be fixed from the top.
+     - high
+     - The tile is analyzed on its own and has its own ECO, configuration
+       (``signoff/ucm_bank_eco2.toml``) and goals; its new views feed the
+       top's ECO and analysis. The ``request_entry`` ends from ``wr_entry`` missed by up to 9.6 ps in
+       release 1.1 and meet the target after the tile's ECO.
+     - The tile's analysis (runs xtalk-1 and xtalk-3) and sign-off of
+       ``ucm_bank_eco2`` (run release-1.2).
+   * - X5
+     - The router reads the top's hold 0.6 ps above sign-off, so an end can
+       pass in the router and fail on sign-off's baseline.
+     - high
+     - Each end is judged on the lower of the router's and sign-off's slack
+       without coupling (X7).
+     - The analysis's judgement, seen to fail on a faster clock (``make
+       xtalk-bad``). At the top's ``req_tuser`` ends the router reads hold
+       up to 8 ps above sign-off, and those ends fail on sign-off's
+       baseline (run xtalk-3).
+   * - X6
+     - Every mode timed from a SPEF read back times couplings as ground,
+       so the runs with and without coupling are equal and the target reads
+       as met.
+     - high
+     - Each session times the extraction that kept the couplings. The
+       analysis fails when the design's kept couplings sum to 0, when the
+       coupling report lacks a net on a listed path, when the sessions'
+       extractions differ, and when the worst paths through the 20 most
+       coupled signal nets do not move with coupling.
+     - ``make xtalk-bad``: the tile timed from its SPEF read back fails on
+       the first two (the router's model still moved its ends, by a share
+       of wire without neighbours); in every level, mode and corner of runs
+       xtalk-1 and xtalk-3, 18 of 18 to 20 of 20 timed probe paths moved.
+   * - X7
+     - A flat offset from the router to sign-off taken from two worst ends
+       adds 7.5 ps of the router's setup pessimism to every end, so a
+       request end at -4.8 ps reads as met.
+     - high
+     - No offset: the lower of the two slacks is taken end by end, from
+       sign-off's own per-end report of the same layout.
+     - The analysis's judgement; a faster clock fails it (``make
+       xtalk-bad``).
+   * - X8
+     - A spacing rule on a channel victim makes the router move neighbours
+       and clock trunks, which the frozen check of the clock tree does not
+       see.
+     - high
+     - The changed nets are routed in a session where every other net is
+       held as special wiring. Signal nets over a new cell are released so
+       that its pins can be reached; clock nets never are.
+     - ``scripts/def_net_diff.py --clocks-held`` on both levels' final DEFs
+       against release 1.1's (0 of 20 and 0 of 1,615 clock nets changed,
+       runs eco2-3 and eco2-4), seen to fail on a hand-made pair of DEFs.
+   * - X9
+     - Clock wires couple too, so a path between ``clk`` and ``axil_clk``
+       rightly moves, and a zero-delta demand there fails a correct pair or
+       hides clock coupling.
+     - medium
+     - No end is required to stay still; the pair is shown to be coupling
+       alone by the equality of the run without coupling and the run
+       without the aim.
+     - As X2.
+   * - X10
+     - The worst end, ``u_result``'s ``res_tdata[21]`` D pin at +40.8 ps, is
+       in no path class, and the result port itself has hundreds of ps.
+     - medium
+     - The analysis has a class for the result register's D pins, and
+       classes for its paths from ``u_path_probe``, the result buffer and
+       ``DEFAULT``.
+     - Runs xtalk-1 and xtalk-3: the class keeps +40.8 ps without coupling
+       and -64.2 ps with it, from ``u_path_probe``; the result port
+       +273.9 ps with coupling.
+   * - G1
+     - The ECO's cone script of release 1.1 runs an SMT solver (Z3) that
+       neither the README nor the tools notes named; a machine without it
+       fails ``make eco``.
+     - medium
+     - Both name it with its version, and the stage and the script stop
+       with a message that names it when it is missing.
+     - The script's own check, seen to fail with a solver name that is not
+       installed.
+   * - G2
+     - The stage summary of run eco1-3 called 296.69 ps the
+       register-to-register slack, though the block's worst end, +40.8 ps,
+       runs from register to register.
+     - low
+     - The summary read the first path group's worst end, ``axil_clk``'s;
+       it now takes the worst over every group. Run eco1-3's record says
+       what its figure measured.
+     - The stage logs of release 1.2's runs (``register to register
+       40.82 ps`` at the top).

@@ -318,3 +318,43 @@ the north tile row (picture from run eco1-3, ``make eco-picture``):
 No start cell moved or changed size, the router left no violation, and the
 ECO's 521 cells took the worst setup path to +40.8 ps, through the new
 select, from release 1.0's +57.8 ps (run eco1-3).
+
+Crosstalk ECO
+-------------
+
+Release 1.2 keeps release 1.1's placement at both levels and adds cells
+and routes for the block's crosstalk target (specification, section
+Crosstalk) with an ECO stage (``make xtalk-eco``, script
+``flow/xtalk_eco.tcl``, make file ``flow/xtalk.mk``), first on the tile
+and then, with the tile's new views, on the top. Each level's treated nets
+stand in a committed list (``eco/crosstalk/``), written by
+``scripts/xtalk_nets.py`` from an analysis run, with a reason for each net
+and each rule given by hand. The stage has three phases:
+
+1. Repair, on the start database, timed with coupling: every start cell
+   and every untreated net is held, a ``BUFx4`` goes after the driver of
+   each net with the rule ``buffer`` (and is held itself, so that the hold
+   repair cannot turn it into a delay cell), and the repair adds hold cells
+   on the treated nets. New cells are legalized with every start cell
+   locked. Nets whose pins changed, and nets that the repair touched, lose
+   their wires.
+2. Route, in a scratch session read from the repaired DEF: every net but
+   the changed ones, and but the signal nets whose wires on M1 to M3 cross
+   a new cell (widened by 0.2 um, so that its pins can be reached), becomes
+   a special net with its wires as special wiring, which the router keeps
+   as it is. Clock nets are never released. The treated nets are routed
+   first, with the spacing rule (three times each layer's spacing) where
+   the list gives one.
+3. Finish, from the repaired DEF with the routed nets spliced in
+   (``scripts/splice_nets.py``): fill, supply connection, checks, and the
+   database, netlist and parasitics.
+
+``scripts/def_net_diff.py --clocks-held``, which ``make signoff`` runs on
+each level's final DEF against release 1.1's, fails when a clock net's
+wiring changed. In the tile the ECO added 70 buffers and 76 hold cells,
+with 146 new nets, and changed the wiring of 461 of the tile's nets, none
+of its 20 clock nets (sign-off counts 607 nets rerouted; run eco2-3). In
+the top it added 13 hold cells and nets and changed the wiring of 111
+nets, none of its 1,615 clock nets, 16 of them among the 6,517 that reach
+the crossbar's registers (sign-off counts 124; run eco2-4). No start cell moved or changed size,
+and sign-off's frozen check of both levels passed with no exception.

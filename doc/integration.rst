@@ -107,8 +107,8 @@ tile's files go with the block's wherever the block is timed or tested on
 its own. The floorplan note (tevel-ucm floorplan) shows the bank placement
 and the crossbar routing.
 
-DRC and crosstalk
------------------
+DRC
+---
 
 Sign-off's DRC runs the kit's deck on a sample of the die's windows. In
 release-1.1 it ran on 183 of the block's 912 windows and found no violation
@@ -130,24 +130,70 @@ LIG.S.4-5       6,281   LIG.LISD.S.7    238     V1.S.4          8
 GATE.S.1        44      LIG.SDT.S.8     4
 =============== ======= =============== ======= =============== =======
 
-Crosstalk delay and noise were not analyzed. The flow and sign-off time the
-block without coupling, and the router's own crosstalk repair is turned off
-(run size-2), since it added about 24,900 buffers at global route. The
-crossbar's long request and response buses run side by side on M4 and M6
-along the central channel, whose global route ended 2,669
-tracks over its derated capacity (run size-4, no gcell edge short of real
-tracks), so neighbours are close over long parallel runs. The margin left
-for coupling is the crossbar's slack: +105.2 ps of setup into the farthest
-tile, +125.8 ps out of the tiles and +78.4 ps of hold (floorplan note,
-section Crossbar routing, release 1.0's layout), and +40.8 ps of setup and
-+8.7 ps of hold for the block as a whole in flat timing after the ECO of
-release 1.1 (run release-1.1), whose worst path ends at the result port,
-not in the crossbar. The ECO changed the wiring of 6 of the
-6,517 nets that reach the crossbar's registers, and of 1,207 nets
-in all, beside the 521 it added and 211 it removed
-(``scripts/def_net_diff.py`` on the final DEFs of release 1.0 and 1.1, run
-release-1.1; sign-off's own count of rerouted nets is 1,939). The chip team should run its own
-crosstalk analysis on the block's SPEF before it relies on these figures.
+Crosstalk
+---------
+
+Sign-off times the block without coupling, and the layout flow's repair
+against crosstalk is turned off (run size-2), since it added about 24,900
+buffers at global route. Release 1.2 analyzes crosstalk at each level with
+the router's coupling model and holds the block to its own target
+(specification, section Crosstalk); every figure below is an estimate of
+that model.
+
+**What is analyzed.** Each level's final layout is extracted once with the
+couplings kept by pairs of nets, and each mode is timed at SS and at FF on
+that extraction without and with coupling (``scripts/xtalk.py``, ``make
+xtalk``; tools notes, section Crosstalk, for the model's options). The run
+without coupling equals a run without the model at every end, so the
+difference is coupling alone, clock wires' coupling included. The model
+delays late edges by each net's coupled share and by the neighbours whose
+timing windows meet it, and hastens early ones. An end meets the target
+when the lower of the router's and sign-off's slack without coupling, plus
+the router's delta at that end, is at least 0, setup at SS and hold at FF,
+in both modes. The report of each run (``build/xtalk/tile`` and
+``build/xtalk/top``) gives WNS, TNS and failing ends with and without
+coupling for each mode and corner, the worst slack and delta of each path
+class, the 20 ends that coupling moves most with their victim net, its
+layer, length and largest aggressors, the hold ends within 10 ps of the
+margin, and a noise screen.
+
+**Figures.** Worst ends, in ps, router without coupling / with coupling /
+sign-off without coupling, and the target's misses (runs xtalk-1 on release
+1.1 and xtalk-3 on release 1.2):
+
+============= ========================= ========================= ==========================
+level         setup at SS, function     hold at FF, both modes    target's misses
+============= ========================= ========================= ==========================
+tile, 1.1     +41.7 / -47.7 / +45.1     +10.9 / -8.2 / +9.4       36 setup, 59 hold
+tile, 1.2     +25.7 / +0.9 / +25.2      +11.2 / +9.5 / +10.8      none
+top, 1.1      +40.8 / -403.7 / +48.3    +8.7 / -2.6 / +8.1        2,838 setup, 14 hold
+top, 1.2      +8.1 / -403.8 / +12.8     +8.7 / +1.8 / +8.1        2,809 setup, 5 hold
+============= ========================= ========================= ==========================
+
+In shift, setup keeps at least +441 ps with coupling at the top and
++8,999 ps in the tile. The top's worst deltas are on the AXI4-Lite register
+paths (-556 ps), the crossbar's requests into the tiles (-324 to -380 ps)
+and responses out of them (-375 ps), and the select from ``DEFAULT`` into
+the result register (-325 ps), whose long M6 and M7 nets couple 70 to 85%
+of their capacitance. The result register's D pins (``res_tdata`` and
+``res_tvalid`` in ``u_result``) keep +40.8 ps without coupling and reach
+-64.2 ps with it, from ``u_path_probe``; from the result buffer +261.8 ps
+and from ``DEFAULT`` +115.5 ps with coupling. The result port itself keeps
++273.9 ps. The tile met the target after its ECO; the top's setup misses
+and five hold ends stay open (``signoff/pending``).
+
+**What is not analyzed.** Glitches: the router gives no glitch analysis.
+The noise screen lists, of the signal nets with at least 1 fF on one
+neighbour (7,706 at the top), the 50 with the largest share of their
+capacitance on it, with length, driver and receivers; glitch height and its
+propagation into registers are not analyzed. Coupling across the levels:
+the top's extraction sees the tiles as blocked obstructions and the tile's
+sees no top wires, and couplings read back from a SPEF are timed as ground,
+so flat timing of both SPEFs adds nothing. 4,457 of the top's nets run over
+the tile rows, with 67.9 mm of M6 and 40.5 mm of M7 and 48 um of M5 over
+the tiles (the crossbar's M6 buses among them); the list, by net and layer,
+is the analysis's ``nets_over_tiles.tsv`` (run xtalk-3). The chip team
+should analyze coupling between these wires and the tiles' M4 and M5.
 
 Pins
 ----

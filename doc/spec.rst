@@ -13,11 +13,14 @@ Ports, registers and the order of events at the ports are given in the
 interface document (Tevel-ucm interface). This document gives the function,
 the hash, the pipeline, the floorplan and the clocking.
 
-This document describes release 1.1. It differs from release 1.0 in one
-register, ``DEFAULT``, which gives a category to good requests that hit
-neither table. ``DEFAULT`` was added by an ECO on the routed layout of
+This document describes release 1.2. Release 1.1 differs from release 1.0
+in one register, ``DEFAULT``, which gives a category to good requests that
+hit neither table. ``DEFAULT`` was added by an ECO on the routed layout of
 release 1.0 (section Release 1.1 below), so the RTL in the repository stays
 that of release 1.0 and the change is a patch applied to a copy of it.
+Release 1.2 has release 1.1's function. It adds the block's own crosstalk
+target and an ECO on release 1.1's routed tile and top for it (section
+Crosstalk below).
 
 Parameters
 ----------
@@ -752,3 +755,59 @@ The ECO added 521 cells, 16 registers, 357 gates of the patched netlist and
 148 repair buffers, and removed 211 gates, so the block holds 119,042 cells
 as placed. The patched synthesis has 75,030 top cells and 16,756 registers
 (run eco1-3).
+
+Crosstalk
+---------
+
+Sign-off times the block without coupling. The block's own target, which
+no other target moves and which is no limit of sign-off, is that with
+coupling, in both modes, no end misses setup at SS or hold at FF, with the
+constraints as they stand (30 ps and 8 ps of uncertainty, 5% OCV, the port
+budgets), at both levels.
+
+Coupling is estimated with the router's model, its sign-off aim with its
+fitted terms left out, on one extraction of the routed layout that keeps
+the couplings by pairs of nets (tools notes, section Crosstalk; integration
+notes, section Crosstalk). An end meets the target when the lower of two
+slacks without coupling, the router's and sign-off's own on its parasitics
+of the same layout with the committed constraints, plus the router's
+coupling delta at that end (its slack with coupling less its slack
+without), is at least 0. The lower of the two is taken end by end: the
+router reads the top's setup up to 7.5 ps below sign-off and its hold up to
+8 ps above it at single ends, so neither a worst-end offset nor one timer
+bounds every end. Every figure of the target is an estimate of the router's
+model. ``scripts/xtalk.py`` judges it (``make xtalk``), and ``make signoff``
+runs it on the final layouts after sign-off of the same layouts.
+
+Release 1.1 missed the target at both levels (run xtalk-1). The tile missed
+setup at 36 ends in function (worst -47.7 ps) and hold at 59 ends in both
+modes (worst -9.6 ps), all on nets from its input ports to their capture
+flops, where a weak input buffer drives 40 to 53 um of wire of which 82 to
+90% is coupled, and on the chain's output ``scan_out``. The top missed hold
+at 14 ends (worst -10.1 ps), on ``req_tuser`` and two scan inputs into the
+west region, and setup in function at 2,838 ends (worst -403.7 ps): the
+AXI4-Lite register paths, the crossbar's requests and responses, the
+result port and the ports' paths, whose long M6 and M7 nets couple 70 to
+85% of their capacitance, up to 13 fF of it to one parallel neighbour.
+
+Release 1.2 is an ECO on release 1.1's routed databases, first on the tile
+(``eco/crosstalk/ucm_bank.nets``, 105 treated nets), whose new views then
+feed the top's (``eco/crosstalk/tevel_ucm.nets``, 32 nets), in the ECO
+stage of the floorplan note (section Crosstalk ECO). Start cells keep their
+size and place, no clock net is rerouted, and the treated nets are routed
+with every other net held. In the tile, a buffer after the input buffer of
+each treated input net drives its long wire, the hold repair pads the ends
+that then meet hold narrowly, and the chain's output net takes a wider
+spacing rule: the tile adds 146 cells and meets the target (run eco2-3).
+Wiring alone did not serve: the spacing rule cut a victim's largest
+coupling from 1.44 to 0.42 fF but its coupled capacitance only from 7.55
+to 6.91 fF, since most of it couples to crossing wires on the layers above
+and below (run eco2-2). The top adds 13 hold cells on its treated nets,
+which leaves five ``req_tuser`` ends 3.8 ps short of hold (run eco2-4):
+their input budget of 650 ps leaves about 100 ps of setup at SS, a hold
+cell costs about four times its hold gain there in setup, and coupling
+takes 30 ps of hold and 60 ps of setup at these ends. The top's setup
+misses in function stay, 2,809 ends from -403.8 ps: closing them needs
+repeaters along the long buses, and with them new routes through the
+channel at the scale of a new layout, not an ECO that keeps the placement.
+Both open items stand in ``signoff/pending`` with their figures.

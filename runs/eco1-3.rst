@@ -22,6 +22,13 @@ names are copied instead of reused.
     eco: 0 start cells moved, 0 resized, 1063 nets rerouted
     timing: setup worst slack 40.8 ps (register to register 296.69 ps), total negative slack 0.0 ps, hold worst slack 8.7 ps
 
+Correction (release 1.2): the "register to register" figure of this line
+was the worst end of the first path group that the report listed,
+``axil_clk``'s (``u_control.u_regs.row[42]``), not the block's. The block's
+worst end, +40.8 ps at ``u_result.res_tdata`` from ``u_path_probe``, runs
+from register to register too. The stage summary now gives the worst over
+every group (``register to register 40.82 ps`` for this layout).
+
 The sixteen ``DEFAULT`` registers sit at the north edge of the channel, at
 x = 203 to 232 um, beside the register file, on the clock leaves of their
 nearest ungated ``axil_clk`` registers. Most new gates and buffers lie

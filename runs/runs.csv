@@ -47,3 +47,14 @@ eco1-3,tevel_ucm,eco,40.8,0,8.7,,0,,3bde246,routed nets proved equal before reus
 eco1-4,tevel_ucm,signoff,48.3,0,6.7,,0,14354,c751f89,clean make signoff; SIGNOFF FAIL on parasitics power ir: 16 new registers named with bare brackets in the DEF; fixed in 104186a
 release-1.1,ucm_bank,signoff,45.1,0,9.4,0,0,232.5,104186a,SIGNOFF PASS 27 checks; make signoff from a clean checkout; layout equal to release-1.0's
 release-1.1,tevel_ucm_eco1,signoff,48.3,0,8.1,,0,14354,104186a,SIGNOFF PASS 30 checks with the ECO goals; ECO of DEFAULT on release 1.0 (44e5f7ae9e8e rebuilt); 144.2 mW; drop 1.71%; mutants 27/30 and 18/20; own checks pass
+xtalk-1,ucm_bank,xtalk,-47.7,-767.8,-8.2,,,,68d45eb,release 1.1's tile with coupling (router without 41.7 and 10.9); target missed at 36 setup and 59 hold ends
+xtalk-1,tevel_ucm,xtalk,-403.7,-232459.9,-2.6,,,,68d45eb,release 1.1's top with coupling (router without 40.8 and 8.7); target missed at 2838 setup and 14 hold ends
+xtalk-2,tevel_ucm,xtalk,-403.7,,,,,,68d45eb,release 1.1's top through the tile's release 1.2 views; target missed at 2833 setup and 14 hold ends; source of the top's list
+eco2-1,ucm_bank,eco,-18.8,,0.3,,0,,68d45eb,working tree; 69 buffers after the victims' drivers; scan_out still misses; figures are the target's judged slack
+eco2-2,ucm_bank,eco,,,,,0,,66d5f3f,working tree; 14 trials on scan_out's net and neighbours; misses of 0.2 to 67 ps remained in each
+eco2-3,ucm_bank,eco,0.4,0,4.3,,0,244.1,66d5f3f,146 cells added (70 buffers and 76 hold cells); 607 nets rerouted; no clock net changed; target met; sign-off setup 25.2 hold 10.8
+eco2-4,tevel_ucm,eco,-403.8,,-3.8,,0,,a4cccc5,13 hold cells; 124 nets rerouted; no clock net changed; 2809 setup and 5 hold ends miss the target; sign-off setup 12.8 hold 8.1
+eco2-5,tevel_ucm,eco,,,-6.6,,0,,a4cccc5,scratch; spacing rule and hold cells on the 32 nets; 4 hold ends missed against eco2-4's sign-off; not kept
+eco2-6,tevel_ucm,eco,-0.5,,,,,,a4cccc5,scratch; a buffer after each treated net's driver; router setup without coupling -0.5; not kept
+xtalk-3,ucm_bank,xtalk,0.9,0,9.5,,,,0c50bb7,release 1.2's tile with coupling (router without 25.7 and 11.2); target met, worst judged 0.43 and 4.27
+xtalk-3,tevel_ucm,xtalk,-403.8,-231789.0,1.8,,,,0c50bb7,release 1.2's top with coupling (router without 8.1 and 8.7); 2809 setup and 5 hold ends miss, open in signoff/pending
