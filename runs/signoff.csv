@@ -27,6 +27,20 @@ tevel_ucm_eco1,setup_slack_ns,0.048343
 tevel_ucm_eco1,synth_cells,75030
 tevel_ucm_eco1,timed_endpoints,73578
 tevel_ucm_eco1,wire_length_um,1.34555e+06
+tevel_ucm_eco2,bench_cycles_per_request,4
+tevel_ucm_eco2,cell_area_um2,14354.8
+tevel_ucm_eco2,core_area_um2,89506.7
+tevel_ucm_eco2,die_area_um2,90530.4
+tevel_ucm_eco2,excepted_endpoints,32
+tevel_ucm_eco2,exceptions,4
+tevel_ucm_eco2,hold_slack_ns,0.008106
+tevel_ucm_eco2,max_delays_ns,1
+tevel_ucm_eco2,period_ns,1
+tevel_ucm_eco2,power_mw,144.435
+tevel_ucm_eco2,setup_slack_ns,0.012803
+tevel_ucm_eco2,synth_cells,75030
+tevel_ucm_eco2,timed_endpoints,73578
+tevel_ucm_eco2,wire_length_um,1.34572e+06
 ucm_bank,bench_cycles_per_request,4
 ucm_bank,cell_area_um2,232.507
 ucm_bank,core_area_um2,2433.58
@@ -40,3 +54,16 @@ ucm_bank,setup_slack_ns,0.045051
 ucm_bank,synth_cells,902
 ucm_bank,timed_endpoints,2017
 ucm_bank,wire_length_um,16929.4
+ucm_bank_eco2,bench_cycles_per_request,4
+ucm_bank_eco2,cell_area_um2,244.084
+ucm_bank_eco2,core_area_um2,2433.58
+ucm_bank_eco2,die_area_um2,2486.76
+ucm_bank_eco2,excepted_endpoints,0
+ucm_bank_eco2,exceptions,2
+ucm_bank_eco2,hold_slack_ns,0.010798
+ucm_bank_eco2,period_ns,1
+ucm_bank_eco2,power_mw,6.23354
+ucm_bank_eco2,setup_slack_ns,0.0252
+ucm_bank_eco2,synth_cells,902
+ucm_bank_eco2,timed_endpoints,2017
+ucm_bank_eco2,wire_length_um,17141.9
