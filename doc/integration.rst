@@ -13,24 +13,25 @@ in the interface document (Tevel-ucm interface), and the function in the
 specification (tevel-ucm specification).
 
 Release 1.1 adds the register ``DEFAULT`` (interface document, section
-Default category) by an ECO on release 1.0's routed block. Both levels, the
-block after the ECO and its bank tile ``ucm_bank``, passed sign-off in run
-release-1.1, a clean ``make signoff`` of commit 104186a, with +48.3 ps
+Default category) by an ECO on release 1.0's routed block. Release 1.2 has
+release 1.1's function and adds hold cells and buffers by a crosstalk ECO on
+release 1.1's routed tile and top (section Crosstalk below). Both levels of
+release 1.2, ``ucm_bank_eco2`` and ``tevel_ucm_eco2``, passed sign-off in
+run release-1.2, a clean ``make signoff`` of commit 7c29bb0, with +12.8 ps
 of setup slack at SS and +8.1 ps of hold slack at FF at the top. Every
-figure below names the run that made it; figures of release 1.0's layout
-(run release-1.0, a clean ``make signoff`` of commit e99787e) stand where
-the ECO did not change them, and say so. The tile's layout is unchanged
-since release-1, and release-1.1 rebuilt it bit for bit and signed it off
-again. The ECO kept every cell, pin and port of release 1.0 in place, so
-the outline, pins, abstract and supply grid below are release 1.0's.
+figure below names the run that made it; figures of release 1.1's layout
+(run release-1.1, commit 104186a) and release 1.0's (run release-1.0,
+commit e99787e) stand where the ECOs did not change them, and say so. The
+ECOs kept every cell, pin and port of release 1.0 in place, so the outline,
+pins and supply grid below are release 1.0's.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed block after the ECO of
-release 1.1, and of its tile, into ``build/handoff`` and writes
-``manifest.txt``, which gives the full sha256 of every file, the constraint
-files included. ``make handoff-1.0`` collects release 1.0's instead.
+``make handoff`` collects the views of release 1.2's routed block and tile
+into ``build/handoff`` and writes ``manifest.txt``, which gives the full
+sha256 of every file, the constraint files included. ``make handoff-1.1``
+and ``make handoff-1.0`` collect the earlier releases' instead.
 
 ======================= ===================================================
 file                    contents
@@ -39,8 +40,9 @@ file                    contents
 ``tevel_ucm.v``         final netlist of the block, with clock, hold and
                         repair buffers
 ``tevel_ucm_scan.v``    block netlist with the scan chains in their final
-                        order, for test generation; in release 1.1 the
-                        ECO's final netlist, equal to ``tevel_ucm.v``
+                        order, for test generation; since release 1.1
+                        the last ECO's final netlist, equal to
+                        ``tevel_ucm.v``
 ``tevel_ucm.spef``      routed parasitics of the block
 ``tevel_ucm.lef``       abstract of the block
 ``tevel_ucm_SS.lib``    timing view of the block, SS
@@ -62,30 +64,30 @@ file                    contents
 ======================= ===================================================
 
 These are the lines of ``manifest.txt`` that ``make handoff`` wrote in
-release-1.1. The ECO changed the block's GDS, netlists, parasitics, timing
-views and resolved constraints. The block's abstract and every file of the
-tile are those of release 1.0, with the same sha256.
+release-1.2. The crosstalk ECO changed every file of both levels but the
+tile's scan-inserted netlist, which it leaves as stitched at placement, and
+the constraints; the abstracts keep release 1.1's outline and pins.
 
 ::
 
-    tevel_ucm.gds            66fe78106ab6f4c0dbecbd39b1773ece5bc34047b10a11b7cdbcf0ce544cb5eb  GDS of the top, tiles merged
-    tevel_ucm.v              3ac5a1d1b68c143efd879f3eb587ffa223abcbce75c43fe980c9a85d98b7fc89  final netlist of the top
-    tevel_ucm_scan.v         3ac5a1d1b68c143efd879f3eb587ffa223abcbce75c43fe980c9a85d98b7fc89  scan-inserted netlist of the top, chains in their final order
-    tevel_ucm.spef           ea19d979245149eb96747c3288bdf3b04dc7e06227a5dd9a8288bfd383db2c2b  parasitics of the top
-    tevel_ucm.lef            dd5036cb770589c0eaa9ebba5c9e50355e67890f93d18e99f2e7350cb6223bcd  abstract of the top
-    tevel_ucm_SS.lib         e43a51430a5b5fc141846ef429a2c068d8d6c7851fa441556e1e8458663e46d9  timing view of the top, SS
-    tevel_ucm_TT.lib         41d7ba0ea8b5ef799d0502c414a284101433fddcec2891d69543d2df40f7fef6  timing view of the top, TT
-    tevel_ucm_FF.lib         2ab2c6be46420a1edba34f84fb107d3e76b64c9c36065083f8dc3835f7602c7a  timing view of the top, FF
-    tevel_ucm_func.sdc       2cd2dc35f5d639f641aecc4490edd382f87a2188def2a924c3652e605ac197fa  constraints of the top, function, budgets resolved
-    tevel_ucm_shift.sdc      711c99e1afc29970d383784713cae0733bdaade7894adc20bf074c6eb8e8793f  constraints of the top, shift, budgets resolved
-    ucm_bank.gds             a4ab86efee5582b514b6b5eb37b07eb60aedd799a50bf1634d76e2bd2b927b4c  GDS of the tile
-    ucm_bank.v               585df6ab0f6ef7294ee0b8e02ae108ec15c7378f7c4d0bcb1aeda54dc2025e73  final netlist of the tile
+    tevel_ucm.gds            7d4204c43d039a65ed48a43fc8465efdc85b69e5b83d7dd2a7339d4909c66ad3  GDS of the top, tiles merged
+    tevel_ucm.v              da8e4192bc83dd5bc214ace11a9d4c9cc7cd1902b4d585310a069e3489dc6520  final netlist of the top
+    tevel_ucm_scan.v         da8e4192bc83dd5bc214ace11a9d4c9cc7cd1902b4d585310a069e3489dc6520  scan-inserted netlist of the top, chains in their final order
+    tevel_ucm.spef           444f5582e21728298b36b551324323e66f048752895a778f28a7ff331ddac9dd  parasitics of the top
+    tevel_ucm.lef            5a4309040293825b6d6421bcbee71313ef7c53aa5316aa703f637c8020aeca08  abstract of the top
+    tevel_ucm_SS.lib         6cbdbf9363cb4be0594797fd9746995192ffa9470e0c89a0e98bdb3cf7d7bde8  timing view of the top, SS
+    tevel_ucm_TT.lib         5d094a386bb92184ea92882418a8b45f98a07f08c73adfaf6176cf25476c7a1e  timing view of the top, TT
+    tevel_ucm_FF.lib         860a796759b69edb434cfd6a0f4ec0adfce606d7aab694d69d091d0867dbde00  timing view of the top, FF
+    tevel_ucm_func.sdc       68440fec28c0739867a2d6bd9775f1d314fb4b6f80c1ff94f7b2998574445364  constraints of the top, function, budgets resolved
+    tevel_ucm_shift.sdc      fa1d4aafc7dd85b99268c0076fb63d4798118b018d2c6e47265ae33560ff2dc3  constraints of the top, shift, budgets resolved
+    ucm_bank.gds             2108b35fefe4a08c2ed6a97b9aa1cf25fcd4fd729195743a680ad049de1b9b32  GDS of the tile
+    ucm_bank.v               001f37b385249b822b02b53059351209993945494c43f81db6fe7f385509bb84  final netlist of the tile
     ucm_bank_scan.v          9934f485efb6e90f163c6ac6172fea9607e528e2596459fda4c8a3b4a35bc593  scan-inserted netlist of the tile
-    ucm_bank.spef            0ba8fd7a27f5a1d989212f6128bc0c715cd67b784955d5f5571ebead3b9ef9a8  parasitics of the tile
-    ucm_bank.lef             96cca3e83d43915e9224d9e73af7e8131cbd17785bbbec11498f19ea92272f0d  abstract of the tile
-    ucm_bank_SS.lib          d16c76e5bb9d42d3af3540a354e7a4fe8bf49364e82042c8912a0090df34e389  timing view of the tile, SS
-    ucm_bank_TT.lib          43a972d83995eb812fdd6be81febb326c49595fef03c03d8d0e45a052858996f  timing view of the tile, TT
-    ucm_bank_FF.lib          2578b0dfc19987ee660d0cd0e41f2c1c6602b9c3d214297334ca7f9ba171d7b5  timing view of the tile, FF
+    ucm_bank.spef            bbbfb56b6db9f304d6d6bac80ffe07dfe4d2b42190f2903a2d8471b96b220bec  parasitics of the tile
+    ucm_bank.lef             0dc5edb22fcc9a49d57ad079c1c9abc839aaa809df6c3281d6959a0a65fd3971  abstract of the tile
+    ucm_bank_SS.lib          3574947ebb7448d66fb1cf2a42ca351be965a316b85f14a04199371cd06c5975  timing view of the tile, SS
+    ucm_bank_TT.lib          9e891348235f9e4402edaa66994773cdb2ac181230faa0c9156e1509678df6a5  timing view of the tile, TT
+    ucm_bank_FF.lib          e0dcd8ebe4d740f6c8eb240b1dae27c57e606c02b0e118b737fe2dc3bcde2054  timing view of the tile, FF
     sdc/tevel_ucm_common.sdc 6a6796d4c3a3f3ccfde0e24b38ef3045622ef840a4fd257149f16070950ff390  constraints
     sdc/tevel_ucm_flow.sdc   39d4349fc2a5f98d604c723d69a4b2dab65a351557a2ab0c737bbbca6e209306  constraints
     sdc/tevel_ucm_func.sdc   f591636a9ae80f5b977941a4e9a113a01eb41415154b9206bcdf6ca0bdb012bd  constraints
@@ -114,7 +116,8 @@ Sign-off's DRC runs the kit's deck on a sample of the die's windows. In
 release-1.1 it ran on 183 of the block's 912 windows and found no violation
 of the rules that it judges. In those windows it also marked 95,739 places
 in 17 rules that stock ASAP7 blocks break too, which it does not judge
-(94,882 on release 1.0's layout, run release-1.0). The block's GDS carries
+(94,882 on release 1.0's layout, run release-1.0, and 96,251 on release
+1.2's, run release-1.2, which gives no count by rule here). The block's GDS carries
 them, and the chip's DRC will see them, and more of them in the windows
 that were not run. The counts by rule are those of sign-off's marker list
 of run release-1.1:

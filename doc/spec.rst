@@ -784,8 +784,8 @@ setup at 36 ends in function (worst -47.7 ps) and hold at 59 ends in both
 modes (worst -9.6 ps), all on nets from its input ports to their capture
 flops, where a weak input buffer drives 40 to 53 um of wire of which 82 to
 90% is coupled, and on the chain's output ``scan_out``. The top missed hold
-at 14 ends (worst -10.1 ps), on ``req_tuser`` and two scan inputs into the
-west region, and setup in function at 2,838 ends (worst -403.7 ps): the
+at 14 ends (worst -10.1 ps), eleven of them from ``req_tuser``, two scan
+inputs and one ``u_lanes`` register in the west region, and setup in function at 2,838 ends (worst -403.7 ps): the
 AXI4-Lite register paths, the crossbar's requests and responses, the
 result port and the ports' paths, whose long M6 and M7 nets couple 70 to
 85% of their capacitance, up to 13 fF of it to one parallel neighbour.
@@ -804,9 +804,10 @@ coupling from 1.44 to 0.42 fF but its coupled capacitance only from 7.55
 to 6.91 fF, since most of it couples to crossing wires on the layers above
 and below (run eco2-2). The top adds 13 hold cells on its treated nets,
 which leaves five ``req_tuser`` ends 3.8 ps short of hold (run eco2-4):
-their input budget of 650 ps leaves about 100 ps of setup at SS, a hold
-cell costs about four times its hold gain there in setup, and coupling
-takes 30 ps of hold and 60 ps of setup at these ends. The top's setup
+their input budget of 650 ps left about 100 ps of setup at SS, a hold cell
+there adds about 95 ps at SS, and coupling takes about 30 ps of hold and
+60 ps of setup at these ends. The cells took the top's setup slack at
+sign-off from +48.3 to +12.8 ps. The top's setup
 misses in function stay, 2,809 ends from -403.8 ps: closing them needs
 repeaters along the long buses, and with them new routes through the
 channel at the scale of a new layout, not an ECO that keeps the placement.

@@ -58,3 +58,5 @@ eco2-5,tevel_ucm,eco,,,-6.6,,0,,a4cccc5,scratch; spacing rule and hold cells on 
 eco2-6,tevel_ucm,eco,-0.5,,,,,,a4cccc5,scratch; a buffer after each treated net's driver; router setup without coupling -0.5; not kept
 xtalk-3,ucm_bank,xtalk,0.9,0,9.5,,,,0c50bb7,release 1.2's tile with coupling (router without 25.7 and 11.2); target met, worst judged 0.43 and 4.27
 xtalk-3,tevel_ucm,xtalk,-403.8,-231789.0,1.8,,,,0c50bb7,release 1.2's top with coupling (router without 8.1 and 8.7); 2809 setup and 5 hold ends miss, open in signoff/pending
+release-1.2,ucm_bank_eco2,signoff,25.2,0,10.8,0,0,244.1,7c29bb0,SIGNOFF PASS 29 checks with the ECO goals; crosstalk target met (worst judged 0.43 and 4.27); make signoff from a clean checkout
+release-1.2,tevel_ucm_eco2,signoff,12.8,0,8.1,,0,14355,7c29bb0,SIGNOFF PASS 30 checks with the ECO goals; releases 1.0 and 1.1 rebuilt exactly; 144.4 mW; drop 2.093%; crosstalk open at 2809 setup and 5 hold ends (pending); own checks pass
