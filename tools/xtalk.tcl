@@ -79,14 +79,14 @@ proc xtalk_net_couplings {net} {
 # these options also keep the repair from moving cells, swapping pins,
 # cloning gates, removing buffers, sizing down, swapping thresholds and
 # retuning the clock tree, and from padding ends that meet the hold margin.
-proc xtalk_eco_repair {sides} {
+proc xtalk_eco_repair {sides {hold_margin 10}} {
   set_opt_config -area_per_period 30
   if {"setup" in $sides} {
     repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
       -skip_last_gasp -skip_cell_moves -skip_size_down -skip_vt_swap
   }
   if {"hold" in $sides} {
-    repair_timing -hold -hold_margin 10 -hold_missed_only -skip_size_down
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_size_down
   }
 }
 
