@@ -162,7 +162,7 @@ $(TOP_BUILD)/$(1)/tevel_ucm.odb: $(TOP_BUILD)/$(1)/inputs.sha256
 	$$(call run_stage,flow/top/$(1).tcl,$(TOP_BUILD)/$(1)/$(1).log,LAYOUT_OPTIONS=tools/layout_top.tcl)
 endef
 
-$(eval $(call top_stage,floorplan,$(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SDC) constraints/tevel_ucm_common.sdc $(TOP_VIEWS) flow/top/outline.tcl scripts/scan_swap.tcl))
+$(eval $(call top_stage,floorplan,$(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_SDC) constraints/tevel_ucm_common.sdc $(TOP_VIEWS) flow/top/outline.tcl flow/top/die.tcl flow/top/grid.tcl scripts/scan_swap.tcl))
 $(eval $(call top_stage,gplace,$(TOP_FLOORPLAN) $(TOP_VIEWS) scripts/scan_stitch.tcl))
 $(eval $(call top_stage,place,$(TOP_GPLACE) $(TOP_VIEWS)))
 $(eval $(call top_stage,cts,$(TOP_PLACE) $(TOP_VIEWS) scripts/scan_reorder.tcl))

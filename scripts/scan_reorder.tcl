@@ -23,7 +23,7 @@ proc scan_port_net {name index count} {
 
 proc scan_is_repeater {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[string match BUF* $master] || [string match INV* $master]}]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}]
 }
 
 # The chain input that a net leads to, through buffers and pairs of inverters,
@@ -53,12 +53,14 @@ proc scan_next_input {net} {
       error "scan reorder: net [$net getName] reaches [llength $found] chain inputs"
     }
     # No chain input on this net: follow the one repeater that carries the chain
+    # A hop can hang deep in the repeater tree of a wide select, where
+    # repair shares the flop's output with its functional loads
     set next {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] && [scan_is_repeater $inst]} {
         set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [scan_reaches_chain $output 8]} {
+        if {$output ne "NULL" && [scan_reaches_chain $output 32]} {
           lappend next $inst
         }
       }
@@ -68,7 +70,7 @@ proc scan_next_input {net} {
     }
     set inst [lindex $next 0]
     lappend repeaters $inst
-    if {[string match INV* [[$inst getMaster] getName]]} {
+    if {[string match *INV* [[$inst getMaster] getName]]} {
       incr inversions
     }
     set net [[$inst findITerm Y] getNet]

@@ -10,7 +10,9 @@ read_platform {SS FF}
 read_lef $bank_views/ucm_bank.lef
 read_liberty -corner SS $bank_views/ucm_bank_SS.lib
 read_liberty -corner FF $bank_views/ucm_bank_FF.lib
-read_db $build_dir/route/tevel_ucm.odb
+# Release 2.0's top finishes after its repair stage
+set input_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
+read_db $build_dir/$input_stage/tevel_ucm.odb
 read_wire_values
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
