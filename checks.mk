@@ -92,22 +92,33 @@ checks: check-scan check-scan-bad check-reset check-reset-bad flat-timing flat-t
 # timing check writes), so sign-off of that layout runs first: make signoff
 # runs it after sign-off, make xtalk-analysis runs sign-off's parasitics and
 # slack checks alone beforehand. Four sessions at a time on two threads each.
+#
+# Items and their rows in signoff/pending are keyed by the layout's sign-off
+# configuration, so the open rows of one release do not cover another's. The
+# defaults are release 1.2's final layouts. Release 1.1's would be
+# XTALK_TILE_NAME=ucm_bank and XTALK_TOP_NAME=tevel_ucm_eco1, with the
+# databases in $(BANK_BUILD)/final and $(ECO_BUILD)/final.
 XTALK_BUILD        ?= build/xtalk
-XTALK_TILE_DB      ?= $(BANK_BUILD)/final/ucm_bank.odb
-XTALK_TILE_DEF     ?= $(BANK_BUILD)/final/ucm_bank.def
-XTALK_TILE_SIGNOFF ?= build/signoff/ucm_bank
-XTALK_TOP_DB       ?= $(ECO_BUILD)/final/tevel_ucm.odb
-XTALK_TOP_DEF      ?= $(ECO_BUILD)/final/tevel_ucm.def
-XTALK_TOP_SIGNOFF  ?= build/signoff/tevel_ucm_eco1
-XTALK_TOP_VIEWS    ?= $(BANK_BUILD)/views
-XTALK_TILE_CONFIG  ?= signoff/ucm_bank.toml
-XTALK_TOP_CONFIG   ?= signoff/tevel_ucm_eco1.toml
+
+XTALK_TILE_NAME    ?= ucm_bank_eco2
+XTALK_TILE_CONFIG  ?= signoff/$(XTALK_TILE_NAME).toml
+XTALK_TILE_DB      ?= $(XE_TILE_FINAL)
+XTALK_TILE_DEF     ?= $(XE_TILE_BUILD)/final/ucm_bank.def
+XTALK_TILE_SIGNOFF ?= build/signoff/$(XTALK_TILE_NAME)
+
+XTALK_TOP_NAME     ?= tevel_ucm_eco2
+XTALK_TOP_CONFIG   ?= signoff/$(XTALK_TOP_NAME).toml
+XTALK_TOP_DB       ?= $(XE_TOP_FINAL)
+XTALK_TOP_DEF      ?= $(XE_TOP_BUILD)/final/tevel_ucm.def
+XTALK_TOP_SIGNOFF  ?= build/signoff/$(XTALK_TOP_NAME)
+XTALK_TOP_VIEWS    ?= $(XE_TILE_BUILD)/views
 
 # $(call xtalk,OPTIONS)
 xtalk = python3 scripts/xtalk.py --pnr '$(PNR)' --options tools/xtalk.tcl --jobs 4 --threads 2 $(1)
-xtalk_tile = $(call xtalk,--level tile --db $(XTALK_TILE_DB) --def $(XTALK_TILE_DEF) --signoff $(XTALK_TILE_SIGNOFF) $(1))
-xtalk_top = $(call xtalk,--level top --db $(XTALK_TOP_DB) --def $(XTALK_TOP_DEF) --signoff $(XTALK_TOP_SIGNOFF) \
-	--tile-lef $(XTALK_TOP_VIEWS)/ucm_bank.lef --tile-lib-dir $(XTALK_TOP_VIEWS) $(1))
+xtalk_tile = $(call xtalk,--level tile --config $(XTALK_TILE_NAME) --db $(XTALK_TILE_DB) --def $(XTALK_TILE_DEF) \
+	--signoff $(XTALK_TILE_SIGNOFF) $(1))
+xtalk_top = $(call xtalk,--level top --config $(XTALK_TOP_NAME) --db $(XTALK_TOP_DB) --def $(XTALK_TOP_DEF) \
+	--signoff $(XTALK_TOP_SIGNOFF) --tile-lef $(XTALK_TOP_VIEWS)/ucm_bank.lef --tile-lib-dir $(XTALK_TOP_VIEWS) $(1))
 
 .PHONY: xtalk xtalk-tile xtalk-top xtalk-bad xtalk-analysis
 xtalk-tile:

@@ -8,6 +8,7 @@ import sys
 from layout_files import ROOT
 
 BAD = "tests/cases/bad_floorplan"
+KEYS = "tests/cases/bad_xtalk_keys"
 CASES = [
     ("floorplan of the tile",
      ["check_floorplan.py", "tile", "--def", f"{BAD}/tile.def", "--settings", f"{BAD}/tile_settings.tcl"],
@@ -24,23 +25,38 @@ CASES = [
      ["check_outline.py", "--def", "tests/cases/bad_outline/top.def", "--top", "tests/cases/bad_vt_mix/top.v",
       "--tile", "tests/cases/bad_vt_mix/tile.v"],
      ["aspect", "utilization"]),
+    ("crosstalk rows keyed by another configuration",
+     ["xtalk.py", "--report", f"{KEYS}/report.json", "--pending", f"{KEYS}/pending", "--config", "tevel_ucm_eco1",
+      "--judge"],
+     ["tevel_ucm_eco1/target/setup_func", "tevel_ucm_eco1/target/hold_func", "tevel_ucm_eco1/target/hold_shift"]),
 ]
 
 
-# Checks that print no items: each must exit 1 and print the given line
+# Checks judged by one line: each must exit as given and print that line.
+# The crosstalk verdict under its own configuration is the control of the
+# case keyed by another.
 PLAIN_CASES = [
     ("net diff with the clocks held",
      ["def_net_diff.py", "tests/cases/bad_def_diff/old.def", "tests/cases/bad_def_diff/new.def", "--clocks-held"],
-     "def_net_diff: FAIL: 1 clock nets changed their wiring"),
+     1, "def_net_diff: FAIL: 1 clock nets changed their wiring"),
+    ("crosstalk rows keyed by the analysed configuration",
+     ["xtalk.py", "--report", f"{KEYS}/report.json", "--pending", f"{KEYS}/pending", "--config", "tevel_ucm_eco2",
+      "--judge"],
+     0, "XTALK OPEN: 5 passed, 0 failed, 3 open"),
+    ("crosstalk under a name of no configuration",
+     ["xtalk.py", "--report", f"{KEYS}/report.json", "--pending", f"{KEYS}/pending", "--config", "tevel_ucm_ec02",
+      "--judge"],
+     1, "FAIL  xtalk: could not be analyzed: signoff/tevel_ucm_ec02.toml is missing, so tevel_ucm_ec02 names no "
+        "sign-off configuration"),
 ]
 
 
 def main():
     passed = failed = 0
-    for title, command, expected in PLAIN_CASES:
+    for title, command, status, expected in PLAIN_CASES:
         run = subprocess.run([sys.executable, str(ROOT / "scripts" / command[0]), *command[1:]], cwd=ROOT,
                              capture_output=True, text=True, timeout=120)
-        good = run.returncode == 1 and expected in run.stdout.splitlines()
+        good = run.returncode == status and expected in run.stdout.splitlines()
         print(f"{'PASS' if good else 'FAIL'}  {title}: exit {run.returncode}"
               + ("" if good else f"; expected the line '{expected}'"))
         if not good:

@@ -20,7 +20,11 @@ when no end on the most coupled nets moves with coupling (as when the
 couplings are timed as ground), and, with --judge, when an end misses the
 target. Figures are estimates of the router's coupling model.
 
-    python3 scripts/xtalk.py --level tile --db D.odb --def D.def --signoff DIR --out OUT
+Items are named by the layout's sign-off configuration (--config), so each
+release's open rows in signoff/pending stay apart from another's. --report
+judges a saved report.json again, under the name given, without the sessions.
+
+    python3 scripts/xtalk.py --level tile --config ucm_bank_eco2 --db D.odb --def D.def --signoff DIR --out OUT
 """
 import argparse
 import collections
@@ -34,7 +38,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from layout_files import Report
+from layout_files import ROOT, Report
 
 SETTINGS = ['plain', 'without', 'with', 'aim']
 SIDES = {'max': 'setup', 'min': 'hold'}
@@ -357,15 +361,16 @@ def read_victims(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--level', choices=['top', 'tile'], required=True)
-    parser.add_argument('--db', required=True)
-    parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--signoff', required=True, help="sign-off's output folder of the same layout")
+    parser.add_argument('--config', required=True, help='sign-off configuration of the layout (signoff/NAME.toml)')
+    parser.add_argument('--level', choices=['top', 'tile'])
+    parser.add_argument('--db')
+    parser.add_argument('--def', dest='def_file')
+    parser.add_argument('--signoff', help="sign-off's output folder of the same layout")
     parser.add_argument('--sdc-dir', default='constraints')
     parser.add_argument('--tile-lef', default='')
     parser.add_argument('--tile-lib-dir', default='')
-    parser.add_argument('--out', required=True)
-    parser.add_argument('--pnr', required=True, help='the router\'s command (make gives it)')
+    parser.add_argument('--out')
+    parser.add_argument('--pnr', help='the router\'s command (make gives it)')
     parser.add_argument('--options', default='tools/xtalk.tcl')
     parser.add_argument('--modes', nargs='+', default=['func', 'shift'])
     parser.add_argument('--corners', nargs='+', default=['SS', 'FF'])
@@ -374,8 +379,25 @@ def main():
     parser.add_argument('--timeout', type=int, default=3600)
     parser.add_argument('--read-back', action='store_true', help='time a SPEF read back (a bad case)')
     parser.add_argument('--judge', action='store_true', help='fail when an end misses the target')
+    parser.add_argument('--report', help='report.json of an earlier analysis, judged again instead of running one')
+    parser.add_argument('--pending', help='list of open rows to read instead of the project\'s')
     args = parser.parse_args()
+    if not args.report:
+        missing = [option for option in ('level', 'db', 'def_file', 'signoff', 'out', 'pnr') if not getattr(args, option)]
+        if missing:
+            parser.error('an analysis needs ' + ', '.join('--' + name.replace('_file', '') for name in missing))
     try:
+        if args.report:
+            path = Path(args.report)
+            if not path.is_file():
+                raise Fault(f'{path} is missing')
+            try:
+                report = json.loads(path.read_text())
+            except json.JSONDecodeError as error:
+                raise Fault(f'{path} is not JSON: {error}')
+            if not isinstance(report, dict) or any(key not in report for key in ('design', 'faults', 'target')):
+                raise Fault(f'{path} lacks the design, faults or target of an analysis')
+            return verdict(report, check_config(args.config, report['design']), args.judge, args.pending)
         return analyse(args)
     except Fault as fault:
         print(f'FAIL  xtalk: could not be analyzed: {fault}')
@@ -387,6 +409,7 @@ def analyse(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     design = 'tevel_ucm' if args.level == 'top' else 'ucm_bank'
+    config = check_config(args.config, design)
     for path in [args.db, args.def_file, args.options] + ([args.tile_lef] if args.level == 'top' else []):
         if not Path(path).is_file():
             raise Fault(f'{path} is missing')
@@ -423,7 +446,7 @@ def analyse(args):
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = dict(pool.map(one, sessions))
 
-    report = {'level': args.level, 'design': design, 'sessions': {}, 'target': {}}
+    report = {'level': args.level, 'design': design, 'config': config, 'sessions': {}, 'target': {}}
     lines = [f'Crosstalk analysis of {design} ({args.def_file})', '']
     lines.append('Every figure is an estimate of the router\'s coupling model (its sign-off aim with the fitted')
     lines.append('terms off); slacks in ps. "without" and "with" differ by coupling alone; "aim" is the aim')
@@ -644,10 +667,7 @@ def analyse(args):
             lines.append(f'  {name:40s} {total:7.1f} um  ' + ' '.join(f'{l} {v:.1f}' for l, v in sorted(layers.items())))
         report['over_tiles'] = {'nets': len(nets_over), 'by_layer': dict(over)}
 
-    # Verdict: one item for each kind of fault, and one for the target in
-    # each side and mode. An open row of the pending list holds a target's
-    # figure ("worst -9.55 ps, 59 ends"), which also bounds it: an end count
-    # or worst slack beyond the row's fails the bound item, which no row covers.
+    # Every side and mode judged
     expected = {f'{SIDES[s]} {m}' for m in args.modes for s in SIDES if TARGET[s] in args.corners}
     if set(report['target']) != expected:
         faults.append(f'target judged for {sorted(report["target"])}, expected {sorted(expected)}')
@@ -657,15 +677,43 @@ def analyse(args):
     (out / 'report.json').write_text(json.dumps(report, indent=1, default=str))
     print('\n'.join(lines))
     print()
+    return verdict(report, config, args.judge)
+
+
+def check_config(config, design):
+    """The name that keys the items, which must be a sign-off configuration of the design."""
+    if not (ROOT / 'signoff' / f'{config}.toml').is_file():
+        raise Fault(f'signoff/{config}.toml is missing, so {config} names no sign-off configuration')
+    if not config.startswith(design):
+        raise Fault(f'the configuration {config} is not one of {design}')
+    return config
+
+
+def verdict(report, config, judge, pending=None):
+    """One item for each kind of fault, and one for the target in each side and mode.
+
+    An open row of the pending list holds a target's figure ("worst -9.55 ps,
+    59 ends"), which also bounds it: an end count or worst slack beyond the
+    row's fails the bound item, which no row covers.
+    """
     result = Report('xtalk')
-    result.item(f'{design}/analysis', not faults, 'every session, extraction, end list and probe as required'
+    if pending:
+        if not Path(pending).is_file():
+            raise Fault(f'{pending} is missing')
+        result.rows = {}
+        for line in Path(pending).read_text().splitlines():
+            parts = line.split(None, 1)
+            if parts and parts[0].startswith('xtalk/'):
+                result.rows[parts[0][len('xtalk/'):]] = parts[1].strip() if len(parts) > 1 else ''
+    faults = report['faults']
+    result.item(f'{config}/analysis', not faults, 'every session, extraction, end list and probe as required'
                 if not faults else '; '.join(faults))
     for key in sorted(report['target']):
         target = report['target'][key]
-        name = f'{design}/target/{key.replace(" ", "_")}'
+        name = f'{config}/target/{key.replace(" ", "_")}'
         text = (f'{target["misses"]} ends miss at {target["corner"]}, worst {target["worst"]:.2f} ps at '
                 f'{target["worst_end"]}')
-        if args.judge:
+        if judge:
             result.item(name, target['misses'] == 0, text)
             row = result._open_row(name) if target['misses'] else None
             if row is not None:
