@@ -358,3 +358,236 @@ the top it added 13 hold cells and nets and changed the wiring of 111
 nets, none of its 1,615 clock nets, 16 of them among the 6,517 that reach
 the crossbar's registers (sign-off counts 124; run eco2-4). No start cell moved or changed size,
 and sign-off's frozen check of both levels passed with no exception.
+
+Crosstalk of release 1.2 by path class
+--------------------------------------
+
+Release 1.2 misses the block's crosstalk target (specification, section
+Crosstalk) at 2,809 ends in function at SS, down to -403.8 ps (run
+xtalk-3). ``scripts/xtalk_causes.py`` (``make xtalk-causes``) sorts the
+missing ends of that analysis into classes, each end in the first class of the
+table that fits, and measures the nets of 5 fF or more on each end's worst
+path. It then times the three worst setup paths of each class at SS with
+and without coupling, on the same extraction and with the router's coupling
+model, and lists the couplings of every net on them. Every figure is an
+estimate of that model.
+
+======================================= ==== ====== ============ ======= =======
+class                                   ends worst  nets of 5 fF coupled weak
+                                             (ps)   or more      share   drivers
+======================================= ==== ====== ============ ======= =======
+crossbar request into the domain tiles  714  -219.0 4.7          71%     66%
+crossbar request into the path tiles    171  -247.2 5.0          73%     63%
+crossbar response out of the tiles      301  -264.8 4.4          74%     70%
+register file and AXI4-Lite ports       147  -403.8 9.4          76%     60%
+request port                            12   -130.5 2.0          66%     62%
+result register D                       16   -64.1  2.0          69%     47%
+scan ports                              4    -117.9 4.0          68%     69%
+west region registers                   375  -179.5 5.6          73%     47%
+``u_control`` (engine)                  453  -180.7 3.4          72%     51%
+``u_probe_xbar`` (requesters, arbiters) 309  -214.3 6.9          71%     35%
+``u_path_probe``                        236  -202.2 3.3          69%     56%
+clock gate enables                      71   -100.0 6.2          71%     30%
+======================================= ==== ====== ============ ======= =======
+
+The nets column is the mean count per path, and a weak driver is a cell of
+drive x2 or less. The ports' driving cell (``BUFx2``) counts as weak, and so
+do the tile's outputs, since every one of the tile's 93 output ports is
+driven by a ``BUFx2`` (66) or an ``HB1xp67`` (27) in the tile's final DEF.
+
+The worst path of each class, its delay from the start pin without
+coupling, and what coupling adds, split between cell arcs and wire arcs:
+
+===================================== ============================== ========= ========= ============
+class                                 worst end                      path (ps) delta     delta in
+                                                                     cells +   (ps)      cells
+                                                                     wires
+===================================== ============================== ========= ========= ============
+crossbar request, domain tiles        ``u_bank_d9/req_op[0]``        634 + 58  338       97%
+crossbar request, path tiles          ``u_bank_p1/req_sig[37]``      555 + 59  418       97%
+crossbar response out of the tiles    ``tile_rb_used[1]`` register   826 + 60  353       94%
+register file and AXI4-Lite ports     ``s_axil_rdata[25]`` register  807 + 120 556       88%
+west region registers                 ``u_resolve.held_category``    704 + 70  292       93%
+request port                          ``u_req_in.pin_user[9]``       207 + 32  139       91%
+result register D                     ``u_result.res_tdata[17]``     845 + 39  105       88%
+scan ports                            ``scan_out[0]``                348 + 39  256       99%
+===================================== ============================== ========= ========= ============
+
+On each of these paths the net that coupling slows most:
+
+========================= ================ ========== ======================== ======= ===============================
+class                     driver           delta (ps) wire (um)                coupled largest aggressors (fF, layer)
+========================= ================ ========== ======================== ======= ===============================
+request, domain tiles     ``INVx1``        108        41 (M4 17, M6 23)        87%     2.48 M6, 2.45 M6, 0.73 M4
+request, path tiles       ``INVx2``        89         96 (M6 48, M7 23, M5 16) 64%     1.10 M6, 1.00 M6, 0.61 M6
+response out of the tiles tile's ``BUFx2`` 105        63 (M6 24, M4 20, M2 12) 79%     1.25 M6, 1.25 M6, 0.79 M4
+register file, read       ``INVx1``        58         40 (M4 22, M2 16)        82%     1.24 M4, 0.59 M4, 0.53 M4
+register file, write      ``BUFx3``        72         135 (M6 77, M7 41)       79%     1.24 M6, 0.93 M6, 0.85 M6
+west region registers     ``BUFx2``        90         74 (M2 46, M4 12, M3 10) 68%     1.21 M2, 0.94 M2, 0.60 M2
+request port              ``BUFx2``        104        111 (M4 61, M6 41)       75%     1.62 M4, 1.11 M4, 0.73 M6
+result register D         ``OA332x2``      33         82 (M6 69, M7 10)        64%     1.00 M6, 0.95 crossing, 0.68 M6
+scan ports                ``INVx1``        71         60 (M5 44, M3 12)        79%     1.56 M5, 1.15 M5, 0.66 M5
+========================= ================ ========== ======================== ======= ===============================
+
+The write row is the register file's worst write path (``data[6]``,
+-305.2 ps), through ``net76119``. Its ends have the largest coupling delta
+in the block, 624 ps at the ``data`` registers in the same analysis.
+
+The cause is the same in every class. The wires themselves take 4 to 13%
+of each path, and 88 to 99% of the coupling delta lands in the cell arcs,
+because the model loads each driver with the coupled capacitance counted
+twice. The drivers are small. The crossbar's requests run through chains
+of ``INVx1`` and ``INVx2`` pairs that the timing repair added. On the worst
+domain path an ``INVx1``, ``INVx2``, ``INVx1``, ``INVx2`` and ``INVx4``
+follow each other, each driving 11 to 29 fF. The responses and the
+read-back start on the tile's ``BUFx2`` and ``HB1xp67`` outputs, whose
+delay to the port grows from 266 to 369 ps, and the request port's wire
+hangs on a ``BUFx2`` for 111 um. Each victim shares its coupled
+capacitance among 30 to 175 neighbours, and the largest takes only 5 to
+28% of it, so spacing one neighbour away cuts little, as run eco2-2 found
+in the tile. The result register's paths are long instead (17 cells, 885
+ps), and coupling adds about 6 ps to each stage. Stronger drivers with
+repeaters along the buses, and room in the channel for them, are what the
+misses ask for. The next two sections size both.
+
+Track budget
+------------
+
+West-east trunks run on M4 and M6 in the channel and on M6 alone over a
+tile row, while M7 serves crossings. The tracks below come from the
+technology LEF's pitches and the final DEF of release 1.2
+(``scripts/track_budget.py``, ``make track-budget``). A track is free at a
+supply column when no supply shape lies within its spacing there. The
+cells' M5 straps in the channel come down to the rails through via pads on
+M4 at every rail of their own supply (0.54 um apart), which take 208 M4
+tracks at each strap. The via stacks from M5 to M8 put a 0.6 um pad on M6
+under every M8 strap they meet, which takes 55 M6 tracks at a channel
+column and 75 to 77 over a row. VDD and VSS columns block different tracks,
+so fewer tracks are free along the whole length than at any one column.
+
+============ ===== ====== ====== ================= ================
+region       layer pitch  tracks free at a supply  free along the
+                   (um)          column            whole length
+============ ===== ====== ====== ================= ================
+channel      M4    0.048  1,237  1,027             844
+channel      M6    0.064  928    873               818
+channel      both                1,900             1,662
+north row    M6    0.064  1,384  1,309             1,235
+south row    M6    0.064  1,384  1,307             1,230
+============ ===== ====== ====== ================= ================
+
+The specification (section Sizes and margins) counts 2,165 tracks across
+the channel and 1,383 over each row. The channel has 1,900 at a supply
+column, since the rail pads and two tracks beside the tiles' M4
+obstruction take 210 of M4's, and the stacks take 55 of M6's. A row has
+1,384 tracks, of which 1,307 to 1,309 are free at a stack column.
+
+The wires that cross a vertical cut in each region, by class, on M4 and M6
+and, in parentheses, on M2. A class holds the nets in the combinational
+cone of its tile ports, and the remaining nets are sorted by the registers
+that start them:
+
+============================= ============ ============ ============ ============
+class                         x = 150 um   x = 200 um   x = 250 um   x = 300 um
+============================= ============ ============ ============ ============
+requests, domain tiles        682 (384)    380 (134)    201 (51)     45 (12)
+path probe keys               98 (36)      165 (40)     136 (85)     174 (33)
+engine write data             73 (30)      66 (31)      83 (38)      57 (37)
+responses                     34 (18)      56 (36)      136 (64)     261 (247)
+engine read-back              126 (23)     177 (53)     182 (96)     125 (18)
+register file                 37 (23)      93 (38)      135 (101)    50 (17)
+``u_resolve``                 259 (66)     285 (128)    62 (5)       100 (7)
+``u_probe_xbar``              91 (29)      75 (32)      70 (37)      217 (107)
+all other nets                222 (105)    216 (151)    288 (149)    297 (54)
+channel, all                  1,622 (714)  1,513 (643)  1,293 (626)  1,326 (532)
+north row, all (M6)           298          176          112          68
+south row, all (M6)           107          104          107          47
+============================= ============ ============ ============ ============
+
+The nominal bus widths (16 domain tiles of 56 request and 23 response bits,
+133 engine bits at each of the 20 tiles) overstate what crosses a cut.
+Requests fan out to their tiles along the way, the engine's write data is
+shared, and the read-back is selected on its way to the engine, so the
+engine's two buses take 180 to 270 tracks of M4 and M6 at a cut instead of
+2,660. The requests fill the west end and the responses the east end,
+where their registers stand.
+
+The global route derates every layer by 25%, which leaves 1,425 of the
+channel's 1,900 tracks and 980 of each row's. In the channel's west half
+the trunks on M4 and M6 alone exceed that, by 197 tracks at x = 150 um and
+88 at x = 200 um, and another 643 to 714 wires run on M2 among the cells'
+pins. The global route of release 1.0 ended 2,447 of its 2,669 tracks of
+overflow on horizontal edges in the channel, 2,409 of them between
+x = 100 and 250 um (the global route stage's congestion report).
+
+A spacing rule that keeps the next track free takes two tracks for each
+wire. The share of each class that could take it within the derated
+capacity, if the spare tracks at the cut went to that class alone:
+
+============================= ======== ======== ======== ======== ==========
+class                         x = 150  x = 200  x = 250  x = 300  over a row
+============================= ======== ======== ======== ======== ==========
+spare tracks, channel         -197     -88      132      99
+requests, domain tiles        0        0        66%      100%     100%
+path probe keys               0        0        97%      57%      100%
+engine write data             0        0        100%     100%     100%
+responses                     0        0        97%      38%      100%
+engine read-back              0        0        73%      79%      100%
+register file                 0        0        98%      100%     100%
+============================= ======== ======== ======== ======== ==========
+
+In the channel's west half no class can take the rule until trunks move
+out of it. The rows carry 47 to 298 wires each against 980 derated tracks,
+so they have 683 to 933 spare tracks apiece. Together they could take 780
+to 920 ruled trunks at each cut, more than any one class runs on M4 and M6
+in the channel, but only as far as a trunk may run without a repeater
+(next section).
+
+Repeater pitch
+--------------
+
+The specification (section Sizes and margins) places a ``BUFx8`` every 50
+to 65 um of M6, at 37 to 42 ps a stage. ``scripts/repeater_pitch.py``
+(``make repeater-pitch``) times a long chain of equal stages: a ``BUFx8``
+(LVT, SS) from the kit's tables driving M6 at the platform's 11.86 ohm and
+0.176 fF per um into the next buffer, with the wire's Elmore delay, the
+slew that each stage hands to the next and the 5% derate. The buffer sees
+the wire's whole capacitance, which makes it 2 to 3 ps slower than the
+specification's figure (39.4 to 44.4 ps a stage).
+
+A coupled share k of the capacitance, with the neighbours switching the
+other way (a factor of 2 on the coupled part), gives an effective
+capacitance of c (1 + k). The long buses couple 70 to 85%:
+
+============= ========= ============= ============ ============= ========= ===========
+coupled share fF per um stage at 50 / ps per um at fastest pitch ps per um 50 to 65 um
+                        65 um (ps)    50 / 65 um   and within 5% there     scaled by
+                                                   (um)                    sqrt(c/c')
+============= ========= ============= ============ ============= ========= ===========
+0             0.176     39.4 / 44.4   0.79 / 0.68  175 (105-250) 0.55      50 to 65
+70%           0.299     48.0 / 56.2   0.96 / 0.87  135 (85-204)  0.76      38 to 50
+85%           0.326     49.9 / 58.6   1.00 / 0.90  130 (82-198)  0.81      37 to 48
+============= ========= ============= ============ ============= ========= ===========
+
+The optimal pitch scales with 1/sqrt(1 + k), from 175 um to 130 to 135 um.
+The specification's 50 to 65 um lies well below the ``BUFx8``'s optimum,
+where the buffer's own 30 ps dominates each stage, so scaling it down to
+37 to 50 um makes a route slower (42 to 49 ps a stage, 0.96 to 1.16 ps per
+um). With coupling, the specification's 260 um route takes 225 to 259 ps at
+its pitch and about 200 to 210 ps at the fastest pitch, against the 190 ps
+it planned. The failing paths of the first section drive the same lengths
+from ``INVx1`` to ``BUFx3`` cells, at 120 to 210 ps a stage with coupling.
+
+No cell can stand over a tile row, so a trunk there is one stage from where
+it leaves the channel or the west region to where it comes back, including
+its M7 legs. The longest such runs in release 1.2 are two-pin nets of
+release 1.1's ECO over the north row, 180 to 206 um each. One of them,
+``net81498``, runs 158 um of M6 and 43 um of M7 from a ``BUFx12f`` in the
+channel at x = 255 um to an ``OR3x2`` in the west region. A ``BUFx8``
+drives 200 um at 70 to 85% coupling in 131 to 140 ps, with a 182 to 198 ps
+slew at the far end. A trunk along a whole row, 280.8 um from the west
+region to the east edge before its M7 legs, takes 201 to 216 ps and
+reaches 335 to 364 ps of slew, over the library's 320 ps. A trunk over a
+row should therefore stay within about 200 um between repeater sites, M7
+legs included, so its run along the row can be 200 um less twice its depth
+into the row. These figures are estimates of a first-order model.
