@@ -4,6 +4,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/xtalk.mk
+-include flow/top2.mk
+-include flow/budget.mk
+-include flow/xtalk_flat.mk
 -include checks.mk
 
 .DEFAULT_GOAL := synth
@@ -121,15 +124,21 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Hand-off views of both levels: GDS, netlists, parasitics, LEF, Liberty, SDC
-.PHONY: handoff handoff-1.0 handoff-1.1 signoff signoff-1.0 signoff-1.1 eco-checks xtalk-checks
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 signoff signoff-1.0 signoff-1.1 signoff-1.2 eco-checks xtalk-checks
 handoff-1.0: layout-bank gds-top views-top
 	python3 scripts/handoff.py
 
+# Release 2.0: the top laid out again (flow/top2.mk) in release 1.2's
+# outline and pins, with release 1.2's tile after its own ECO
+handoff: layout-bank eco-layout xtalk-eco tile2 layout-top2 gds-top2 views-top2
+	python3 scripts/handoff.py --top-build $(T2_BUILD) --tile-build $(T2_TILE_ECO) \
+	  --scan-netlist $(T2_BUILD)/final/tevel_ucm.v
+
 # Release 1.2: both levels after the crosstalk ECO (flow/xtalk.mk), on
 # release 1.1's top and tile
-handoff: layout-bank eco-layout xtalk-eco xtalk-views
+handoff-1.2: layout-bank eco-layout xtalk-eco xtalk-views
 	python3 scripts/handoff.py --top-build $(XE_TOP_BUILD) --tile-build $(XE_TILE_BUILD) \
-	  --scan-netlist $(XE_TOP_BUILD)/final/tevel_ucm.v
+	  --scan-netlist $(XE_TOP_BUILD)/final/tevel_ucm.v --out build/handoff-1.2
 
 # Release 1.1: the top after the ECO in eco/$(ECO)
 handoff-1.1: layout-bank eco-layout eco-views
@@ -150,11 +159,11 @@ xtalk-checks: eco-source xtalk-eco
 	  FLAT_TILE_NETLIST=$(XE_TILE_BUILD)/final/ucm_bank.v FLAT_TILE_SPEF=$(XE_TILE_BUILD)/final/ucm_bank.spef \
 	  RESET_RTL_DIR=$(ECO_SRC)/rtl RESET_RTL="$(ECO_TOP_RTL)" CHECKS_BUILD=build/checks_xtalk FLAT_BUILD=build/flat_xtalk
 
-# Every level from the RTL to GDS, the ECO of release 1.1 on the top, the
-# crosstalk ECO of release 1.2 on the tile and the top, then sign-off of
-# the tile's and the top's last configurations, the own checks and the
-# crosstalk analysis of both final layouts
-signoff: handoff xtalk-equiv xtalk-equiv-tile xtalk-checks
+# Release 1.2 from the RTL to GDS: the ECO of release 1.1 on the top, the
+# crosstalk ECO on the tile and the top, then sign-off of both levels' last
+# configurations, the own checks and the crosstalk analysis of both final
+# layouts under those configurations' names
+signoff-1.2: handoff-1.2 xtalk-equiv xtalk-equiv-tile xtalk-checks
 	signoff run signoff/ucm_bank_eco2.toml -j 4 --record --out build/signoff/ucm_bank_eco2
 	signoff run signoff/tevel_ucm_eco2.toml -j 8 --record --out build/signoff/tevel_ucm_eco2
 	python3 scripts/check_floorplan.py tile --def $(XE_TILE_BUILD)/final/ucm_bank.def
@@ -167,10 +176,48 @@ signoff: handoff xtalk-equiv xtalk-equiv-tile xtalk-checks
 	  --list $(XE_TILE_BUILD)/changed_nets.txt
 	python3 scripts/def_net_diff.py $(ECO_BUILD)/final/tevel_ucm.def $(XE_TOP_BUILD)/final/tevel_ucm.def --clocks-held \
 	  --module u_probe_xbar --list $(XE_TOP_BUILD)/changed_nets.txt
-	$(MAKE) xtalk XTALK_TILE_DB=$(XE_TILE_FINAL) XTALK_TILE_DEF=$(XE_TILE_BUILD)/final/ucm_bank.def \
-	  XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_eco2 XTALK_TOP_DB=$(XE_TOP_FINAL) \
-	  XTALK_TOP_DEF=$(XE_TOP_BUILD)/final/tevel_ucm.def XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_eco2 \
-	  XTALK_TOP_VIEWS=$(XE_TILE_BUILD)/views
+	$(MAKE) xtalk XTALK_TILE_NAME=ucm_bank_eco2 XTALK_TILE_DB=$(XE_TILE_FINAL) \
+	  XTALK_TILE_DEF=$(XE_TILE_BUILD)/final/ucm_bank.def XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_eco2 \
+	  XTALK_TOP_NAME=tevel_ucm_eco2 XTALK_TOP_DB=$(XE_TOP_FINAL) XTALK_TOP_DEF=$(XE_TOP_BUILD)/final/tevel_ucm.def \
+	  XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_eco2 XTALK_TOP_VIEWS=$(XE_TILE_BUILD)/views
+
+# Release 2.0 from the RTL to GDS. Release 1.2's layouts are rebuilt on
+# the way, since its final top is the start of the new top's frozen pins
+# and outline and its final tile the start of the tile's ECO, and they must
+# equal runs eco2-3 and eco2-4; its clock-net check against release 1.1
+# applies to them alone. Then sign-off of the tile and the new top, the own
+# checks, and the crosstalk analysis of each level and of the flat layout
+# under the configurations' names.
+signoff: handoff check-top2-pins equiv-top2 equiv-tile2 top2-checks
+	echo "$(RELEASE_1_2_TILE_DEF)  $(XE_TILE_BUILD)/final/ucm_bank.def" | sha256sum -c
+	echo "$(RELEASE_1_2_TOP_DEF)  $(XE_TOP_BUILD)/final/tevel_ucm.def" | sha256sum -c
+	python3 scripts/def_net_diff.py $(BANK_BUILD)/final/ucm_bank.def $(XE_TILE_BUILD)/final/ucm_bank.def --clocks-held \
+	  --list $(XE_TILE_BUILD)/changed_nets.txt
+	python3 scripts/def_net_diff.py $(ECO_BUILD)/final/tevel_ucm.def $(XE_TOP_BUILD)/final/tevel_ucm.def --clocks-held \
+	  --module u_probe_xbar --list $(XE_TOP_BUILD)/changed_nets.txt
+	python3 scripts/def_net_diff.py $(XE_TILE_BUILD)/final/ucm_bank.def $(T2_TILE_ECO)/final/ucm_bank.def --clocks-held \
+	  --list $(T2_TILE_ECO)/changed_nets.txt
+	signoff run signoff/ucm_bank_2.toml -j 4 --record --out build/signoff/ucm_bank_2
+	signoff run signoff/tevel_ucm_2.toml -j 8 --record --out build/signoff/tevel_ucm_2
+	python3 scripts/check_floorplan.py tile --def $(T2_TILE_ECO)/final/ucm_bank.def
+	python3 scripts/check_floorplan.py top --def $(T2_BUILD)/final/tevel_ucm.def --lef $(T2_TILE_ECO)/views/ucm_bank.lef \
+	  --tile-def $(T2_TILE_ECO)/final/ucm_bank.def
+	python3 scripts/check_outline.py
+	python3 scripts/check_vt_mix.py --top $(ECO_SYNTH)/tevel_ucm.v
+	python3 scripts/check_vt_mix.py --top $(T2_BUILD)/final/tevel_ucm.v --tile $(T2_TILE_ECO)/final/ucm_bank.v
+	python3 scripts/check_ir_share.py --tile build/signoff/ucm_bank_2/report.json --top build/signoff/tevel_ucm_2/report.json
+	$(MAKE) xtalk XTALK_TILE_NAME=ucm_bank_2 XTALK_TILE_DB=$(T2_TILE_FINAL) \
+	  XTALK_TILE_DEF=$(T2_TILE_ECO)/final/ucm_bank.def XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_2 \
+	  XTALK_TOP_NAME=tevel_ucm_2 XTALK_TOP_DB=$(T2_FINAL) XTALK_TOP_DEF=$(T2_BUILD)/final/tevel_ucm.def \
+	  XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_2 XTALK_TOP_VIEWS=$(T2_TILE_ECO)/views
+	$(MAKE) xtalk-flat XF_RUN=release XF_CONFIG=tevel_ucm_2 XF_TOP_DEF=$(T2_BUILD)/final/tevel_ucm.def \
+	  XF_TILE_DEF=$(T2_TILE_ECO)/final/ucm_bank.def XF_TOP_NETLIST=$(T2_BUILD)/final/tevel_ucm.v \
+	  XF_TILE_NETLIST=$(T2_TILE_ECO)/final/ucm_bank.v XF_TOP_LEVEL=$(XTALK_BUILD)/top XF_TILE_LEVEL=$(XTALK_BUILD)/tile \
+	  XF_TOP_SIGNOFF=build/signoff/tevel_ucm_2 XF_TILE_SIGNOFF=build/signoff/ucm_bank_2
+
+# Final DEFs of release 1.2 (runs eco2-3 and eco2-4)
+RELEASE_1_2_TILE_DEF := 1776e798de01119e20e361bafca132dae469233aef9de2bd5cceb9cb8292e221
+RELEASE_1_2_TOP_DEF := 7c812f65ea6e7f40fd78c28a035599c237ea12daaaceda6d38ca37099af8c172
 
 # Release 1.1, as it was signed off
 signoff-1.1: handoff-1.1 eco-equiv eco-checks

@@ -226,7 +226,7 @@ if {$phase eq "repair"} {
     }
   }
   if {[llength $cell_nets]} {
-    xtalk_eco_repair $::env(XE_REPAIR)
+    xtalk_eco_repair $::env(XE_REPAIR) {*}[expr {[info exists ::env(XE_HOLD_MARGIN)] ? $::env(XE_HOLD_MARGIN) : {}}]
   }
   detailed_placement
   foreach inst $locked {

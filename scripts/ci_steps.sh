@@ -66,9 +66,22 @@ step "testbench fails a wrong expected result" 5 \
 step "patched design of the ECO" 5 \
   make eco-source
 
-start "sign-off lock and design, release 1.2's tile and top" 10 \
-  bash -c 'signoff run signoff/ucm_bank_eco2.toml --only lock,design --out build/signoff_runs/ci_bank_eco2 &&
-    signoff run signoff/tevel_ucm_eco2.toml --only lock,design --out build/signoff_runs/ci_eco2'
+# Lock and design of every configuration, one after another. A limits file
+# is read through its configuration.
+start "sign-off lock and design, every configuration" 15 \
+  bash -c 'shopt -s nullglob
+    status=0 configs=0
+    for config in signoff/*.toml; do
+      case "$config" in *.limits.toml) continue ;; esac
+      configs=$((configs + 1))
+      name=$(basename "$config" .toml)
+      result=0
+      signoff run "$config" --only lock,design --out "build/signoff_runs/ci_design_$name" || result=$?
+      echo "lock and design, $name: exit $result"
+      [ "$result" -eq 0 ] || status=1
+    done
+    if [ "$configs" -eq 0 ]; then echo "no sign-off configuration in signoff/"; status=1; fi
+    exit "$status"'
 
 start "sign-off design, bench, coverage and mutants, ECO top" 45 \
   signoff run signoff/tevel_ucm_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_eco
@@ -85,8 +98,22 @@ step "layout through global placement of the top" 60 \
 start "early sign-off, top" 30 \
   signoff run signoff/tevel_ucm.toml --early build/tevel_ucm/gplace/tevel_ucm.def -j 6 --out build/signoff_runs/ci_early_top
 
+# Release 2.0's top reads the views of release 2.0's tile, the ECO on
+# release 1.2's tile
+step "release 2.0's tile and its views" 10 \
+  make tile2
+
+step "layout through global placement of release 2.0's top" 60 \
+  make gplace-top2 FLOW_THREADS="$threads"
+
+start "early sign-off, release 2.0's top" 30 \
+  signoff run signoff/tevel_ucm_2.toml --early build/tevel_ucm_2/gplace/tevel_ucm.def -j 6 --out build/signoff_runs/ci_early_top2
+
 step "equivalence of the placed top with the RTL" 30 \
   make equiv
+
+step "equivalence of release 2.0's placed top with the patched RTL" 30 \
+  make equiv-top2-placed
 
 step "early sign-off, tile" 15 \
   signoff run signoff/ucm_bank.toml --early build/ucm_bank/place/ucm_bank.def -j 4 --out build/signoff_runs/ci_early_bank
@@ -107,7 +134,8 @@ finish "sign-off design, bench, coverage and mutants, ECO top"
 finish "sign-off design and bench, release 1.0 top"
 finish "sign-off design, bench and mutants, tile"
 finish "early sign-off, top"
-finish "sign-off lock and design, release 1.2's tile and top"
+finish "early sign-off, release 2.0's top"
+finish "sign-off lock and design, every configuration"
 
 echo
 if [ "$failed" -gt 0 ]; then
