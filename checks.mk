@@ -64,8 +64,9 @@ check-reset-bad:
 	  echo "check-reset-bad: the check passed an unreset flop"; exit 1; \
 	else echo "check-reset-bad: the unreset flop was caught"; fi
 
+FLAT_OPTIONS ?=
 flat-timing:
-	$(call flat_timing,constraints,$(FLAT_BUILD))
+	$(call flat_timing,constraints,$(FLAT_BUILD),$(FLAT_OPTIONS))
 
 # Both clocks 10% faster, a tile SPEF cut after its first 100 nets, and a missing one
 flat-timing-bad:

@@ -177,4 +177,13 @@ top2-checks: eco-source layout-top2
 	  SCAN_BANK_NETLIST=$(T2_TILE_ECO)/final/ucm_bank.v \
 	  FLAT_TOP_NETLIST=$(T2_BUILD)/final/tevel_ucm.v FLAT_TOP_SPEF=$(T2_BUILD)/final/tevel_ucm.spef \
 	  FLAT_TILE_NETLIST=$(T2_TILE_ECO)/final/ucm_bank.v FLAT_TILE_SPEF=$(T2_TILE_ECO)/final/ucm_bank.spef \
-	  RESET_RTL_DIR=$(ECO_SRC)/rtl RESET_RTL="$(ECO_TOP_RTL)" CHECKS_BUILD=build/checks_top2 FLAT_BUILD=build/flat_top2
+	  RESET_RTL_DIR=$(ECO_SRC)/rtl RESET_RTL="$(ECO_TOP_RTL)" CHECKS_BUILD=build/checks_top2 FLAT_BUILD=build/flat_top2 \
+	  FLAT_OPTIONS="$(T2_FLAT_MARGINS)"
+	@if $(MAKE) flat-timing FLAT_TOP_NETLIST=$(T2_BUILD)/final/tevel_ucm.v FLAT_TOP_SPEF=$(T2_BUILD)/final/tevel_ucm.spef \
+	  FLAT_TILE_NETLIST=$(T2_TILE_ECO)/final/ucm_bank.v FLAT_TILE_SPEF=$(T2_TILE_ECO)/final/ucm_bank.spef \
+	  FLAT_BUILD=build/flat_top2/bad/margin FLAT_OPTIONS="--modes func --corners FF --min-hold 100"; then \
+	  echo "flat-timing-bad: a hold margin of 100 ps passed"; exit 1; \
+	else echo "flat-timing-bad: a hold margin of 100 ps was caught"; fi
+
+# Flat timing keeps release 1.1's margins (run eco1-3)
+T2_FLAT_MARGINS := --min-setup 40.8 --min-hold 8.68

@@ -49,7 +49,7 @@ def run_session(args, mode, corner):
     return mode, corner, status, seconds, log
 
 
-def judge(mode, corner, status, log):
+def judge(mode, corner, status, log, min_setup=0.0, min_hold=0.0):
     """Figures of one session and the reasons it fails."""
     faults = []
     if status != 0:
@@ -70,6 +70,9 @@ def judge(mode, corner, status, log):
     for name in SLACKS:
         if name in figures and figures[name] < 0:
             faults.append(f"{name} {figures[name]:.2f} ps")
+    for name, least in (("setup_wns", min_setup), ("hold_wns", min_hold)):
+        if least > 0 and name in figures and figures[name] < least:
+            faults.append(f"{name} {figures[name]:.2f} ps, under the {least:.2f} ps that the block keeps")
     for name in ("setup_tns", "hold_tns"):
         if name in figures and figures[name] != 0:
             faults.append(f"{name} {figures[name]:.2f} ps")
@@ -96,6 +99,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--min-setup", type=float, default=0.0, help="least worst setup slack in ps")
+    parser.add_argument("--min-hold", type=float, default=0.0, help="least worst hold slack in ps")
     args = parser.parse_args()
 
     missing = [path for path in (args.top_netlist, args.top_spef, args.tile_netlist, args.tile_spef)
@@ -120,7 +125,7 @@ def main():
     rows.append(header)
     faults_all = []
     for mode, corner, status, seconds, log in results:
-        figures, faults = judge(mode, corner, status, log)
+        figures, faults = judge(mode, corner, status, log, args.min_setup, args.min_hold)
         cells = [f"{figures[name]:.2f}" if name in figures else "-" for name in
                  ("setup_wns", "setup_tns", "hold_wns", "hold_tns",
                   "top_to_tile_setup", "top_to_tile_hold", "tile_to_top_setup", "tile_to_top_hold",
