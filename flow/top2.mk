@@ -187,3 +187,17 @@ top2-checks: eco-source layout-top2
 
 # Flat timing keeps release 1.1's margins (run eco1-3)
 T2_FLAT_MARGINS := --min-setup 40.8 --min-hold 8.68
+
+# Pictures of release 2.0's top for the floorplan note, drawn from its final
+# DEF: the crossbar's routes, and the registers of the crossbar and of the
+# placement regions' units
+.PHONY: top2-pictures
+top2-pictures: $(T2_FINAL) flow/top/pictures.py
+	@mkdir -p $(T2_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/top/pictures.py --def $(T2_BUILD)/final/tevel_ucm.def \
+	  --tile-lef $(T2_TILE_ECO)/views/ucm_bank.lef --platform $(PLATFORM_DIR) --out $(T2_BUILD)/pictures \
+	  --units-name tevel_ucm_units.png > $(T2_BUILD)/pictures/pictures.log 2>&1 \
+	  || { tail -n 20 $(T2_BUILD)/pictures/pictures.log; exit 1; }
+	cp $(T2_BUILD)/pictures/tevel_ucm_crossbar.png doc/images/tevel_ucm_2_crossbar.png
+	cp $(T2_BUILD)/pictures/tevel_ucm_units.png doc/images/tevel_ucm_2_units.png
+	@grep -E '^(farthest|nearest|request registers|response registers|D[0-9])' $(T2_BUILD)/pictures/pictures.log

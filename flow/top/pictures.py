@@ -1,6 +1,7 @@
 """Pictures of the routed tevel_ucm from its DEF: floorplan, crossbar routes and power grid."""
 
 import argparse
+import collections
 import hashlib
 import os
 import re
@@ -865,6 +866,52 @@ def draw_eco(design, floorplan, macros, start, start_path, path, width):
     picture.save(path, db.DBox(x0 - 3, y0 - 27, x1 + 3, y1 + 3), width)
 
 
+UNIT_COLOURS = [
+    ("requesters' queues", r"^u_probe_xbar\.g_requester\[\d+\]\.u_requester\.(queue_|seen_head|read_ptr|write_ptr)", 0x9467bd),
+    ("requesters' request registers", r"^u_probe_xbar\.g_requester\[\d+\]\.u_requester\.(req_|last_)", 0x1f5fd0),
+    ("requesters' response registers", r"^u_probe_xbar\.g_requester\[\d+\]\.u_requester\.(probe_|return_|flight_)", 0xd62728),
+    ("register file", r"^u_control\.(u_regs|u_sync_axil)\.", 0x2ca02c),
+    ("path probe", r"^u_path_probe\.", 0xff7f0e),
+    ("request port", r"^u_req_in\.", 0x17becf),
+]
+
+
+def draw_units(design, floorplan, macros, path, width):
+    """Registers of the units that placement regions or the crossbar concern, over the other cells in grey."""
+    picture = Picture()
+    draw_outline(picture, floorplan, regions=False)
+    draw_names(picture, floorplan, 0.0, 7.0)
+    cells = picture.layer("cells", GREY)
+    layers = [(name, re.compile(pattern), picture.layer(name, colour, z=6)) for name, pattern, colour in UNIT_COLOURS]
+    counts = collections.Counter()
+    for instance, (master, x, y, _) in design.components.items():
+        if master == TILE_MASTER or master not in macros or not macros[master]["size"] \
+                or master.startswith(("FILLER", "TAPCELL")):
+            continue
+        cell_width, cell_height = macros[master]["size"]
+        x0, y0 = x / design.units, y / design.units
+        name = instance.replace("\\", "")
+        unit = next(((label, layer) for label, pattern, layer in layers
+                     if master.startswith("SDF") and pattern.search(name)), None)
+        if unit is None:
+            picture.box(cells, x0, y0, x0 + cell_width, y0 + cell_height)
+            continue
+        counts[unit[0]] += 1
+        picture.box(unit[1], x0 - 0.4, y0 - 0.4, x0 + cell_width + 0.4, y0 + cell_height + 0.4)
+    for label, _, _ in UNIT_COLOURS:
+        if not counts[label]:
+            fail(f"{design.path} has no register of the unit {label}")
+    x0, y0, x1, y1 = floorplan.die
+    note = picture.layer("notes", INK, z=10)
+    keys = [f"{label} {counts[label]}" for label, _, _ in UNIT_COLOURS]
+    picture.text(note, "registers: " + ", ".join(keys[:3]), x0, y0 - 3, None, LEFT, TOP)
+    picture.text(note, ", ".join(keys[3:]) + "; purple, blue, red, green, orange, cyan in that order",
+                 x0, y0 - 14, None, LEFT, TOP)
+    picture.text(note, f"{os.path.basename(design.path)} (sha256 {design.digest.hexdigest()[:12]}), the other "
+                 f"cells grey, drawn by {SCRIPT}", x0, y0 - 25, None, LEFT, TOP)
+    picture.save(path, db.DBox(x0 - 3, y0 - 38, x1 + 3, y1 + 3), width)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/tevel_ucm/final/tevel_ucm.def")
@@ -875,6 +922,7 @@ def main():
     parser.add_argument("--small-width", type=int, default=480)
     parser.add_argument("--eco-start", help="the start DEF of an ECO: draws only the cells that the ECO added")
     parser.add_argument("--eco-name", default="tevel_ucm_eco.png", help="file name of the ECO's picture")
+    parser.add_argument("--units-name", help="also draws the registers of the crossbar and the regions' units")
     arguments = parser.parse_args()
 
     macros = {}
@@ -913,6 +961,8 @@ def main():
                   os.path.join(arguments.out, "tevel_ucm_crossbar.png"), arguments.width)
     draw_power(design, floorplan, macros, os.path.join(arguments.out, "tevel_ucm_power.png"), arguments.width)
     draw_small(design, floorplan, macros, os.path.join(arguments.out, "tevel_ucm_tiles.png"), arguments.small_width)
+    if arguments.units_name:
+        draw_units(design, floorplan, macros, os.path.join(arguments.out, arguments.units_name), arguments.width)
 
 
 if __name__ == "__main__":
