@@ -591,3 +591,100 @@ reaches 335 to 364 ps of slew, over the library's 320 ps. A trunk over a
 row should therefore stay within about 200 um between repeater sites, M7
 legs included, so its run along the row can be 200 um less twice its depth
 into the row. These figures are estimates of a first-order model.
+
+Release 2.0 layout
+------------------
+
+Release 2.0 lays the top out again from release 1.1's function, in release
+1.2's outline, tiles, supply grid and pins (``make layout-top2``, scripts
+in ``flow/top2/``). The pins are placed from ``flow/top2/pins.tcl``, which
+``scripts/pin_places.py`` writes from release 1.2's final top, and
+``make check-top2-pins`` shows that the two agree. The tiles keep their
+places. The release keeps every design rule of the track budget and the
+repeater pitch above, and mends the small drivers that the first section
+of this part blames.
+
+**Regions.** Three units have a placement region, each holding their
+registers (``flow/top2/regions.tcl``):
+
+================= ================================================ =========================== =========
+region            registers                                        place (um)                  registers
+================= ================================================ =========================== =========
+register file     ``u_control.u_regs`` and its reset synchronizer  x 62.1-98.1, y 203.6-237.6  357
+path probe        order and result registers of ``u_path_probe``   x 312.7-378.9, y 93.6-145.0 802
+request port      ``u_req_in.pin_user``                            x 0.4-12.4, y 84.6-96.6     16
+================= ================================================ =========================== =========
+
+The register file stands under the AXI4-Lite pins (x = 80.4 to 97.9 um on
+the north edge), so its read path no longer crosses the channel: in
+release 1.2 it stood at x = 240 to 277 um and its read data ran 68 to
+181 um of M6 to the pins. The path probe's order and result registers
+stand between the path tiles. Its key registers stay beside the hash that
+feeds them, since ending the hash's carry chain 250 um further east cost
+that path 105 ps with coupling (run layout2-2). The request port's user
+bits are captured beside their pins, so the hold padding there drives no
+long wire, and the port holds +19.6 ps with coupling at FF, where release
+1.2 missed by 3.8 ps at five of them (run xtalk-5).
+
+**Crossbar.** Placement splits each requester's registers by direction:
+the request registers load from the queues beside the lanes in the west
+region, and the response registers feed the engine and the resolver at the
+channel's east end. The longest request path runs 366 um to D7 and the
+longest response path 222 um from D8 (``make top2-pictures``). Two regions
+that keep both directions together were tried. In the middle of the
+domain field, where the farthest tile is nearest, the global route ended
+77,608 tracks over its capacity (run layout2-1); at the channel's west
+end, as the specification plans, 18,916 tracks and -170.0 ps with
+coupling (run layout2-4). Either region pulls the requesters' other buses
+through the channel's west half, which the track budget shows full. The
+crossbar's registers are therefore left to placement, and the repairs
+below close the crossbar with coupling: +21.8 ps into the domain tiles,
++68.1 ps into the path tiles and +37.1 ps out of the tiles (run xtalk-5).
+
+.. figure:: images/tevel_ucm_2_crossbar.png
+   :width: 100%
+
+   Request (above) and response (below) nets of D7 and D10 by layer, with
+   their repeaters, drawn by ``flow/top/pictures.py`` from release 2.0's
+   final DEF.
+
+.. figure:: images/tevel_ucm_2_units.png
+   :width: 100%
+
+   The requesters' queues, request and response registers, and the
+   registers of the three regions, over the other cells in grey.
+
+**Wiring.** No class of trunk takes a spacing rule. In the channel's west
+half the derated tracks are already short (track budget above), and a
+victim shares its coupling among 30 to 175 neighbours, so spacing one
+neighbour cuts little. Long nets keep the router's layers, and the global
+route's repair may give a late long net a rule that keeps the next tracks
+free where tracks are left. In this layout it gave the rule to no net.
+Route guides over the tile rows were not used.
+
+**Repeaters.** ``repair_design`` limits every net to 130 um between
+repeaters, the fastest ``BUFx8`` pitch on coupled M6. Slew repair already
+splits most long nets more often, and the limit added 3 repeaters.
+
+**Repair with coupling.** The crosstalk target is met by mending drivers
+and adding repeaters where coupling makes an end miss, under the router's
+coupling model:
+
+- at global route, setup and hold repair with the coupling estimate, then
+  hold without it (run layout2-2);
+- after detailed routing, three repair stages on the extracted layout,
+  each routing its own changes: with coupling at SS alone, as in function,
+  keeping 5 ps in hand; without coupling at SS and FF, for sign-off's
+  setup margin of 50 ps and a hold margin of 10 ps; and with coupling
+  again (runs layout2-3 and layout2-6).
+
+Release 1.0's flow turned the router's crosstalk cures off after run
+size-2, where they buffered every net into and over a tile at global
+route, about 24,900 buffers, for no limit that the block has. The cures
+stay off. The repairs here only time with the coupling model, so they
+change only the paths that miss the target with it. The passes with
+coupling run with the SS views alone, since with SS and FF loaded together
+the ports' virtual clock takes a latency between the corners and output
+ports read 16 ps better than sign-off reads them (run layout2-6). The
+repairs after routing added 852 cells, 248 of them with coupling (run
+layout2-7).

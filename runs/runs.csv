@@ -60,3 +60,13 @@ xtalk-3,ucm_bank,xtalk,0.9,0,9.5,,,,0c50bb7,release 1.2's tile with coupling (ro
 xtalk-3,tevel_ucm,xtalk,-403.8,-231789.0,1.8,,,,0c50bb7,release 1.2's top with coupling (router without 8.1 and 8.7); 2809 setup and 5 hold ends miss, open in signoff/pending
 release-1.2,ucm_bank_eco2,signoff,25.2,0,10.8,0,0,244.1,7c29bb0,SIGNOFF PASS 29 checks with the ECO goals; crosstalk target met (worst judged 0.43 and 4.27); make signoff from a clean checkout
 release-1.2,tevel_ucm_eco2,signoff,12.8,0,8.1,,0,14355,7c29bb0,SIGNOFF PASS 30 checks with the ECO goals; releases 1.0 and 1.1 rebuilt exactly; 144.4 mW; drop 2.093%; crosstalk open at 2809 setup and 5 hold ends (pending); own checks pass
+layout2-1,tevel_ucm,groute,,,,77608,,,f45c90d,crossbar region in the middle of the domain field; global route stopped on congestion; with a 50 um repeater limit placement ended at -915.3 ps and the tree stage lost a scan hop
+layout2-2,tevel_ucm,groute,-142.7,,,2735,,,f45c90d,repair with coupling at global route; setup with coupling -142.7 ps (1127 ends) against release 1.0's -411.9 (3700); without -11.9
+layout2-2,tevel_ucm,final,-126.4,,5.8,,0,,f45c90d,routed without repair after routing; with coupling 765 ends below 0; without coupling +7.9 ps
+layout2-3,tevel_ucm,final,-10.7,,,,0,,f45c90d,routed repair with coupling keeping any gain; 39 ends below 0 with coupling; without +55.0 ps
+layout2-4,tevel_ucm,final,-170.0,,,18916,0,,f45c90d,crossbar region at the channel's west end; 988 ends below 0 with coupling; without +17.5 ps
+layout2-5,tevel_ucm,final,-16.1,,,2816,0,,f45c90d,repeater limit 130 um; 4 ends below 0 with coupling (tile scan_out to the ports); without +64.8 ps
+layout2-6,tevel_ucm,final,1.1,,4.8,,0,,f45c90d,passes with coupling at SS alone; 0 ends below 0 with coupling; without +65.7 ps
+layout2-7,tevel_ucm,final,8.5,0,5.9,2849,0,,65ec742,release 2.0's top; with coupling at SS and FF; without +60.7 setup and +10.4 hold; router's final report +50.4 and +10.4; DEF 976363345fc5
+tile2-1,ucm_bank,eco,24.4,0,11.1,,0,244.1,f45c90d,one hold cell on the scan input's net for the flat run's 10.2 ps; sign-off 29 checks passed but the record
+xtalk-4,tevel_ucm,xtalk-flat,3.65,,-0.26,,,,73cc003,flat analysis of release 1.2; one tile hold end misses (u_bank_p2 scan input) by 0.26 ps; cross-level coupling 1422 fF (0.6%)
