@@ -563,3 +563,221 @@ G1 and G2 were found by a reading of release 1.1's records.
        what its figure measured.
      - The stage logs of release 1.2's runs (``register to register
        40.82 ps`` at the top).
+
+Release 2.0
+-----------
+
+Release 2.0 lays the top out again with the crosstalk target designed in
+(specification, section Release 2.0). H1 to H3 come from a reading of
+release 1.2's records and set what the new layout had to do. The plan of
+release 2.0 was then read against the requirements, release 1.2's
+documents, configurations and scripts, and the router's and sign-off's
+help (L1 to L8). M1 and M2 were found by release 2.0's layout runs, and M3
+and M4 by the floorplan note's budgets (sections Repeater pitch and Track
+budget). Run layout2-7 is the layout of release 2.0's flow, and runs
+xtalk-5 and xtalk-6 are its analyses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - Release 1.2's crosstalk ECO at the top put 13 hold cells on long
+       nets for ends short of hold, and took sign-off's setup slack from
+       +48.3 to +12.8 ps. One ``HB1xp67`` adds 95.5 ps at SS on the path
+       to ``u_req_in.pin_user[9]``, whose 650 ps input budget left about
+       100 ps. Five ``req_tuser`` ends still missed hold, by up to 3.84 ps
+       (run xtalk-3).
+     - high
+     - The sixteen ``u_req_in.pin_user`` capture registers are placed in
+       a region beside the ``req_tuser`` pins (``request_user``), so that
+       hold is padded there without long wire. ``tevel_ucm_2`` has a goal
+       of at least +48.3 ps of setup slack at SS.
+     - Run xtalk-5: the request port keeps +19.59 ps of hold at FF with
+       coupling. Sign-off's setup slack at SS is +56.82 ps on run
+       layout2-7's layout (run xtalk-5), and the goal is checked in run
+       release-2.0.
+   * - H2
+     - With coupling the crossbar missed setup by 219.0 ps into the domain
+       tiles, 247.2 ps into the path tiles and 264.8 ps out of them (run
+       xtalk-3). Placement splits each requester's registers by direction,
+       so both directions cross the whole domain field in their cycle.
+     - high
+     - No region for the crossbar, because both regions tried cost more
+       than they gained. In the middle of the domain field (run
+       layout2-1) the global route stopped at 77,608 tracks of overflow.
+       At the channel's west end, as the specification planned (run
+       layout2-4), it ended 18,916 tracks over and setup with coupling at
+       -170.0 ps. Each requester's other buses then cross the channel's
+       west half, which the track budget shows full (floorplan note,
+       section Track budget). The crossbar's registers stay where
+       placement puts them, and repeaters at the coupled pitch and the
+       repairs with coupling close its paths.
+     - Run xtalk-5: with coupling at SS the crossbar keeps +21.76 ps into
+       the domain tiles, +68.05 ps into the path tiles and +37.11 ps out
+       of them.
+   * - H3
+     - Coupling across the levels was not analyzed (X3). The top's
+       extraction sees the tiles as obstructions and the tile's sees no
+       top wire, while 4,457 top nets run over the tile rows (run
+       xtalk-3).
+     - high
+     - The flat analysis (``make xtalk-flat``) merges both levels into
+       one DEF, extracts it with couplings by pairs and judges each level
+       end as L3 describes. Where a tile end falls short, the tile takes
+       its own ECO.
+     - Run xtalk-4 on release 1.2 (one tile hold end at -0.26 ps,
+       ``u_bank_p2.request_sig[2]`` SI), run tile2-1 (its hold cell) and
+       run xtalk-6 on release 2.0 (met at both levels, both modes).
+   * - L1
+     - A track budget that counts M7 along the channel like M6 and leaves
+       M4 out doubles M6's 928 tracks to 1,856, though M7 is vertical. A
+       spacing rule halves M6 to 464 ruled trunks, against 4,036 long nets
+       (run trunks-1). A trunk guided over a tile row can get no repeater,
+       since no cell stands over a tile.
+     - high
+     - West-east trunks are budgeted on M4 and M6 in the channel and on M6
+       over a row, less the supply's pads, with M7 for crossings only
+       (floorplan note, section Track budget). A trunk over a row stays
+       within about 200 um of a repeater site (section Repeater pitch).
+       Route guides over the rows were not used.
+     - The budget in the floorplan note. Global route overflow at the 25%
+       derate, 2,849 tracks in run layout2-7 (release 1.0: 2,669). The
+       crossbar classes of run xtalk-5 (H2).
+   * - L2
+     - The analysis named its items and pending rows by design
+       (``xtalk/tevel_ucm/...``) and fails a row that covers no failing
+       item. If release 2.0 meets the target, release 1.2's rows are stale
+       and ``make signoff`` fails. Without them, ``make signoff-1.2``
+       fails 2,809 ends with no row.
+     - high
+     - Items and rows are keyed by sign-off configuration
+       (``xtalk/<configuration>/...``), and make passes the name. Release
+       1.2's rows stay under ``tevel_ucm_eco2``, and release 2.0's items
+       are judged under ``tevel_ucm_2``.
+     - ``tests/cases/bad_xtalk_keys`` in CI: the same misses fail under
+       another configuration's name, and a name that is no configuration
+       fails before anything is judged. ``make signoff`` in run
+       release-2.0. ``make signoff-1.2`` has not been run since the keys
+       changed.
+   * - L3
+     - Sign-off times nothing flat, so a flat end has no sign-off
+       baseline, and the router alone reads hold up to 8 ps high. At
+       ``u_req_in.pin_user[12]`` of release 1.1 the target reads
+       -10.08 ps and the router alone -2.20 ps (run xtalk-1), so release
+       1.2's five hold misses would read as met on the router's flat
+       figures. The plan also timed the flat run in function only.
+     - high
+     - Each level end is judged at its own level's judged figure plus the
+       extra delta that the flat run adds on the same path, at the ends
+       on both sides of a tile pin, in both modes. Each session extracts
+       the flat layout itself.
+     - Runs xtalk-4 and xtalk-6. ``make xtalk-flat-bad``, which catches a
+       tile DEF without a net, a flat DEF without one tile's wiring and a
+       faster clock.
+   * - L4
+     - The lock of ``tb/`` holds release 1.0's testbench. Release 1.1's
+       function is ``rtl/`` with the ``DEFAULT`` patch, which also adds
+       the ``DEFAULT`` checks to the top testbench, so a lock of ``tb/``
+       alone passes any change to those checks.
+     - high
+     - The lock holds the patch (``eco/default_category``) too. Release
+       2.0 has no new patch and changes nothing under ``rtl/`` or
+       ``tb/``.
+     - Sign-off's lock check on every configuration, in CI and in run
+       release-2.0.
+   * - L5
+     - The tile meets the target by +0.43 ps of setup and +4.27 ps of
+       hold on an extraction without the top's wires (run xtalk-3). Its
+       strip signals run under the top's M6 and M7, and its port paths
+       lose up to 100.4 ps to coupling on their own short wires
+       (``request_entry[43]``, run xtalk-1), so a small share of the
+       top's wire over a tile can take an end below 0.
+     - high
+     - The flat run of release 1.2 comes first and sizes the tile's margin
+       for the top's wires. The tile end that it found short is padded by
+       an ECO on release 1.2's tile, with 20.2 ps of hold margin, under
+       its own configuration (``ucm_bank_2``).
+     - Run xtalk-4: one tile hold end at -0.26 ps. Run tile2-1: the hold
+       cell. Run xtalk-6: the tile meets across the levels, setup +5.96 ps
+       and hold +2.39 ps.
+   * - L6
+     - Capture flops at the pins still need the request port's hold
+       padding, about 34 ps at FF (specification, section Sizes and
+       margins), so a flow that bars every delay cell there cannot meet
+       hold.
+     - low
+     - No hold cell is barred. The request port keeps its hold repair,
+       with a hold margin of 10 ps in the plain repair after routing, on
+       the short wires of H1.
+     - Run xtalk-5: request port hold +19.59 ps with coupling. Sign-off's
+       hold at FF, +10.25 ps on run layout2-7's layout (run xtalk-5).
+   * - L7
+     - Release 1.1's flat hold slack is +8.68 ps (run eco1-3), so a
+       margin of +8.7 ps would fail an exact rebuild of release 1.1.
+     - low
+     - The margins are +40.8 ps of setup and +8.68 ps of hold, given to
+       ``scripts/flat_timing.py`` as ``--min-setup`` and ``--min-hold``
+       in ``make top2-checks``.
+     - ``make top2-checks``, which fails a hold margin of 100 ps. Flat
+       timing of run layout2-7's layout: +50.90 ps of setup at SS and
+       +10.39 ps of hold at FF.
+   * - L8
+     - The clock-net diff against release 1.1 (X8) fails on any new
+       layout, since every clock net of the new top is routed anew.
+     - low
+     - ``make signoff`` runs it on release 1.2's ECO layouts alone, which
+       it rebuilds on the way, and runs it on release 2.0's tile against
+       release 1.2's tile.
+     - ``make signoff`` in run release-2.0.
+   * - M1
+     - With SS and FF in one session the ports' virtual clock takes a
+       latency between the two corners' trees, so output ports read 16 ps
+       better at SS than sign-off and the analysis read them. The repair
+       saw ``scan_out[13]`` at +11.6 ps with coupling where a session of
+       SS alone gives -23.5 ps (run layout2-6).
+     - medium
+     - The repairs with coupling run in sessions of SS alone, with
+       ``scan_en`` held at 0, and the plain repair at both corners after
+       them. Release 1.0's and 1.1's flows read their output ports the
+       same way, but their sign-off times one corner a session and was
+       not affected.
+     - Run layout2-6: no end below 0 with coupling at SS.
+   * - M2
+     - The router's repair of the routed layout with coupling ends before
+       its first round when the ends lie far below its target. At -140.4
+       ps in its own reading it changed nothing, and the misses with
+       coupling stayed as they were (run layout2-3).
+     - medium
+     - The passes with coupling keep any gain (tools notes, section
+       Release 2.0's top).
+     - Run layout2-3: setup with coupling from -126.4 to -10.7 ps in
+       three rounds.
+   * - M3
+     - The specification placed a ``BUFx8`` every 50 to 65 um of M6. That
+       lies below the buffer's optimum, 175 um on an uncoupled wire and
+       130 to 135 um at 70 to 85% coupling, and scaling it down for
+       coupling makes a route slower. With coupling the planned 260 um
+       route takes about 200 to 210 ps at the fastest pitch, against the
+       190 ps planned.
+     - medium
+     - The layout allows at most 130 um between repeaters
+       (``REPEATER_PITCH``), and the specification points to the
+       floorplan note (sections Sizes and margins and Release 2.0).
+     - Floorplan note, section Repeater pitch (``make repeater-pitch``).
+       Run layout2-5: the routed repair with coupling started from
+       -54.7 ps instead of -140.4 ps and left 4 ends below 0 instead of
+       39.
+   * - M4
+     - The specification counted 2,165 tracks across the channel. The
+       supply's via pads and the tiles' M4 obstruction leave 1,900 of them
+       free at a supply column and 1,662 along the whole length.
+     - low
+     - The specification points to the floorplan note's count (sections
+       Sizes and margins and Release 2.0).
+     - Floorplan note, section Track budget (``make track-budget``).

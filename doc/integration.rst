@@ -18,20 +18,31 @@ release 1.1's function and adds hold cells and buffers by a crosstalk ECO on
 release 1.1's routed tile and top (section Crosstalk below). Both levels of
 release 1.2, ``ucm_bank_eco2`` and ``tevel_ucm_eco2``, passed sign-off in
 run release-1.2, a clean ``make signoff`` of commit 7c29bb0, with +12.8 ps
-of setup slack at SS and +8.1 ps of hold slack at FF at the top. Every
-figure below names the run that made it; figures of release 1.1's layout
-(run release-1.1, commit 104186a) and release 1.0's (run release-1.0,
-commit e99787e) stand where the ECOs did not change them, and say so. The
-ECOs kept every cell, pin and port of release 1.0 in place, so the outline,
-pins and supply grid below are release 1.0's.
+of setup slack at SS and +8.1 ps of hold slack at FF at the top. Release
+2.0 keeps that function and lays the top out again in release 1.2's
+outline, ports, pins and pin order, with release 1.2's tile after an ECO of
+one hold cell (specification, section Release 2.0). Its configurations are
+``ucm_bank_2`` and ``tevel_ucm_2``, and its sign-off run is release-2.0:
+[release-2.0: sign-off verdicts, commit and the top's slack]. Every figure
+below names the run that made it. Figures of release 1.2's layout (run
+release-1.2), release 1.1's (run release-1.1, commit 104186a) and release
+1.0's (run release-1.0, commit e99787e) stand where later releases did not
+change them, and say so. Section Hand-off views gives release 2.0's figures that
+differ. The ECOs kept every cell, pin and port of release 1.0 in place, and
+release 2.0 keeps release 1.2's pins and release 1.0's outline, tile places
+and supply grid, so the outline, pins and supply grid below are release
+1.0's.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.2's routed block and tile
-into ``build/handoff`` and writes ``manifest.txt``, which gives the full
-sha256 of every file, the constraint files included. ``make handoff-1.1``
-and ``make handoff-1.0`` collect the earlier releases' instead.
+``make handoff`` collects the views of release 2.0's routed block
+(``build/tevel_ucm_2``) and tile (``build/ucm_bank_2``) into
+``build/handoff`` and writes ``manifest.txt``, which gives the full sha256
+of every file, the constraint files included. ``make handoff-1.2`` collects
+release 1.2's views into ``build/handoff-1.2`` and ``make handoff-1.1``
+release 1.1's into ``build/handoff-1.1``. Note that ``make handoff-1.0``
+writes release 1.0's into ``build/handoff``, over release 2.0's.
 
 ======================= ===================================================
 file                    contents
@@ -63,8 +74,46 @@ file                    contents
                         committed
 ======================= ===================================================
 
-These are the lines of ``manifest.txt`` that ``make handoff`` wrote in
-release-1.2. The crosstalk ECO changed every file of both levels but the
+Release 2.0's top is a new layout, so every file of the top is new. Its
+ports, pins, pin order and outline are release 1.2's. ``make
+check-top2-pins`` proves the top's pin script equal to the pins of release
+1.2's final top, and sign-off's frozen check of ``tevel_ucm_2`` compares
+the final top with that start. The tile's ECO changes its GDS, final
+netlist, parasitics and timing views. In the hand-off of runs layout2-7 and
+tile2-1 the tile's LEF, its scan-inserted netlist and the constraint files
+under ``sdc/`` were the same files as release 1.2's, and the top's LEF
+differed from release 1.2's only in where the file lists the supply pins.
+As since release 1.1, ``tevel_ucm_scan.v`` is the final netlist. The lines of
+``manifest.txt`` from run release-2.0:
+
+::
+
+    [release-2.0: manifest.txt]
+
+The figures that the chip's integration uses, release 1.2's from run
+release-1.2:
+
+================================== =================== ==================================================
+figure                             release 1.2         release 2.0
+================================== =================== ==================================================
+sign-off setup at SS, tile         +25.2 ps            +25.2 ps (run tile2-1)
+sign-off setup at SS, top          +12.8 ps            [release-2.0: sign-off setup, top]
+sign-off hold at FF, tile          +10.8 ps            +10.7 ps (run tile2-1)
+sign-off hold at FF, top           +8.1 ps             [release-2.0: sign-off hold, top]
+flat timing, setup / hold          +8.0 / +8.7 ps      +50.90 / +10.39 ps (run layout2-7)
+cells as placed, both levels       121,975             123,432 (runs layout2-7 and tile2-1)
+power on the workload              144.4 mW            [release-2.0: power]
+power of a tile                    6.234 mW            6.234 mW (run tile2-1)
+static drop, top / tile / both     1.714 / 0.380 /     [release-2.0: IR drop, top / tile / both]
+                                   2.093%
+clock skew, insertion at SS        43, 362 ps          [release-2.0: clock skew and insertion at SS]
+port registers from the mean       14.6 ps             [release-2.0: port registers from the mean]
+DRC stock markers, 183 windows     96,251              [release-2.0: DRC markers]
+================================== =================== ==================================================
+
+These are the lines of ``manifest.txt`` that ``make handoff`` wrote for
+release 1.2 in run release-1.2, as ``make handoff-1.2`` now writes them.
+The crosstalk ECO changed every file of both levels but the
 tile's scan-inserted netlist, which it leaves as stitched at placement, and
 the constraints; the abstracts keep release 1.1's outline and pins.
 
@@ -133,15 +182,21 @@ LIG.S.4-5       6,281   LIG.LISD.S.7    238     V1.S.4          8
 GATE.S.1        44      LIG.SDT.S.8     4
 =============== ======= =============== ======= =============== =======
 
+Release 2.0's top is a new layout with markers of its own. Sign-off's
+counts by rule in run release-2.0: [release-2.0: DRC markers by rule].
+
 Crosstalk
 ---------
 
-Sign-off times the block without coupling, and the layout flow's repair
-against crosstalk is turned off (run size-2), since it added about 24,900
-buffers at global route. Release 1.2 analyzes crosstalk at each level with
-the router's coupling model and holds the block to its own target
-(specification, section Crosstalk); every figure below is an estimate of
-that model.
+Sign-off times the block without coupling. Release 1.0's layout flow turned
+the router's repair against crosstalk off (run size-2), since it added about
+24,900 buffers at global route. Release 1.2 analyzes crosstalk at each level
+with the router's coupling model and holds the block to its own target
+(specification, section Crosstalk). Release 2.0's top repairs its timing
+with the same model at global route and after routing, with the model's own
+buffering of noisy nets still off, and the analysis now also covers both
+levels together (specification, section Release 2.0). Every figure below is
+an estimate of that model.
 
 **What is analyzed.** Each level's final layout is extracted once with the
 couplings kept by pairs of nets, and each mode is timed at SS and at FF on
@@ -160,43 +215,118 @@ class, the 20 ends that coupling moves most with their victim net, its
 layer, length and largest aggressors, the hold ends within 10 ps of the
 margin, and a noise screen.
 
-**Figures.** Worst ends, in ps, router without coupling / with coupling /
-sign-off without coupling, and the target's misses (runs xtalk-1 on release
-1.1 and xtalk-3 on release 1.2):
+**Across the levels.** The flat analysis (``make xtalk-flat``) puts the
+tiles' cells and wiring into the top's DEF, extracts the whole block once
+with the couplings by pairs and times both modes at SS and FF, without and
+with coupling. Each level end is judged at its own level's judged figure
+plus the extra delta that the flat run adds on the same path, and a path
+that crosses a tile pin is judged at its end on each side of the pin
+(specification, section Release 2.0). The report (``build/xtalk_flat/release``
+in ``make signoff``) gives the coupling between the levels, the largest
+pairs of top and tile nets, each level's verdicts and the 20 ends that the
+coupling across the levels moves most.
+
+**Figures.** Worst ends at each level, in ps, router without coupling /
+with coupling / sign-off without coupling, and the target's misses (runs
+xtalk-1 on release 1.1, xtalk-3 on release 1.2 and xtalk-5 on release 2.0):
 
 ============= ========================= ========================= ==========================
 level         setup at SS, function     hold at FF, both modes    target's misses
 ============= ========================= ========================= ==========================
 tile, 1.1     +41.7 / -47.7 / +45.1     +10.9 / -8.2 / +9.4       36 setup, 59 hold
 tile, 1.2     +25.7 / +0.9 / +25.2      +11.2 / +9.5 / +10.8      none
+tile, 2.0     +25.65 / +0.74 / +25.20   +11.12 / +9.51 / +10.71   none
 top, 1.1      +40.8 / -403.7 / +48.3    +8.7 / -2.6 / +8.1        2,838 setup, 14 hold
 top, 1.2      +8.1 / -403.8 / +12.8     +8.7 / +1.8 / +8.1        2,809 setup, 5 hold
+top, 2.0      +60.66 / +8.53 / +56.82   +10.39 / +5.91 / +10.25   none
 ============= ========================= ========================= ==========================
 
-In shift, setup keeps at least +441 ps with coupling at the top and
-+8,999 ps in the tile. The top's worst deltas are on the AXI4-Lite register
-paths (-556 ps), the crossbar's requests into the tiles (-324 to -380 ps)
-and responses out of them (-375 ps), and the select from ``DEFAULT`` into
-the result register (-325 ps), whose long M6 and M7 nets couple 70 to 85%
-of their capacitance. The result register's D pins (``res_tdata`` and
-``res_tvalid`` in ``u_result``) keep +40.8 ps without coupling and reach
--64.2 ps with it, from ``u_path_probe``; from the result buffer +261.8 ps
-and from ``DEFAULT`` +115.5 ps with coupling. The result port itself keeps
-+273.9 ps. The tile met the target after its ECO; the top's setup misses
-and five hold ends stay open (``signoff/pending``).
+In release 2.0 the top's worst judged ends are +8.53 ps of setup at
+``u_probe_xbar.g_requester[3].u_requester.queue_valid[0]`` and +5.91 ps of
+hold at ``u_control.u_regs.data[13]``. The tile's are +0.29 ps of setup at
+``request_valid`` and +4.27 ps of hold at the SRAM's ``wd_in[111]``. In
+shift, setup keeps +683.44 ps with coupling at the top and +8,999.66 ps in
+the tile. ``signoff/pending`` has no crosstalk row for release 2.0. The
+top's path classes with coupling, setup at SS in function, in ps:
+
+==================================== ============== ===========
+class                                release 1.2    release 2.0
+==================================== ============== ===========
+crossbar request, domain tiles       -219.0         +21.76
+crossbar request, path tiles         -247.2         +68.05
+crossbar response out of the tiles   -264.8         +37.11
+register file                        -403.8, with   +82.17
+                                     the AXI4-Lite
+                                     ports
+AXI4-Lite ports                                     +306.81
+west region registers                -179.5         +19.10
+request port                         -130.5         +33.34
+result register D                    -64.2          +64.17
+result port                          +273.9         +218.27
+scan ports                           -117.9         +20.92
+==================================== ============== ===========
+
+With coupling the request port keeps +19.59 ps of hold at FF (release 1.2:
++6.61 ps) and the register file +5.91 ps. The top's extraction holds
+244,624 fF of wire, 74.0% of it coupled (release 1.2: 252,403 fF, 73.2%).
+The model with all its terms, which the target leaves out, reads -127.23 ps
+of setup at SS (1,407 ends) and -24.20 ps of hold at FF on the same layout.
+
+In release 1.2 (run xtalk-3), setup kept at least +441 ps with coupling in
+shift at the top and +8,999 ps in the tile. The top's worst deltas were on
+the AXI4-Lite register paths (-556 ps), the crossbar's requests into the
+tiles (-324 to -380 ps) and responses out of them (-375 ps), and the select
+from ``DEFAULT`` into the result register (-325 ps), whose long M6 and M7
+nets couple 70 to 85% of their capacitance. The result register's D pins
+(``res_tdata`` and ``res_tvalid`` in ``u_result``) kept +40.8 ps without
+coupling and reached -64.2 ps with it, from ``u_path_probe``, and from the
+result buffer +261.8 ps and from ``DEFAULT`` +115.5 ps with coupling. The
+tile met the target after its ECO. The top's setup misses and five hold
+ends stayed open in ``signoff/pending`` under ``tevel_ucm_eco2``.
+
+Across the levels, worst judged ends in ps (runs xtalk-4 on release 1.2
+and xtalk-6 on release 2.0):
+
+=========== ===================== ================== ========================
+level       setup at SS, function hold at FF         misses
+=========== ===================== ================== ========================
+tile, 1.2   +3.65                 -0.26              1 hold end, both modes
+tile, 2.0   +5.96                 +2.39              none
+top, 1.2    -406.46               -3.84              2,739 setup, 5 hold
+top, 2.0    +8.64                 +5.91              none
+=========== ===================== ================== ========================
+
+The tile's miss in release 1.2 was the scan input of ``u_bank_p2``'s first
+flop, which release 2.0's tile pads (run tile2-1). In release 2.0 the
+tile's worst ends are ``u_bank_d12.request_entry[25]`` in setup (+8.43 ps
+at its level, -2.46 ps extra) and ``u_bank_d8.request_entry[57]`` in hold
+(+8.94 ps at its level, -6.55 ps extra). Coupling between the levels is
+small. It is 1,422 fF in release 1.2 and 1,361 fF in release 2.0, 0.6% of
+the flat coupling in both, and none of it runs between tiles. The largest
+pairs are top M7 wires straight above a tile's M5 wires where M6 between
+them is empty, up to 2.741 fF in release 1.2 and 1.154 fF in release 2.0
+(``net79524`` over ``u_bank_d8._0625_``, 21 um side by side). 4,401 of
+release 2.0's top nets run over the tile rows, with 60.3 mm of M6, 35.6 mm
+of M7 and 47 um of M5 over the tiles (4,457 nets, 67.9 mm and 40.5 mm in
+release 1.2), listed by net and layer in the analysis's
+``nets_over_tiles.tsv`` (run xtalk-5).
 
 **What is not analyzed.** Glitches: the router gives no glitch analysis.
-The noise screen lists, of the signal nets with at least 1 fF on one
-neighbour (7,706 at the top), the 50 with the largest share of their
-capacitance on it, with length, driver and receivers; glitch height and its
-propagation into registers are not analyzed. Coupling across the levels:
-the top's extraction sees the tiles as blocked obstructions and the tile's
-sees no top wires, and couplings read back from a SPEF are timed as ground,
-so flat timing of both SPEFs adds nothing. 4,457 of the top's nets run over
-the tile rows, with 67.9 mm of M6 and 40.5 mm of M7 and 48 um of M5 over
-the tiles (the crossbar's M6 buses among them); the list, by net and layer,
-is the analysis's ``nets_over_tiles.tsv`` (run xtalk-3). The chip team
-should analyze coupling between these wires and the tiles' M4 and M5.
+The noise screen of each level lists, of the signal nets with at least
+1 fF on one neighbour (7,706 at the top in release 1.2), the 50 with the
+largest share of their capacitance on it, with length, driver and
+receivers. Glitch height and its propagation into registers are not
+analyzed, and the flat run has no noise screen of its own. Neither analysis
+times the TT corner. Sign-off does not time the flat layout, so a flat end
+has no sign-off baseline of its own and rests on its levels' baselines
+plus the router's extra delta. The setup extras inside a tile, down to
+-35.1 ps in release 1.2 (run xtalk-4), lie on paths whose couplings across
+the levels are at most 0.05 fF a net, so they most likely come from the
+flat run's real input arrivals rather than from the top's wires. The two
+were not separated. In release 1.2 coupling across the levels was not
+analyzed at all, and the chip's integration was asked to analyze the top's
+wires over the tiles against the tiles' M4 and M5. The flat analysis now
+does that inside the block.
 
 Pins
 ----

@@ -13,14 +13,16 @@ Ports, registers and the order of events at the ports are given in the
 interface document (Tevel-ucm interface). This document gives the function,
 the hash, the pipeline, the floorplan and the clocking.
 
-This document describes release 1.2. Release 1.1 differs from release 1.0
+This document describes release 2.0. Release 1.1 differs from release 1.0
 in one register, ``DEFAULT``, which gives a category to good requests that
 hit neither table. ``DEFAULT`` was added by an ECO on the routed layout of
 release 1.0 (section Release 1.1 below), so the RTL in the repository stays
 that of release 1.0 and the change is a patch applied to a copy of it.
 Release 1.2 has release 1.1's function. It adds the block's own crosstalk
 target and an ECO on release 1.1's routed tile and top for it (section
-Crosstalk below).
+Crosstalk below). Release 2.0 keeps that function and lays the top out
+again in release 1.2's outline and pins, with the crosstalk target designed
+into the layout (section Release 2.0 below).
 
 Parameters
 ----------
@@ -497,7 +499,10 @@ can route M6 and M7 across it.
 
 **Channel.** The frozen outline leaves 59.4 um between the tile rows.
 Across it M4 (48 nm) gives 1,237 horizontal tracks and M6 (64 nm) gives 928,
-2,165 in all. Each domain tile has 56 request bits (valid, operation, row,
+2,165 in all. The floorplan note (section Track budget) finds 1,900 of
+them free at a supply column and 1,662 along the whole length, because the
+supply's via pads and the tiles' M4 obstruction take 210 of M4's tracks and
+55 of M6's. Each domain tile has 56 request bits (valid, operation, row,
 signature and slot) and 23 response bits, and the engine's write data and
 read-back buses add another 133 at every tile. The requesters' request
 registers sit in the west region and at the channel's west end, so the
@@ -506,7 +511,8 @@ the channel's west half, and the global route ends above its derated
 capacity there, with no gcell edge short of real tracks (the floorplan
 note, section Crossbar routing). M6 over each tile
 row gives another 1,383 tracks, less the via stacks down to the tiles'
-supply straps.
+supply straps. The same section counts 1,384 tracks over a row, of which
+1,307 to 1,309 are free at a stack column.
 
 **Farthest crossbar wire.** The plan put the requesters' registers at about
 x = 120 to 135 um, at the west end of the channel, next to the lanes in the
@@ -517,7 +523,11 @@ along the channel and at most 59.4 um across it, a route of up to about
 260 um. With ``BUFx8`` repeaters every 50 to 65 um of M6, the kit's SS
 Liberty and the platform's layer resistance and capacitance (11.9 ohm and
 0.18 fF per um) give 37 to 42 ps a stage, about 0.7 ps per um, so 260 um
-takes about 190 ps with the 5% derate.
+takes about 190 ps with the 5% derate. The floorplan note (section
+Repeater pitch) finds that this pitch lies below the ``BUFx8``'s optimum,
+which is 130 to 135 um on M6 that couples 70 to 85% of its capacitance, and
+that with coupling the 260 um route takes 225 to 259 ps at the planned
+pitch and about 200 to 210 ps at the fastest.
 
 In the release layout (run size-4) placement has split each requester's
 registers by direction instead. The registers that start the request paths
@@ -812,3 +822,144 @@ misses in function stay, 2,809 ends from -403.8 ps: closing them needs
 repeaters along the long buses, and with them new routes through the
 channel at the scale of a new layout, not an ECO that keeps the placement.
 Both open items stand in ``signoff/pending`` with their figures.
+
+Release 2.0
+-----------
+
+Release 1.2 met the crosstalk target in the tile and missed it at the top,
+where the setup misses needed repeaters along the long buses and new routes
+through the channel, more than an ECO that keeps the placement can give
+(section Crosstalk). Release 2.0 lays the top out again from its floorplan on,
+with the crosstalk target designed in. Its function is release 1.1's, the
+RTL with the ``DEFAULT`` patch, unchanged and synthesized as before. The
+outline, the tiles' places, the supply grid and the ports, pins and pin
+order are those of release 1.2's final top, which the chip's integration
+holds. The tile is release 1.2's with one hold cell added (run tile2-1).
+
+Targets
+~~~~~~~
+
+Every target of the block stands. Release 2.0 adds these, so that no margin
+of release 1.1 is given away:
+
+================================ =================================== ===============================
+target                           figure                              judged by
+================================ =================================== ===============================
+sign-off of the tile             SIGNOFF PASS                        ``signoff/ucm_bank_2.toml``
+sign-off of the top              SIGNOFF PASS, with release 1.2's    ``signoff/tevel_ucm_2.toml``
+                                 ports, pins, pin order and outline
+                                 kept (``[frozen]``)
+top's setup slack at SS          at least +48.3 ps, release 1.1's    a goal of ``tevel_ucm_2``
+flat timing, setup at SS         at least +40.8 ps, release 1.1's    ``make top2-checks``
+flat timing, hold at FF          at least +8.68 ps, release 1.1's    ``make top2-checks``
+crosstalk at each level          no miss, both modes                 ``make xtalk``
+crosstalk across the levels      no miss, both modes                 ``make xtalk-flat``
+function                         release 1.1's                       equivalence of both final
+                                                                     netlists
+================================ =================================== ===============================
+
+Release 1.1's flat margins are those of run eco1-3. Release 2.0 is reported
+against release 1.2 in cells as placed by class, power, static drop at each
+level and for both, clock skew and insertion delay, global route overflow
+at the 25% derate, the router's DRC and sign-off's DRC markers by rule.
+
+Crosstalk across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-level analysis (section Crosstalk) sees the tiles from the top as
+obstructions, and no top wire from inside a tile. The flat analysis
+(``make xtalk-flat``) puts each tile's cells and wiring into the top's DEF
+in its place and orientation (``scripts/merge_def.py``), extracts the
+result once with the couplings by pairs, and times both modes at SS and FF
+without and with coupling, as the per-level analysis does.
+
+Sign-off times nothing flat, so a flat end has no sign-off slack of its
+own. We judge each level end instead at its own level's judged figure plus
+the flat run's extra delta, which is the flat run's coupling delta less the
+levels' deltas on the same path. A path that crosses a tile pin has a level
+end on each side of the pin. Into a tile these are the top's end at the
+tile's input pin and the tile's register behind it, and out of a tile the
+tile's output port and the top's register that takes it. The extra of such
+a path is its flat delta less the sum of both levels' deltas, and it is
+added to the judged figures of both ends. The target is met across the
+levels when no end judged this way misses, setup at SS and hold at FF, in
+both modes.
+
+The flat run of release 1.2 (run xtalk-4) sizes the margin that a tile end
+needs for the top's wires at 10.2 ps of hold, the worst extra on a tile
+end. It found one tile end 0.26 ps short, the first scan flop of
+``u_bank_p2`` (``request_sig[2]``), whose scan input comes from another
+tile through the top. Setup needs no margin in the tile. The worst setup
+extras inside a tile, down to -35.1 ps, lie on paths with over 200 ps of
+slack, and on the tile's port registers the extra is -4.8 to +10.6 ps.
+Release 2.0's tile therefore pads that scan input to 20.2 ps of hold, the
+ECO's 10 ps plus 10.2 ps (run tile2-1). Note that the margin is a figure of
+one layout, not a bound. In release 2.0 the largest hold extra on a tile
+end is -10.86 ps, at the same padded input in ``u_bank_p3``, which its own
+level judges at +22.74 ps, so it holds by +11.88 ps (run xtalk-6).
+
+Sizes
+~~~~~
+
+**Repeater pitch.** Placement and the repair at global route allow at most
+130 um of wire between repeaters (``REPEATER_PITCH``). That is the fastest
+``BUFx8`` pitch on M6 with 70 to 85% of its capacitance coupled, which the
+floorplan note derives at 130 to 135 um (section Repeater pitch), and it
+replaces the 50 to 65 um of section Sizes and margins. The limit itself
+added 3 repeaters, because slew repair already splits most long nets more
+often (run layout2-7). No repeater can stand over a tile row, so a trunk there should
+stay within about 200 um of a repeater site, M7 legs included. Release 2.0
+guides no route over the rows.
+
+**Channel tracks.** West-east trunks run on M4 and M6 in the channel and on
+M6 over a tile row. M7 is vertical and serves crossings only. The floorplan
+note (section Track budget) counts the tracks that the supply leaves free:
+
+============== ========= ======= ================ ================ ===========
+region         layers    tracks  free at a supply free along the   free after
+                                 column           whole length     the 25%
+                                                                   derate
+============== ========= ======= ================ ================ ===========
+channel        M4 and M6 2,165   1,900            1,662            1,425
+each tile row  M6        1,384   1,307 to 1,309   1,230 to 1,235   980
+============== ========= ======= ================ ================ ===========
+
+In the channel's west half the trunks on M4 and M6 alone exceed the derated
+tracks, by 197 at x = 150 um in release 1.2, so no bus there can take a
+wider spacing, and no net of release 2.0 got one.
+
+**Placement regions.** The register file, the path probe's order and
+result registers and the request port's sixteen ``pin_user`` capture
+registers are placed in regions beside the pins or tiles that they serve.
+Every other cell, the crossbar's registers included, is left to placement
+(floorplan note, section Release 2.0 layout). Regions that held both
+directions of the crossbar together, in the middle of the domain field or
+at the channel's west end as section Sizes and margins planned, failed at
+global route (runs layout2-1 and layout2-4). Placement splits the crossbar
+by direction, as in release 1.0, and in run layout2-7 the farthest request
+path runs 366 um, to D7, against the 260 um planned.
+
+**Size.** Release 2.0 holds 123,432 cells as placed, 93,052 in the top and
+1,519 in each tile (release 1.2: 121,975, with 91,615 and 1,518). The top's
+cells by class and its buffers and repeater inverters by origin, at the
+final stage of run layout2-7:
+
+=================== ======= ====================== =======
+class               cells   buffer or repeater     cells
+                            inverter, from
+=================== ======= ====================== =======
+registers           16,756  synthesis              64
+clock gates         905     port buffering         511
+inverters           12,687  slew repair            3,923
+logic               44,603  wire length limit      3
+ties                195     setup repair           7,128
+buffers             12,609  hold repair            5,118
+repeater inverters  5,297   clock tree             1,154
+                            scan                   5
+all                 93,052  all                    17,906
+=================== ======= ====================== =======
+
+The repair with coupling at global route took the top from 88,988 cells
+after the clock tree to 92,200. After routing the repairs with coupling
+added 248 cells (223 buffers, 20 repeater inverters and 5 gates) and the
+plain repair 604 hold cells.

@@ -70,3 +70,5 @@ layout2-6,tevel_ucm,final,1.1,,4.8,,0,,f45c90d,passes with coupling at SS alone;
 layout2-7,tevel_ucm,final,8.5,0,5.9,2849,0,,65ec742,release 2.0's top; with coupling at SS and FF; without +60.7 setup and +10.4 hold; router's final report +50.4 and +10.4; DEF 976363345fc5
 tile2-1,ucm_bank,eco,24.4,0,11.1,,0,244.1,f45c90d,one hold cell on the scan input's net for the flat run's 10.2 ps; sign-off 29 checks passed but the record
 xtalk-4,tevel_ucm,xtalk-flat,3.65,,-0.26,,,,73cc003,flat analysis of release 1.2; one tile hold end misses (u_bank_p2 scan input) by 0.26 ps; cross-level coupling 1422 fF (0.6%)
+xtalk-5,tevel_ucm,xtalk,8.53,0,5.91,,,,65ec742,release 2.0's top with coupling (router without 60.66 and 10.39; sign-off 56.82 and 10.25); target met at both levels (tile 0.29 and 4.27)
+xtalk-6,tevel_ucm,xtalk-flat,5.96,,2.39,,,,65ec742,flat analysis of release 2.0; target met at both levels and across them; cross-level coupling 1361 fF (0.6%)
