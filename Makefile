@@ -181,7 +181,9 @@ signoff-1.2: handoff-1.2 xtalk-equiv xtalk-equiv-tile xtalk-checks
 	  XTALK_TOP_NAME=tevel_ucm_eco2 XTALK_TOP_DB=$(XE_TOP_FINAL) XTALK_TOP_DEF=$(XE_TOP_BUILD)/final/tevel_ucm.def \
 	  XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_eco2 XTALK_TOP_VIEWS=$(XE_TILE_BUILD)/views
 
-# Release 2.0 from the RTL to GDS. Release 1.2's layouts are rebuilt on
+# Release 2.0 from the RTL to GDS. The new top's floorplan is checked on
+# its placement, whose density the check compares with the placer's, as
+# release 1.0's is. Release 1.2's layouts are rebuilt on
 # the way, since its final top is the start of the new top's frozen pins
 # and outline and its final tile the start of the tile's ECO, and they must
 # equal runs eco2-3 and eco2-4; its clock-net check against release 1.1
@@ -197,14 +199,14 @@ signoff: handoff check-top2-pins equiv-top2 equiv-tile2 top2-checks
 	  --module u_probe_xbar --list $(XE_TOP_BUILD)/changed_nets.txt
 	python3 scripts/def_net_diff.py $(XE_TILE_BUILD)/final/ucm_bank.def $(T2_TILE_ECO)/final/ucm_bank.def --clocks-held \
 	  --list $(T2_TILE_ECO)/changed_nets.txt
-	signoff run signoff/ucm_bank_2.toml -j 4 --record --out build/signoff/ucm_bank_2
-	signoff run signoff/tevel_ucm_2.toml -j 8 --record --out build/signoff/tevel_ucm_2
 	python3 scripts/check_floorplan.py tile --def $(T2_TILE_ECO)/final/ucm_bank.def
-	python3 scripts/check_floorplan.py top --def $(T2_BUILD)/final/tevel_ucm.def --lef $(T2_TILE_ECO)/views/ucm_bank.lef \
+	python3 scripts/check_floorplan.py top --def $(T2_BUILD)/place/tevel_ucm.def --lef $(T2_TILE_ECO)/views/ucm_bank.lef \
 	  --tile-def $(T2_TILE_ECO)/final/ucm_bank.def
 	python3 scripts/check_outline.py
 	python3 scripts/check_vt_mix.py --top $(ECO_SYNTH)/tevel_ucm.v
 	python3 scripts/check_vt_mix.py --top $(T2_BUILD)/final/tevel_ucm.v --tile $(T2_TILE_ECO)/final/ucm_bank.v
+	signoff run signoff/ucm_bank_2.toml -j 4 --record --out build/signoff/ucm_bank_2
+	signoff run signoff/tevel_ucm_2.toml -j 8 --record --out build/signoff/tevel_ucm_2
 	python3 scripts/check_ir_share.py --tile build/signoff/ucm_bank_2/report.json --top build/signoff/tevel_ucm_2/report.json
 	$(MAKE) xtalk XTALK_TILE_NAME=ucm_bank_2 XTALK_TILE_DB=$(T2_TILE_FINAL) \
 	  XTALK_TILE_DEF=$(T2_TILE_ECO)/final/ucm_bank.def XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_2 \
