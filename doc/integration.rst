@@ -23,8 +23,9 @@ of setup slack at SS and +8.1 ps of hold slack at FF at the top. Release
 outline, ports, pins and pin order, with release 1.2's tile after an ECO of
 one hold cell (specification, section Release 2.0). Its configurations are
 ``ucm_bank_2`` and ``tevel_ucm_2``, and its sign-off run is release-2.0:
-[release-2.0: sign-off verdicts, commit and the top's slack]. Every figure
-below names the run that made it. Figures of release 1.2's layout (run
+a clean ``make signoff`` of commit d279716 gave SIGNOFF PASS for both, with
++56.8 ps of setup slack at SS and +10.3 ps of hold slack at FF at the top.
+Every figure below names the run that made it. Figures of release 1.2's layout (run
 release-1.2), release 1.1's (run release-1.1, commit 104186a) and release
 1.0's (run release-1.0, commit e99787e) stand where later releases did not
 change them, and say so. Section Hand-off views gives release 2.0's figures that
@@ -80,7 +81,8 @@ check-top2-pins`` proves the top's pin script equal to the pins of release
 1.2's final top, and sign-off's frozen check of ``tevel_ucm_2`` compares
 the final top with that start. The tile's ECO changes its GDS, final
 netlist, parasitics and timing views. In the hand-off of runs layout2-7 and
-tile2-1 the tile's LEF, its scan-inserted netlist and the constraint files
+tile2-1, and again in run release-2.0 against the ``make handoff-1.2`` of
+the same run's second clone, the tile's LEF, its scan-inserted netlist and the constraint files
 under ``sdc/`` were the same files as release 1.2's, and the top's LEF
 differed from release 1.2's only in where the file lists the supply pins.
 As since release 1.1, ``tevel_ucm_scan.v`` is the final netlist. The lines of
@@ -88,28 +90,55 @@ As since release 1.1, ``tevel_ucm_scan.v`` is the final netlist. The lines of
 
 ::
 
-    [release-2.0: manifest.txt]
+    tevel_ucm.gds            a02f730ae06401de64d4818d4bee29c4b1473ab9d8c56ff56f3abd355db3f322  GDS of the top, tiles merged
+    tevel_ucm.v              2e04f39c620756320a9b19d4771fd5f57a0e027850b6b775fee56661b64b0b22  final netlist of the top
+    tevel_ucm_scan.v         2e04f39c620756320a9b19d4771fd5f57a0e027850b6b775fee56661b64b0b22  scan-inserted netlist of the top, chains in their final order
+    tevel_ucm.spef           42d3ad2db8aade95310599a08de5a939d865a7caa536dac28dd74861a78b8c6a  parasitics of the top
+    tevel_ucm.lef            dd5036cb770589c0eaa9ebba5c9e50355e67890f93d18e99f2e7350cb6223bcd  abstract of the top
+    tevel_ucm_SS.lib         0d664c729ffdaaea7437d0cf2e97ca46067a6f0d90d0067719e7c97bc4fa091c  timing view of the top, SS
+    tevel_ucm_TT.lib         5cf751d051c629bf2563d83b189035c45905af59ba485619c82f64697af030f9  timing view of the top, TT
+    tevel_ucm_FF.lib         c679ee8e716a9d336eb06fdcd5ef7255542bc97f59807d781f0210414be47aa0  timing view of the top, FF
+    tevel_ucm_func.sdc       03c90e5823bb09c3ce18f1ca19d2d7770700e73be41628a0a698a74f501fd61f  constraints of the top, function, budgets resolved
+    tevel_ucm_shift.sdc      7f33d9657fb33e848a482b0ee97192ae2df2612dc1f4189f0f75e9332171cf86  constraints of the top, shift, budgets resolved
+    ucm_bank.gds             3520761bc4ff9b943fd0766518b7e39570428f4035195ae6d1e3ea9aa5c172e7  GDS of the tile
+    ucm_bank.v               d348ad10dac64b857e2bf652871d075b5f9c477206a9dc1d86329bd711e3f79d  final netlist of the tile
+    ucm_bank_scan.v          9934f485efb6e90f163c6ac6172fea9607e528e2596459fda4c8a3b4a35bc593  scan-inserted netlist of the tile
+    ucm_bank.spef            6a65d48dcf3f9c9f47963aa795ad815e35c33b35cf2af747e799a8d2d5aaa1a9  parasitics of the tile
+    ucm_bank.lef             0dc5edb22fcc9a49d57ad079c1c9abc839aaa809df6c3281d6959a0a65fd3971  abstract of the tile
+    ucm_bank_SS.lib          0144555f094e13d1a592966f51ad2d4a2ebf9352de0b6d2a79ee42ca51fb779b  timing view of the tile, SS
+    ucm_bank_TT.lib          a46dee5ed119445e4c92e4a666b33b61fb5acd74a3b1dd4987b111f8306f469d  timing view of the tile, TT
+    ucm_bank_FF.lib          b90e41f7d25a201fcbc9d488183dddc4556627ed65655a98619b6722f0c3d00b  timing view of the tile, FF
+    sdc/tevel_ucm_common.sdc 6a6796d4c3a3f3ccfde0e24b38ef3045622ef840a4fd257149f16070950ff390  constraints
+    sdc/tevel_ucm_flow.sdc   39d4349fc2a5f98d604c723d69a4b2dab65a351557a2ab0c737bbbca6e209306  constraints
+    sdc/tevel_ucm_func.sdc   f591636a9ae80f5b977941a4e9a113a01eb41415154b9206bcdf6ca0bdb012bd  constraints
+    sdc/tevel_ucm_shift.sdc  5ec85248ab323a9ec3522f50fbc6176b932465ad6474ab2b1f7571958a284ca0  constraints
+    sdc/tevel_ucm_views.sdc  7978c0d4af9824eb7669bb5a4400706dbecd51950a5857cfd8f8e9333863a0d2  constraints
+    sdc/ucm_bank_common.sdc  2a3ecefcb75ec5aa7caf433fab07392adffe397ec78dfde5f9fd6dee820132e7  constraints
+    sdc/ucm_bank_flow.sdc    ba8b5647c9ec4ac0f4bbaf7c56e0c0563213a91b9f153e9cc54070d42c1beb57  constraints
+    sdc/ucm_bank_func.sdc    412866e0ff492839087fd22705d0bf2119c13d4372b33e82ce364750d6055aa6  constraints
+    sdc/ucm_bank_shift.sdc   1cedf0c07a04e816819b161c510e1236c7626789705b96cd6573105e063455b5  constraints
+    sdc/ucm_bank_views.sdc   5fadceabdbb2440d0d42686b8c44a33424ba2d18446eed1bb3fc8240901e9866  constraints
 
 The figures that the chip's integration uses, release 1.2's from run
-release-1.2:
+release-1.2 and release 2.0's from run release-2.0:
 
-================================== =================== ==================================================
+================================== =================== ===================
 figure                             release 1.2         release 2.0
-================================== =================== ==================================================
-sign-off setup at SS, tile         +25.2 ps            +25.2 ps (run tile2-1)
-sign-off setup at SS, top          +12.8 ps            [release-2.0: sign-off setup, top]
-sign-off hold at FF, tile          +10.8 ps            +10.7 ps (run tile2-1)
-sign-off hold at FF, top           +8.1 ps             [release-2.0: sign-off hold, top]
-flat timing, setup / hold          +8.0 / +8.7 ps      +50.90 / +10.39 ps (run layout2-7)
-cells as placed, both levels       121,975             123,432 (runs layout2-7 and tile2-1)
-power on the workload              144.4 mW            [release-2.0: power]
-power of a tile                    6.234 mW            6.234 mW (run tile2-1)
-static drop, top / tile / both     1.714 / 0.380 /     [release-2.0: IR drop, top / tile / both]
-                                   2.093%
-clock skew, insertion at SS        43, 362 ps          [release-2.0: clock skew and insertion at SS]
-port registers from the mean       14.6 ps             [release-2.0: port registers from the mean]
-DRC stock markers, 183 windows     96,251              [release-2.0: DRC markers]
-================================== =================== ==================================================
+================================== =================== ===================
+sign-off setup at SS, tile         +25.2 ps            +25.2 ps
+sign-off setup at SS, top          +12.8 ps            +56.8 ps
+sign-off hold at FF, tile          +10.8 ps            +10.7 ps
+sign-off hold at FF, top           +8.1 ps             +10.3 ps
+flat timing, setup / hold          +8.0 / +8.7 ps      +50.90 / +10.39 ps
+cells as placed, both levels       121,975             123,432
+power on the workload              144.4 mW            145.6 mW
+power of a tile                    6.234 mW            6.233 mW
+static drop, top / tile / both     1.714 / 0.380 /     1.714 / 0.380 /
+                                   2.093%              2.093%
+clock skew, insertion at SS        43, 362 ps          45, 350 ps
+port registers from the mean       14.6 ps             21.9 ps
+DRC stock markers, 183 windows     96,251              97,518
+================================== =================== ===================
 
 These are the lines of ``manifest.txt`` that ``make handoff`` wrote for
 release 1.2 in run release-1.2, as ``make handoff-1.2`` now writes them.
@@ -183,7 +212,21 @@ GATE.S.1        44      LIG.SDT.S.8     4
 =============== ======= =============== ======= =============== =======
 
 Release 2.0's top is a new layout with markers of its own. Sign-off's
-counts by rule in run release-2.0: [release-2.0: DRC markers by rule].
+counts by rule in run release-2.0:
+
+=============== ======= =============== ======= =============== =======
+rule            markers rule            markers rule            markers
+=============== ======= =============== ======= =============== =======
+V5.M6.AUX.2     32,092  M4.S.5          6,382   M4.S.3          51
+V4.M5.AUX.2     24,453  V7.M8.AUX.2     4,494   M9.S.8          31
+V2.M3.AUX.2     12,058  M5.S.5          1,732   M4.S.4          27
+M1.S.2          8,809   V0.S.1          443     M8.S.8          19
+LIG.S.4-5       6,689   LIG.LISD.S.7    182     V1.S.4          1
+GATE.S.1        55
+=============== ======= =============== ======= =============== =======
+
+These are 16 rules: release 1.1's 17 but LIG.SDT.S.8, which has no marker
+in release 2.0's windows.
 
 Crosstalk
 ---------

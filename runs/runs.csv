@@ -72,3 +72,5 @@ tile2-1,ucm_bank,eco,24.4,0,11.1,,0,244.1,f45c90d,one hold cell on the scan inpu
 xtalk-4,tevel_ucm,xtalk-flat,3.65,,-0.26,,,,73cc003,flat analysis of release 1.2; one tile hold end misses (u_bank_p2 scan input) by 0.26 ps; cross-level coupling 1422 fF (0.6%)
 xtalk-5,tevel_ucm,xtalk,8.53,0,5.91,,,,65ec742,release 2.0's top with coupling (router without 60.66 and 10.39; sign-off 56.82 and 10.25); target met at both levels (tile 0.29 and 4.27)
 xtalk-6,tevel_ucm,xtalk-flat,5.96,,2.39,,,,65ec742,flat analysis of release 2.0; target met at both levels and across them; cross-level coupling 1361 fF (0.6%)
+release-2.0,ucm_bank_2,signoff,25.2,0,10.7,0,0,244.1,d279716,SIGNOFF PASS 29 checks with the ECO goals; crosstalk target met (worst judged 0.29 and 4.27; flat tile ends 5.96 and 2.39); make signoff from a clean checkout
+release-2.0,tevel_ucm_2,signoff,56.8,0,10.3,,0,14939,d279716,SIGNOFF PASS 30 checks with the frozen pins and setup goal; releases 1.0 to 1.2 rebuilt exactly; 145.6 mW; drop 2.093%; crosstalk met (8.53 and 5.91); flat timing 50.90 and 10.39; make signoff-1.2 passed beside it

@@ -13,6 +13,20 @@ tevel_ucm,setup_slack_ns,0.065544
 tevel_ucm,synth_cells,75085
 tevel_ucm,timed_endpoints,73514
 tevel_ucm,wire_length_um,1.32009e+06
+tevel_ucm_2,bench_cycles_per_request,4
+tevel_ucm_2,cell_area_um2,14938.8
+tevel_ucm_2,core_area_um2,89506.7
+tevel_ucm_2,die_area_um2,90530.4
+tevel_ucm_2,excepted_endpoints,32
+tevel_ucm_2,exceptions,4
+tevel_ucm_2,hold_slack_ns,0.01025
+tevel_ucm_2,max_delays_ns,1
+tevel_ucm_2,period_ns,1
+tevel_ucm_2,power_mw,145.582
+tevel_ucm_2,setup_slack_ns,0.056824
+tevel_ucm_2,synth_cells,75030
+tevel_ucm_2,timed_endpoints,73578
+tevel_ucm_2,wire_length_um,1.30819e+06
 tevel_ucm_eco1,bench_cycles_per_request,4
 tevel_ucm_eco1,cell_area_um2,14354
 tevel_ucm_eco1,core_area_um2,89506.7
@@ -54,6 +68,19 @@ ucm_bank,setup_slack_ns,0.045051
 ucm_bank,synth_cells,902
 ucm_bank,timed_endpoints,2017
 ucm_bank,wire_length_um,16929.4
+ucm_bank_2,bench_cycles_per_request,4
+ucm_bank_2,cell_area_um2,244.142
+ucm_bank_2,core_area_um2,2433.58
+ucm_bank_2,die_area_um2,2486.76
+ucm_bank_2,excepted_endpoints,0
+ucm_bank_2,exceptions,2
+ucm_bank_2,hold_slack_ns,0.010705
+ucm_bank_2,period_ns,1
+ucm_bank_2,power_mw,6.23349
+ucm_bank_2,setup_slack_ns,0.025201
+ucm_bank_2,synth_cells,902
+ucm_bank_2,timed_endpoints,2017
+ucm_bank_2,wire_length_um,17145.1
 ucm_bank_eco2,bench_cycles_per_request,4
 ucm_bank_eco2,cell_area_um2,244.084
 ucm_bank_eco2,core_area_um2,2433.58

@@ -14,49 +14,53 @@ beside the request pins.
 ![tevel_ucm floorplan: bank tiles D0 to D15 and P0 to P3 around the central channel, the top's cells in grey](doc/images/tevel_ucm_tiles.png)
 
 The picture is the final layout of release 1.0, 379 x 239 um, drawn by
-`flow/top/pictures.py` (`make floorplan-pictures`); release 1.1 keeps it
-and adds 521 cells (`make eco-picture`, floorplan note). The floorplan note
-(`doc/floorplan.rst`) has the floorplan, the crossbar routes and the power
-grid.
+`flow/top/pictures.py` (`make floorplan-pictures`); release 2.0 keeps its
+outline, tiles and pins (`make top2-pictures` draws the new top's
+crossbar and regions). The floorplan note (`doc/floorplan.rst`) has the
+floorplan, the crossbar routes and the power grid.
 
-**Status: release 1.2, commit 7c29bb0, is signed off at both levels
-in the frozen outline; the block's own crosstalk target is met in the tile
-and open at the top.** Release 1.2 has release 1.1's function. Release 1.1
-(commit 104186a) added one register to release 1.0 (commit e99787e):
-`DEFAULT` at 0x024, a category that software sets and that a good request
-whose lookup ends with no hit returns in place of 0 (interface document,
-section Default category), by an ECO on release 1.0's routed database (the
-patch in `eco/default_category/`, stage `flow/eco.mk`; floorplan note,
-section ECO of release 1.1).
+**Status: release 2.0, commit d279716, is signed off at both levels in the
+frozen outline and pins, and the block's own crosstalk target is met at
+both levels and across them.** Release 2.0 has release 1.1's function.
+Release 1.1 (commit 104186a) added one register to release 1.0 (commit
+e99787e): `DEFAULT` at 0x024, a category that software sets and that a
+good request whose lookup ends with no hit returns in place of 0
+(interface document, section Default category), by an ECO on release
+1.0's routed database (the patch in `eco/default_category/`, stage
+`flow/eco.mk`).
 
-Release 1.2 adds the block's own target for crosstalk: with coupling, in
-both modes, no setup miss at SS and no hold miss at FF, at both levels, as
-estimated by the router's coupling model against sign-off's own timing of
-the same layout (specification, section Crosstalk). Release 1.1 missed it
-at both levels (run xtalk-1). An ECO on release 1.1's routed tile, then on
-its top with the tile's new views (`flow/xtalk.mk`, lists of treated nets
-in `eco/crosstalk/`; floorplan note, section Crosstalk ECO), keeps every
-start cell's size and place, reroutes no clock net and routes the treated
-nets with every other net held. The tile now meets the target; the top's
-hold misses fell from 14 ends to 5 (worst -3.8 ps) and its setup misses in
-function stay at 2,809 ends (worst -403.8 ps), both in `signoff/pending`.
+The block's crosstalk target asks for no setup miss at SS and no hold miss
+at FF with coupling, in both modes, as estimated by the router's coupling
+model against sign-off's own timing of the same layout (specification,
+section Crosstalk). Release 1.2 (commit 7c29bb0) met it in the tile by an
+ECO and missed it at the top at 2,809 setup and 5 hold ends. Release 2.0
+lays the top out again in release 1.2's outline and pins (`flow/top2/`,
+`make layout-top2`; floorplan note, section Release 2.0 layout): the
+register file under its pins, the path probe's order and result registers
+between the path tiles, the request port's user bits beside their pins,
+repeaters at the pitch for coupled M6, and repair with the router's
+coupling model at global route and after routing. A flat analysis of both
+levels' wires together (`make xtalk-flat`) found one tile end short of the
+target in release 1.2, and release 2.0's tile adds one hold cell for it
+(`make tile2`).
 
-`make signoff` from a clean checkout of the release commit rebuilt release
-1.0's layout and release 1.1's ECO exactly, applied the crosstalk ECO at
-both levels and gave SIGNOFF PASS for `ucm_bank_eco2` and `tevel_ucm_eco2`,
-with every own script passing and the crosstalk analysis open only on its
-listed items (run release-1.2). The block holds 121,975 cells as placed.
-The outline is frozen (core 378.432 x 236.52 um, die 379.296 x 238.68 um).
-The size estimate is missed and a few weaknesses stay open; they are listed
-below and in `signoff/pending`. Figures in this file come from run
-release-1.2 unless another run is named.
+`make signoff` from a clean checkout of the release commit ran in 1:10:16,
+rebuilt releases 1.0, 1.1 and 1.2 with their recorded final DEFs on the
+way, and gave SIGNOFF PASS for `ucm_bank_2` and `tevel_ucm_2`, with every own
+script passing and the crosstalk target met at both levels and flat (run
+release-2.0). The block holds 123,432 cells as placed. The outline is
+frozen (core 378.432 x 236.52 um, die 379.296 x 238.68 um). The size
+estimate is missed and a few weaknesses stay open; they are listed below
+and in `signoff/pending`. Figures in this file come from run release-2.0,
+a clean `make signoff` of commit d279716, unless another run is named;
+later commits change only documents and run records.
 
-`make signoff` signs off `signoff/ucm_bank_eco2.toml` and
-`signoff/tevel_ucm_eco2.toml` (release 1.2). `make signoff-1.1` signs off
-`signoff/ucm_bank.toml` and `signoff/tevel_ucm_eco1.toml` (release 1.1),
-and `make signoff-1.0` `signoff/ucm_bank.toml` and
-`signoff/tevel_ucm.toml`, release 1.0's top, as they were signed off in
-runs release-1.1 and release-1.0.
+`make signoff` signs off `signoff/ucm_bank_2.toml` and
+`signoff/tevel_ucm_2.toml` (release 2.0). `make signoff-1.2` signs off
+release 1.2 (`ucm_bank_eco2`, `tevel_ucm_eco2`), `make signoff-1.1`
+release 1.1 (`ucm_bank`, `tevel_ucm_eco1`) and `make signoff-1.0` release
+1.0 (`ucm_bank`, `tevel_ucm`), as they were signed off in runs
+release-1.2, release-1.1 and release-1.0.
 
 ## Targets and results
 
@@ -66,71 +70,71 @@ figures `runs/signoff.csv`, written by `signoff run --record`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 ns, 30 ps uncertainty | tile +25.2 ps, top +12.8 ps (sign-off, through the tile's views); flat across both levels +8.0 ps | release-1.2 |
-| hold at FF | 8 ps uncertainty | tile +10.8 ps, top +8.1 ps (sign-off); flat +8.7 ps | release-1.2 |
-| crosstalk (the block's own target) | with coupling, no setup miss at SS and no hold miss at FF, both modes, both levels | tile met (worst ends +0.43 ps setup, +4.27 ps hold); top open: 2,809 setup ends in function from -403.8 ps and 5 hold ends from -3.8 ps; estimates of the router's model | release-1.2, `scripts/xtalk.py` |
-| AXI4-Lite and scan clocks | 2.0 ns, 10 ns | both modes at every corner pass (42 of 42 slack items at the top) | release-1.2 |
-| request and result budgets | 650/450 ps west, 400/450 ps east, 800 ps AXI4-Lite | constrained from the mean clock arrival at the port registers, which stay within 14.6 ps of it | release-1.2 |
-| throughput | at most 4.0 cycles a request, inserts at 1 per 1,000 cycles | 4.00 | bench `workload`, release-1.2 |
+| core clock, setup at SS | 1.0 ns, 30 ps uncertainty; release 2.0 keeps at least release 1.1's +48.3 ps at the top and +40.8 ps flat | tile +25.2 ps, top +56.8 ps (sign-off, through the tile's views); flat across both levels +50.9 ps | release-2.0 |
+| hold at FF | 8 ps uncertainty; flat at least release 1.1's +8.68 ps | tile +10.7 ps, top +10.3 ps (sign-off); flat +10.4 ps | release-2.0 |
+| crosstalk (the block's own target) | with coupling, no setup miss at SS and no hold miss at FF, both modes, both levels and across them | met: top +8.53 ps setup, +5.91 ps hold; tile +0.29 ps, +4.27 ps; flat, tile ends +5.96 ps, +2.39 ps; estimates of the router's model | release-2.0, `scripts/xtalk.py`, `scripts/xtalk_flat.py` |
+| AXI4-Lite and scan clocks | 2.0 ns, 10 ns | both modes at every corner pass (42 slack items at the top) | release-2.0 |
+| request and result budgets | 650/450 ps west, 400/450 ps east, 800 ps AXI4-Lite | constrained from the mean clock arrival at the port registers, which stay within 22 ps of it | release-2.0 |
+| throughput | at most 4.0 cycles a request, inserts at 1 per 1,000 cycles | 4.00 | bench `workload`, release-2.0 |
 | domain probe latency | four cycles for every bank | RTL assertion on every requester and bank; equal end-to-end latency into all 16 banks in the bench | bench `banks` |
-| outline | about 1.6:1 at 48% starting utilization; die at most 90,531 um2 | 1.600:1 (core), 48.0%; die 90,530 um2 | release-1.2, `scripts/check_outline.py` |
-| layers | signals M1 to M7, power M8 and M9 | top signals to M7, tile to M5; supplies to M9 | release-1.2, `scripts/check_floorplan.py` |
-| Vt mix | at most 32% SLVT | 10.8% in the final netlists of both levels | release-1.2, `scripts/check_vt_mix.py` |
-| static IR drop | 3% a rail, 2% top and 1% tile | tile 0.38%, top 1.71%, both 2.093% | release-1.2, `scripts/check_ir_share.py` |
-| power | 3 mW a SRAM at full read rate | 144.4 mW on the workload at TT, 6.234 mW in each tile | release-1.2 |
-| size | about 50,000 cells as placed (plan) | 121,975 as placed (top 91,615, tile 1,518 x 20); synthesized top 74,922 by sign-off's count against its bar of 96,000 | size-4, eco2-3, eco2-4, release-1.2 |
-| scan | full scan, every flop on a chain | 16 chains of 355 to 1,611 registers through the tiles' chains, each on one clock, all shift; the sixteen `DEFAULT` flops in chain 0, the `axil_clk` chain | release-1.2, `make check-scan` |
-| reset | no control output unknown after reset | 0 unknown, each reset alone and both | release-1.2, `make check-reset` |
-| clock tree | slew within 60 ps at TT | 36.8 ps; skew 43 ps, insertion 362 ps at SS | release-1.2 |
-| coverage | 90% of lines and branches | top 98.6% and 97.9% on the patched RTL, tile 100% | release-1.2 |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 18 on the patched RTL; tile 30 and 20 with the tile testbench | release-1.2 |
-| ECOs | start cells kept; goals from the first recorded ECO run | release 1.1: 521 cells added, 211 removed, 0 moved, 0 resized, 1,939 nets rerouted; release 1.2: tile 146 added, 607 nets rerouted, top 13 added, 124 nets rerouted, none removed, moved or resized, no clock net rerouted (sign-off's `frozen` check; `scripts/def_net_diff.py --clocks-held`); netlists equivalent to the patched RTL and the tile's RTL | eco1-3, eco2-3, eco2-4, release-1.2 |
-| hand-off | GDS, netlists, LEF, Liberty, SPEF, SDC | `make handoff`: both levels' GDS, final and scan-inserted netlists and SPEF, the block's and the tile's LEF and Liberty at three corners, resolved SDC of each mode, each with its sha256 | release-1.2 |
+| outline and pins | about 1.6:1 at 48% starting utilization; die at most 90,531 um2; release 1.2's pins kept | 1.600:1 (core), 48.0%; die 90,530 um2; ports, pins, pin order and outline equal release 1.2's (sign-off's `frozen`, `make check-top2-pins`) | release-2.0, `scripts/check_outline.py` |
+| layers | signals M1 to M7, power M8 and M9 | top signals to M7, tile to M5; supplies to M9 | release-2.0, `scripts/check_floorplan.py` |
+| Vt mix | at most 32% SLVT | 16.3% SLVT in the final netlists of both levels | release-2.0, `scripts/check_vt_mix.py` |
+| static IR drop | 3% a rail, 2% top and 1% tile | 2.093% over both levels (top 1.714%, tile 0.380%) | release-2.0, `scripts/check_ir_share.py` |
+| power | 3 mW a SRAM at full read rate | 145.6 mW on the workload at TT, 6.233 mW in each tile | release-2.0 |
+| size | about 50,000 cells as placed (plan) | 123,432 as placed (top 93,052, tile 1,519 x 20); synthesized top 75,030 by sign-off's count against its bar of 96,000 | layout2-7, tile2-1, release-2.0 |
+| scan | full scan, every flop on a chain | 16 chains of 355 to 1,611 registers through the tiles' chains, each on one clock, all shift | release-2.0, `make check-scan` |
+| reset | no control output unknown after reset | 0 unknown, each reset alone and both | release-2.0, `make check-reset` |
+| clock tree | slew within 60 ps at TT | 37.4 ps; skew 45 ps, insertion 350 ps at SS | release-2.0 |
+| coverage | 90% of lines and branches | top 98.6% of lines and 97.9% of branches on the patched RTL, tile 100% | release-2.0 |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | release-2.0 |
+| ECOs and frozen starts | start cells kept; goals from the first recorded ECO run | release 1.1: 521 cells added, 211 removed; release 1.2: tile 146 added, top 13 added; release 2.0's tile: 1 added, 8 nets rerouted, none removed, moved or resized, no clock net rerouted; release 2.0's top: a new layout whose frozen start keeps release 1.2's ports, pins, pin order and outline; netlists equivalent to the patched RTL and the tile's RTL | eco1-3, eco2-3, eco2-4, tile2-1, release-2.0 |
+| hand-off | GDS, netlists, LEF, Liberty, SPEF, SDC | `make handoff`: both levels' GDS, final and scan-inserted netlists and SPEF, the block's and the tile's LEF and Liberty at three corners, resolved SDC of each mode, each with its sha256 | release-2.0 |
 
 ## Open items
 
-- Size: the plan estimated about 50,000 cells as placed. The layout has
-  121,975 (top 91,615, tile 1,518 x 20); release 1.0 had 118,732, down
-  from 148,194 after three recorded attempts (runs size-1 to size-4),
-  release 1.1's ECO added 521 cells and removed 211, and release 1.2's
-  crosstalk ECO added 13 to the top and 146 to each tile. The synthesized
-  top is about 75,000 cells with 16,756 registers at `LANES` = 6, its
-  lowest accepted value, so the estimate is out of reach of the layout.
-  Listed in `signoff/pending`.
-- Crosstalk at the top: with coupling, 2,809 ends miss setup at SS in
-  function, from -403.8 ps, on the AXI4-Lite register paths, the crossbar's
-  requests and responses, the result register and the ports' paths, whose
-  long M6 and M7 nets couple 70 to 85% of their capacitance; and five
-  `req_tuser` ends miss hold at FF by up to 3.8 ps (run xtalk-3). Closing
-  the setup misses needs repeaters along the buses and new routes, a new
-  layout rather than an ECO; the hold cells of release 1.2's ECO took nine
-  of 14 hold ends out and cost that port group's setup. Both in
-  `signoff/pending`, as estimates of the router's model; sign-off times no
-  coupling.
-- Crosstalk not analyzed: glitches (the analysis screens nets by their
-  share of capacitance on one neighbour, no more), and coupling between the
-  top's wires over the tile rows (4,457 nets on M6 and M7) and the tiles'
-  own wires, which neither level's extraction sees (integration notes,
-  section Crosstalk).
-- The crossbar's long nets run in the channel. Holding them to M6 and M7,
-  which are free over the tile rows, lost 66 and 90 ps of crossbar slack
-  and raised the overflow (run trunks-1); route guides for the trunks over
-  the tile rows were not tried.
-- Sign-off's DRC of the top notes 96,251 markers in 17 rules that stock
-  ASAP7 blocks also break and that it does not judge (95,739 in release
-  1.1, whose count by rule the integration notes give). It ran the deck on
-  183 of the die's 912 windows, which held no violation.
-- Five of the top's 50 mutants and six of the tile's (by the top's
-  testbench alone) survive, each shown in the verification document
-  (section Mutants) not to be visible at the ports from reset. The bars
-  pass at both levels.
+- Size: the plan estimated about 50,000 cells as placed. Release 2.0 has
+  123,432 (top 93,052, tile 1,519 x 20), release 1.2 had 121,975 and
+  release 1.0 118,732, down from 148,194 after three recorded attempts
+  (runs size-1 to size-4). Release 2.0's repairs after routing added 852
+  cells to the top, 248 of them for crosstalk. The synthesized top is
+  about 75,000 cells with 16,756 registers at `LANES` = 6, its lowest
+  accepted value, so the estimate is out of reach of the layout. Listed in
+  `signoff/pending`.
+- Crosstalk figures are estimates of the router's coupling model; sign-off
+  times no coupling. Glitch height and propagation are not analyzed (the
+  analysis only screens nets by their share of capacitance on one
+  neighbour), nor the TT corner, and the flat layout has no sign-off
+  baseline, since sign-off times each level alone (integration notes,
+  section Crosstalk). The top's margin with coupling is small:
+  +8.53 ps setup and +5.91 ps hold at its worst ends.
+- The crossbar's registers stand where placement puts them, the request
+  registers in the west region and the response registers at the
+  channel's east end, and the longest request path runs 366 um to D7. Two
+  regions that held both directions together overflowed the global route
+  (runs layout2-1 and layout2-4). No trunk has a spacing rule and route
+  guides over the tile rows were not tried: the channel's west half has no
+  tracks to spare for either (floorplan note, section Track budget).
+- Release 1.2's top keeps its open crosstalk rows (`xtalk/tevel_ucm_eco2/`
+  in `signoff/pending`), which `make signoff-1.2` judges. Its crosstalk
+  analysis under the keys by configuration ran again on release 1.2's
+  rebuilt layouts and passed on those rows (`XTALK OPEN: 5 passed, 0
+  failed, 3 open`, the figures of run xtalk-3), and `make signoff-1.2` as a
+  whole, from a fresh clone of release 2.0's commit, passed at both levels
+  with those rows and every figure of run release-1.2 (run release-2.0,
+  section Release 1.2 kept).
+- The specification's channel track count (2,165) and repeater pitch (50 to
+  65 um) do not hold: the floorplan note (sections Track budget and
+  Repeater pitch) gives 1,900 tracks at a supply column and 130 to 135 um
+  for coupled M6.
+- Sign-off's DRC of the top notes 97,518 markers in rules that
+  stock ASAP7 blocks also break and that it does not judge. It ran the deck
+  on 183 of the die's windows, which held no violation.
+- Surviving mutants: the top's and the tile's bars pass, and each survivor
+  is shown in the verification document (section Mutants) not to be
+  visible at the ports from reset.
 - The SRAM has a typical view only. Every timing and power figure through it
   is an estimate.
-- Release 1.1's ECO took the worst setup path, from the order queue's
-  read through the result's bypass arm into `res_tdata`, to +40.8 ps in
-  flat timing, from release 1.0's +57.8 ps (runs eco1-3 and release-1.1).
-  Release 1.2's hold cells on the `req_tuser` paths took the top's setup
-  slack at sign-off from +48.3 to +12.8 ps (run eco2-4).
 
 ## Building and testing
 
@@ -141,44 +145,46 @@ The test command is
 which `.ci/run` calls after checking the machine. It runs the own checks'
 bad cases and the testbench's (`make bench-bad`), applies release 1.1's
 patch to a copy of the RTL, testbench and model (`make eco-source`), runs
-sign-off's lock and design checks on release 1.2's configurations
-(`signoff/ucm_bank_eco2.toml`, `signoff/tevel_ucm_eco2.toml`), its bench,
-coverage and mutants on the patched design (`signoff/tevel_ucm_eco1.toml`),
-release 1.0's bench on its own top (`signoff/tevel_ucm.toml`, whose frozen
-RTL gets no new coverage or mutant run), the tile's bench and mutants, the
-layout through global placement of the top on the tile's routed views,
-equivalence of the placed top with the RTL, early sign-off of both levels
-and the project's own floorplan, Vt and outline checks.
+sign-off's lock and design checks on every configuration in `signoff/`,
+its bench, coverage and mutants on the patched design
+(`signoff/tevel_ucm_eco1.toml`), release 1.0's bench on its own top
+(`signoff/tevel_ucm.toml`), the tile's bench and mutants, the layout
+through global placement of release 1.0's top and of release 2.0's top on
+release 2.0's tile (`make tile2`, `make gplace-top2`), equivalence of both
+placed tops with their RTL, early sign-off of both tops and the tile, and
+the project's own floorplan, Vt and outline checks.
 
-`make gds-top` takes release 1.0's two levels to GDS, `make eco` applies
-the ECO of release 1.1 to release 1.0's routed database (build folder
-`build/eco_default_category`) and proves its netlist equal to the patched
-RTL, and `make xtalk-eco` applies release 1.2's crosstalk ECO to release
-1.1's tile and top (`build/ucm_bank_xtalk`, `build/tevel_ucm_xtalk`).
-`make handoff` collects release 1.2's hand-off views in `build/handoff`
-(`make handoff-1.1` and `make handoff-1.0` collect the earlier releases').
-`make checks` runs the scan shift and reset simulations and flat timing
-across both levels on release 1.0's layout, each with its bad case;
-`make eco-checks` and `make xtalk-checks` run them on release 1.1's and
-release 1.2's layouts. `make xtalk` runs the crosstalk analysis on both
-levels' final layouts against a sign-off run of the same layouts
-(`make xtalk-analysis` runs sign-off's parasitics and slack checks for it
-first), and `make xtalk-bad` shows it failing a faster clock and couplings
-read back as ground.
+`make layout-top2` lays release 2.0's top out (build folder
+`build/tevel_ucm_2`) and `make tile2` makes release 2.0's tile from
+release 1.2's (`build/ucm_bank_2`); `make gds-top` takes release 1.0's two
+levels to GDS, `make eco` applies release 1.1's ECO and `make xtalk-eco`
+release 1.2's crosstalk ECO. `make handoff` collects release 2.0's
+hand-off views in `build/handoff` (`make handoff-1.2`, `make handoff-1.1`
+and `make handoff-1.0` collect the earlier releases'). `make top2-checks`
+runs the scan shift and reset simulations and flat timing across both
+levels, with release 1.1's flat margins, on release 2.0's layouts, each
+with its bad case (`make checks`, `make eco-checks` and `make xtalk-checks`
+on the earlier releases'). `make xtalk` runs the crosstalk analysis on
+both levels' final layouts against a sign-off run of the same layouts, and
+`make xtalk-flat` the flat analysis of both levels' wires together; `make
+xtalk-bad` and `make xtalk-flat-bad` show them failing bad inputs. `make
+estimate-top2` reads a stage of release 2.0's top with and without
+coupling, for judging a layout idea at global route.
 
 `make signoff` does all of that from the RTL: it rebuilds release 1.0's
-layout, applies release 1.1's ECO and release 1.2's crosstalk ECO, signs
-off the tile and the block after them with
-`signoff run signoff/NAME.toml --record`, runs the floorplan, outline, Vt
-and drop scripts, the net diff against release 1.1 with the clock nets held
-(`scripts/def_net_diff.py --clocks-held`) and the crosstalk analysis, on
-the final layouts. `make signoff-1.1` and `make signoff-1.0` sign off the
-earlier releases as they were released. `make bench` runs every run of both
-testbenches and stops at the first that fails. `make cell-classes` counts
-each level's cells by class at every stage, `make crossbar-timing` gives
-the crossbar slack of every domain tile, `make floorplan-pictures` draws
-the floorplan note's pictures, and `make eco-picture` and
-`make xtalk-pictures` the pictures of the ECOs' cells.
+layout and release 1.1's and 1.2's ECOs, checks release 1.2's final DEFs
+against runs eco2-3 and eco2-4 and its clock nets against release 1.1,
+makes release 2.0's tile and top, proves both netlists equal to their RTL,
+signs off both levels with `signoff run signoff/NAME.toml --record`, and
+runs the own checks and both crosstalk analyses on the final layouts.
+`make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` sign off the
+earlier releases as they were released. `make bench` runs every run of
+both testbenches and stops at the first that fails. `make cell-classes`
+counts each level's cells by class at every stage, `make crossbar-timing`
+gives the crossbar slack of every domain tile, `make floorplan-pictures`
+and `make top2-pictures` draw the floorplan note's pictures, and `make
+track-budget`, `make repeater-pitch` and `make xtalk-causes` give the
+floorplan note's budget, pitch and causes by class.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform under `$FLOW_HOME`, OpenROAD, KLayout, Verilator,
@@ -196,7 +202,7 @@ each step.
 | `constraints/` | SDC of each level, by mode |
 | `flow/`, `scripts/` | floorplan to GDS, scan, own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `eco/` | the ECO of release 1.1 (patch and settings) and release 1.2's lists of treated nets |
+| `eco/` | the ECO of release 1.1 (patch and settings) and the lists of treated nets of release 1.2's and 2.0's tile ECOs |
 | `doc/` | specification, interface, modules, floorplan, design review, integration, verification |
 | `runs/` | run table and records |
 | `tools/` | everything that names the tools |
