@@ -201,6 +201,38 @@ carry 124.7 of the 145.6 mW. The port registers' spread from the mean clock
 arrival is 20.3 ps on ``clk`` and 21.9 ps on ``axil_clk`` at SS, within
 sign-off's 50 and 100 ps.
 
+The layout of this run, against release 1.2's. Release 1.2's top kept
+release 1.0's global route (2,669 tracks over the 25% derated capacity,
+795 of them on M6); release 2.0's global route ends 2,849 tracks over, on
+2,559 gcell edges, all with free tracks (M4 1,345, M6 894, M2 529, M7 67,
+M3 11, M5 3). The router's DRC is 0 violations after the detailed route
+and after each repair. The top's cells by class at each stage, from
+``scripts/cell_classes.py`` on this run's build folder (the same final DEF
+as run layout2-7)::
+
+    class                        place       cts    groute     route  coupling     plain     again     final
+    registers                    16756     16756     16756     16756     16756     16756     16756     16756
+    clock gates                    905       905       905       905       905       905       905       905
+    inverters                    18122     17036     16955     16955     16951     16951     16950     16950
+    logic                        44339     44506     44597     44597     44602     44602     44603     44603
+    ties                           195       195       195       195       195       195       195       195
+    buffers                       6399      8570     11782     11782     12005     12609     12609     12609
+    repeater inverters               0      1020      1010      1010      1034      1034      1034      1034
+      synthesis                   6399      5584      5584      5584      5584      5584      5584      5584
+      repair: slew                   0         0        47        47        47        47        47        47
+      repair: wire length            0         0         1         1         1         1         1         1
+      setup repair                   0      1502      1492      1492      1739      1739      1739      1739
+      hold repair                    0      1350      4514      4514      4514      5118      5118      5118
+      clock tree                     0      1154      1154      1154      1154      1154      1154      1154
+    cells                        86716     88988     92200     92200     92448     93052     93052     93052
+
+The repair with coupling after routing added 248 cells (223 buffers, 24
+repeater inverters and five logic cells, less four inverters), the plain
+pass 604 hold buffers, and the last pass with coupling none; the global
+route's repair with coupling took the top from 88,988 to 92,200 cells.
+Release 1.2's top had 91,615 cells and its tile 1,518; release 2.0's tile
+adds one hold cell (1,519).
+
 Sign-off's DRC markers in the rules that it does not judge, by rule::
 
     V5.M6.AUX.2 32092   V4.M5.AUX.2 24453   V2.M3.AUX.2 12058   M1.S.2 8809
