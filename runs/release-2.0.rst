@@ -240,6 +240,10 @@ Sign-off's DRC markers in the rules that it does not judge, by rule::
     V0.S.1        443   LIG.LISD.S.7  182   GATE.S.1       55   M4.S.3   51
     M9.S.8         31   M4.S.4         27   M8.S.8         19   V1.S.4    1
 
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed 19 steps,
+0 failed, in 668 s on commit d1632af, which adds only run records and
+documents to the release commit; it ran after this run had ended.
+
 Release 1.2 kept
 ----------------
 
