@@ -46,7 +46,7 @@ The final DEFs are the top's ``976363345fc5`` and the tile's
 check-top2-pins`` found the top's pins equal to release 1.2's final pins
 (522 signal pins). The equivalence checker proved the top's final netlist
 equal to release 1.1's patched RTL with ``scan_en`` held at 0, and the
-tile's equal to its RTL (``Verdict: EQUIVALENT (exit 0)`` for both).
+tile's equal to its RTL, each with a verdict of equivalence and exit 0.
 
 Own checks
 ----------
