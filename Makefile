@@ -7,6 +7,9 @@ include tools/tools.mk
 -include flow/top2.mk
 -include flow/budget.mk
 -include flow/xtalk_flat.mk
+-include flow/rel21.mk
+-include flow/top21.mk
+-include flow/power.mk
 -include checks.mk
 
 .DEFAULT_GOAL := synth

@@ -100,6 +100,7 @@ checks: check-scan check-scan-bad check-reset check-reset-bad flat-timing flat-t
 # XTALK_TILE_NAME=ucm_bank and XTALK_TOP_NAME=tevel_ucm_eco1, with the
 # databases in $(BANK_BUILD)/final and $(ECO_BUILD)/final.
 XTALK_BUILD        ?= build/xtalk
+XTALK_SDC_DIR      ?= constraints
 
 XTALK_TILE_NAME    ?= ucm_bank_eco2
 XTALK_TILE_CONFIG  ?= signoff/$(XTALK_TILE_NAME).toml
@@ -117,8 +118,9 @@ XTALK_TOP_VIEWS    ?= $(XE_TILE_BUILD)/views
 # $(call xtalk,OPTIONS)
 xtalk = python3 scripts/xtalk.py --pnr '$(PNR)' --options tools/xtalk.tcl --jobs 4 --threads 2 $(1)
 xtalk_tile = $(call xtalk,--level tile --config $(XTALK_TILE_NAME) --db $(XTALK_TILE_DB) --def $(XTALK_TILE_DEF) \
-	--signoff $(XTALK_TILE_SIGNOFF) $(1))
+	--signoff $(XTALK_TILE_SIGNOFF) --sdc-dir $(XTALK_SDC_DIR) $(1))
 xtalk_top = $(call xtalk,--level top --config $(XTALK_TOP_NAME) --db $(XTALK_TOP_DB) --def $(XTALK_TOP_DEF) \
+	--sdc-dir $(XTALK_SDC_DIR) \
 	--signoff $(XTALK_TOP_SIGNOFF) --tile-lef $(XTALK_TOP_VIEWS)/ucm_bank.lef --tile-lib-dir $(XTALK_TOP_VIEWS) $(1))
 
 .PHONY: xtalk xtalk-tile xtalk-top xtalk-bad xtalk-analysis

@@ -17,6 +17,7 @@ XF_TILE_LEVEL   ?= $(XF_LEVELS)/tile
 XF_TOP_SIGNOFF  ?= $(XF_LEVELS)/signoff_top
 XF_TILE_SIGNOFF ?= $(XF_LEVELS)/signoff_tile
 XF_OUT          := $(XF_BUILD)/$(XF_RUN)
+XF_SDC_DIR      ?= constraints
 XF_FLAT         := $(XF_OUT)/tevel_ucm_flat.def
 
 # $(call xf_merge,TOP_DEF,TILE_DEF,OUT)
@@ -27,7 +28,7 @@ xf_merge = python3 scripts/merge_def.py --top $(1) --tile $(2) --top-netlist $(X
 xf_analysis = python3 scripts/xtalk_flat.py --pnr '$(PNR)' --options tools/xtalk.tcl --jobs 4 --threads 2 \
 	--config $(XF_CONFIG) --def $(1) --joins $(basename $(1)).joins.tsv \
 	--top-level $(XF_TOP_LEVEL) --tile-level $(XF_TILE_LEVEL) \
-	--top-signoff $(XF_TOP_SIGNOFF) --tile-signoff $(XF_TILE_SIGNOFF) --out $(2) $(3)
+	--top-signoff $(XF_TOP_SIGNOFF) --tile-signoff $(XF_TILE_SIGNOFF) --sdc-dir $(XF_SDC_DIR) --out $(2) $(3)
 
 .PHONY: xtalk-flat xtalk-flat-merge xtalk-flat-bad
 xtalk-flat-merge:
