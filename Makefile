@@ -127,9 +127,16 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Hand-off views of both levels: GDS, netlists, parasitics, LEF, Liberty, SDC
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 signoff signoff-1.0 signoff-1.1 signoff-1.2 eco-checks xtalk-checks
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-2.1 signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 \
+	eco-checks xtalk-checks
 handoff-1.0: layout-bank gds-top views-top
 	python3 scripts/handoff.py
+
+# Release 2.1: release 2.0's top with the tile whose SRAM is clocked
+# through a gate (flow/rel21.mk, flow/top21.mk)
+handoff-2.1: handoff tile21 layout-top21 gds-top21 views-top21
+	python3 scripts/handoff.py --top-build $(T21_BUILD) --tile-build $(R21_BUILD) \
+	  --scan-netlist $(T21_BUILD)/final/tevel_ucm.v --out build/handoff-2.1
 
 # Release 2.0: the top laid out again (flow/top2.mk) in release 1.2's
 # outline and pins, with release 1.2's tile after its own ECO
@@ -183,6 +190,42 @@ signoff-1.2: handoff-1.2 xtalk-equiv xtalk-equiv-tile xtalk-checks
 	  XTALK_TILE_DEF=$(XE_TILE_BUILD)/final/ucm_bank.def XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_eco2 \
 	  XTALK_TOP_NAME=tevel_ucm_eco2 XTALK_TOP_DB=$(XE_TOP_FINAL) XTALK_TOP_DEF=$(XE_TOP_BUILD)/final/tevel_ucm.def \
 	  XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_eco2 XTALK_TOP_VIEWS=$(XE_TILE_BUILD)/views
+
+# Release 2.1 from the RTL to GDS, not yet signed off. Releases 1.0 to 2.0 are rebuilt on the
+# way and checked against their recorded final DEFs, since release 2.0's
+# final top is release 2.1's frozen start and its final tile the start of
+# the new tile's pins. Then sign-off of the new tile and of the top with its
+# views, the own checks, the crosstalk analysis of each level and of the
+# flat layout, and the power tables, under the configurations' names.
+signoff-2.1: handoff-2.1 check-top2-pins check-tile21-pins equiv-top21 equiv-tile21 top21-checks
+	echo "$(RELEASE_1_2_TILE_DEF)  $(XE_TILE_BUILD)/final/ucm_bank.def" | sha256sum -c
+	echo "$(RELEASE_1_2_TOP_DEF)  $(XE_TOP_BUILD)/final/tevel_ucm.def" | sha256sum -c
+	echo "$(RELEASE_2_0_TILE_DEF)  $(T2_TILE_ECO)/final/ucm_bank.def" | sha256sum -c
+	echo "$(RELEASE_2_0_TOP_DEF)  $(T2_BUILD)/final/tevel_ucm.def" | sha256sum -c
+	python3 scripts/check_floorplan.py tile --def $(R21_BUILD)/final/ucm_bank.def
+	python3 scripts/check_floorplan.py top --def $(T2_BUILD)/place/tevel_ucm.def --lef $(R21_BUILD)/views/ucm_bank.lef \
+	  --tile-def $(R21_BUILD)/final/ucm_bank.def
+	python3 scripts/check_outline.py
+	python3 scripts/check_vt_mix.py --top $(ECO_SYNTH)/tevel_ucm.v
+	python3 scripts/check_vt_mix.py --top $(T21_BUILD)/final/tevel_ucm.v --tile $(R21_BUILD)/final/ucm_bank.v
+	signoff run signoff/ucm_bank_21.toml -j 4 --record --out build/signoff/ucm_bank_21
+	signoff run signoff/tevel_ucm_21.toml -j 8 --record --out build/signoff/tevel_ucm_21
+	python3 scripts/check_ir_share.py --tile build/signoff/ucm_bank_21/report.json --top build/signoff/tevel_ucm_21/report.json
+	$(MAKE) xtalk-tile XTALK_BUILD=$(R21_XTALK) XTALK_SDC_DIR=constraints/rel21 XTALK_TILE_NAME=ucm_bank_21 \
+	  XTALK_TILE_DB=$(R21_FINAL) XTALK_TILE_DEF=$(R21_BUILD)/final/ucm_bank.def XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_21
+	$(MAKE) xtalk-top XTALK_BUILD=$(R21_XTALK) XTALK_TOP_NAME=tevel_ucm_21 XTALK_TOP_DB=$(T21_FINAL) \
+	  XTALK_TOP_DEF=$(T21_BUILD)/final/tevel_ucm.def XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_21 XTALK_TOP_VIEWS=$(R21_BUILD)/views
+	$(MAKE) xtalk-flat XF_RUN=release21 XF_CONFIG=tevel_ucm_21 XF_SDC_DIR=constraints/rel21 \
+	  XF_TOP_DEF=$(T21_BUILD)/final/tevel_ucm.def XF_TILE_DEF=$(R21_BUILD)/final/ucm_bank.def \
+	  XF_TOP_NETLIST=$(T21_BUILD)/final/tevel_ucm.v XF_TILE_NETLIST=$(R21_BUILD)/final/ucm_bank.v \
+	  XF_TOP_LEVEL=$(R21_XTALK)/top XF_TILE_LEVEL=$(R21_XTALK)/tile \
+	  XF_TOP_SIGNOFF=build/signoff/tevel_ucm_21 XF_TILE_SIGNOFF=build/signoff/ucm_bank_21
+	$(MAKE) power-classes-21
+
+# Final DEFs of release 2.0 (run release-2.0)
+RELEASE_2_0_TILE_DEF := bffe5ad4c5729509cf39b99415d510bc8218dc31ac9160c12e011ecb6ff37d04
+RELEASE_2_0_TOP_DEF := 976363345fc54a65d70c80e0d170b563d6279612dd6f82678065aeb12cf4dd96
+R21_XTALK := build/xtalk21
 
 # Release 2.0 from the RTL to GDS. The new top's floorplan is checked on
 # its placement, whose density the check compares with the placer's, as

@@ -64,7 +64,7 @@ step "testbench fails a wrong expected result" 5 \
 # Release 1.0's RTL is frozen, so its coverage and mutants are run on the
 # patched RTL of the ECO instead, beside release 1.0's own bench
 step "patched design of the ECO" 5 \
-  make eco-source
+  make eco-source r21-source
 
 # Lock and design of every configuration, one after another. A limits file
 # is read through its configuration.
@@ -109,6 +109,19 @@ step "layout through global placement of release 2.0's top" 60 \
 start "early sign-off, release 2.0's top" 30 \
   signoff run signoff/tevel_ucm_2.toml --early build/tevel_ucm_2/gplace/tevel_ucm.def -j 6 --out build/signoff_runs/ci_early_top2
 
+# Release 2.1's tile: the SRAM clock gate patched onto release 1.1's copy
+step "release 2.1's tile through placement" 10 \
+  make place-tile21
+
+start "sign-off design, bench and mutants, release 2.1's tile" 45 \
+  signoff run signoff/ucm_bank_21.toml --only lock,design,bench,mutants -j 3 --out build/signoff_runs/ci_bank21
+
+step "equivalence of release 2.1's placed tile with the patched RTL" 15 \
+  make equiv-tile21-placed
+
+step "early sign-off, release 2.1's tile" 15 \
+  signoff run signoff/ucm_bank_21.toml --early build/ucm_bank_21/place/ucm_bank.def -j 4 --out build/signoff_runs/ci_early_bank21
+
 step "equivalence of the placed top with the RTL" 30 \
   make equiv
 
@@ -135,6 +148,7 @@ finish "sign-off design and bench, release 1.0 top"
 finish "sign-off design, bench and mutants, tile"
 finish "early sign-off, top"
 finish "early sign-off, release 2.0's top"
+finish "sign-off design, bench and mutants, release 2.1's tile"
 finish "sign-off lock and design, every configuration"
 
 echo
