@@ -62,6 +62,18 @@ release 1.1 (`ucm_bank`, `tevel_ucm_eco1`) and `make signoff-1.0` release
 1.0 (`ucm_bank`, `tevel_ucm`), as they were signed off in runs
 release-1.2, release-1.1 and release-1.0.
 
+Release 2.1, the power recovery, is in progress and not signed off. Its
+tile clocks the SRAM through a gate (patch `eco/sram_clock_gate/`,
+`make tile21`, flow in `flow/bank21/`). Run power-1 shows where release
+2.0's 145.6 mW goes (SRAM clock pins 53.8 mW, the 3 mW allowance a macro
+60 mW, the top's own 20.9 mW). Run tile21-1 gives the new tile 3.752 mW on
+the workload with the crosstalk target met at the tile and inside release
+2.0's top. Release 2.1's top (`flow/top21.mk`, `make signoff-2.1`) equals
+release 2.0's final layout with the new tile's views, and its sign-off
+configuration still fails `frozen`, because that check refuses a start
+equal to the final layout. No clean `make signoff-2.1` has run. `make
+signoff` and `make handoff` remain release 2.0's.
+
 ## Targets and results
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV, and hold at FF, from the
