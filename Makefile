@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/xtalk_flat.mk
 -include flow/rel21.mk
 -include flow/top21.mk
+-include flow/top22.mk
 -include flow/power.mk
 -include checks.mk
 

@@ -65,8 +65,9 @@ check-reset-bad:
 	else echo "check-reset-bad: the unreset flop was caught"; fi
 
 FLAT_OPTIONS ?=
+FLAT_SDC_DIR ?= constraints
 flat-timing:
-	$(call flat_timing,constraints,$(FLAT_BUILD),$(FLAT_OPTIONS))
+	$(call flat_timing,$(FLAT_SDC_DIR),$(FLAT_BUILD),$(FLAT_OPTIONS))
 
 # Both clocks 10% faster, a tile SPEF cut after its first 100 nets, and a missing one
 flat-timing-bad:

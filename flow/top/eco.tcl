@@ -236,12 +236,14 @@ close $channel
 # Placement of the new cells
 # Each new cell starts at the mean place of the start cells and ports that
 # share its nets, then at that of its placed neighbours, and the legalizer
-# moves only the new cells: every start cell is locked meanwhile.
-proc pin_places {inst} {
+# moves only the new cells: every start cell is locked meanwhile. Nets of
+# more than 64 pins count only for a cell that has no other placed
+# neighbour, such as a gate between two wide enables.
+proc pin_places {inst {fanout_limit 64}} {
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 64} {
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $fanout_limit} {
       continue
     }
     foreach other [$net getITerms] {
@@ -260,13 +262,14 @@ proc pin_places {inst} {
 }
 
 set unplaced $new_cells
-for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
+for {set round 0} {$round < 21 && [llength $unplaced]} {incr round} {
+  set fanout_limit [expr {$round < 20 ? 64 : 1000000}]
   set still {}
   foreach inst $unplaced {
     set x 0
     set y 0
     set count 0
-    foreach place [pin_places $inst] {
+    foreach place [pin_places $inst $fanout_limit] {
       lassign $place found px py
       if {$found} {
         incr x $px
@@ -380,60 +383,64 @@ foreach {iterm port} $clock_pins {
   dict set nearest [$inst getName] $best
 }
 
-set anchor [dict get $nearest [[lindex $new_registers 0] getName]]
-set ordered {}
-set left $new_registers
-set from $anchor
-while {[llength $left]} {
-  set best_index 0
-  for {set index 1} {$index < [llength $left]} {incr index} {
-    if {[distance $from [lindex $left $index]] < [distance $from [lindex $left $best_index]]} {
-      set best_index $index
+# Scan of the new registers
+# An ECO that adds no register leaves the chains and their report as they are.
+if {[llength $new_registers]} {
+  set anchor [dict get $nearest [[lindex $new_registers 0] getName]]
+  set ordered {}
+  set left $new_registers
+  set from $anchor
+  while {[llength $left]} {
+    set best_index 0
+    for {set index 1} {$index < [llength $left]} {incr index} {
+      if {[distance $from [lindex $left $index]] < [distance $from [lindex $left $best_index]]} {
+        set best_index $index
+      }
     }
+    set from [lindex $left $best_index]
+    lappend ordered $from
+    set left [lreplace $left $best_index $best_index]
   }
-  set from [lindex $left $best_index]
-  lappend ordered $from
-  set left [lreplace $left $best_index $best_index]
-}
-set ordered [lreverse $ordered]
-set anchor_in [$anchor findITerm SI]
-set chain_net [$anchor_in getNet]
-$anchor_in disconnect
-foreach inst $ordered {
-  [$inst findITerm SI] connect $chain_net
+  set ordered [lreverse $ordered]
+  set anchor_in [$anchor findITerm SI]
+  set chain_net [$anchor_in getNet]
+  $anchor_in disconnect
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $chain_net
+    lappend touched_nets $chain_net
+    set chain_net [[$inst findITerm QN] getNet]
+  }
+  $anchor_in connect $chain_net
   lappend touched_nets $chain_net
-  set chain_net [[$inst findITerm QN] getNet]
-}
-$anchor_in connect $chain_net
-lappend touched_nets $chain_net
-puts "eco: [llength $ordered] registers stitched in front of [$anchor getName]"
+  puts "eco: [llength $ordered] registers stitched in front of [$anchor getName]"
 
-# The scan check reads the chain lengths from this report
-set stitch [open $::env(ECO_STITCH_LOG)]
-set lines [split [read $stitch] \n]
-close $stitch
-set first [lsearch -exact -all $lines "scan stitch:"]
-if {![llength $first]} {
-  error "eco: no scan stitch report in $::env(ECO_STITCH_LOG)"
-}
-set anchor_clock $root_of([[$anchor findITerm CLK] getNet])
-set report "scan stitch:"
-set grown 0
-foreach line [lrange $lines [expr {[lindex $first end] + 1}] end] {
-  if {![regexp {^\s*chain (\d+) \((\w+)\): (\d+) registers, (\d+) blocks\s*$} $line -> chain clock length blocks]} {
-    break
+  # The scan check reads the chain lengths from this report
+  set stitch [open $::env(ECO_STITCH_LOG)]
+  set lines [split [read $stitch] \n]
+  close $stitch
+  set first [lsearch -exact -all $lines "scan stitch:"]
+  if {![llength $first]} {
+    error "eco: no scan stitch report in $::env(ECO_STITCH_LOG)"
   }
-  if {$clock eq $anchor_clock && !$grown} {
-    incr length [llength $ordered]
-    set grown 1
+  set anchor_clock $root_of([[$anchor findITerm CLK] getNet])
+  set report "scan stitch:"
+  set grown 0
+  foreach line [lrange $lines [expr {[lindex $first end] + 1}] end] {
+    if {![regexp {^\s*chain (\d+) \((\w+)\): (\d+) registers, (\d+) blocks\s*$} $line -> chain clock length blocks]} {
+      break
+    }
+    if {$clock eq $anchor_clock && !$grown} {
+      incr length [llength $ordered]
+      set grown 1
+    }
+    append report "\n  chain $chain ($clock): $length registers, $blocks blocks"
   }
-  append report "\n  chain $chain ($clock): $length registers, $blocks blocks"
+  if {!$grown} {
+    error "eco: the stitch report has no chain on $anchor_clock"
+  }
+  puts $report
+  puts ""
 }
-if {!$grown} {
-  error "eco: the stitch report has no chain on $anchor_clock"
-}
-puts $report
-puts ""
 
 # Routes of the edited nets
 # Every net whose pins changed loses its wires, and the incremental global

@@ -17,5 +17,6 @@ read_liberty $bank_views/ucm_bank_SS.lib
 read_db $build_dir/final/tevel_ucm.odb
 set ::clock_tree_built 1
 read_spef $build_dir/final/tevel_ucm.spef
-read_constraints constraints/tevel_ucm_$mode.sdc
+set sdc_dir [expr {[info exists ::env(HANDOFF_SDC_DIR)] ? $::env(HANDOFF_SDC_DIR) : "constraints"}]
+read_constraints $sdc_dir/tevel_ucm_$mode.sdc
 write_sdc -no_timestamp $stage_dir/tevel_ucm_$mode.sdc
