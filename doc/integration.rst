@@ -481,7 +481,9 @@ for at least two cycles of ``axil_clk``. The wire from each reset pin to its
 synchronizers is bounded to 1,000 ps, and sign-off (release-1.1) found
 682 ps of recovery slack at the synchronizers at SS.
 
-The two resets may be asserted and released in either order. After ``rst_n``
+The two resets may be asserted and released in either order, but a reset
+pin must not fall within three ``axil_clk`` cycles after the other reset pin
+rises. After ``rst_n``
 is released the block clears both tables, which takes about 258 cycles of
 ``clk``. Until then ``req_tready`` is low and STATUS shows not ready, and
 software must wait for ready before its first command. Note that ``rst_n``

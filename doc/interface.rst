@@ -54,14 +54,21 @@ nothing and answers SLVERR. A read of an address not listed answers SLVERR
 with data 0. A read of COMMAND answers OKAY with data 0. Bits outside a
 register's fields are ignored on a write and read as 0.
 
-The register file takes a write when ``awvalid`` and ``wvalid`` are both
-high, raising ``awready`` and ``wready`` together in the next cycle, and
-takes a read likewise one cycle after ``arvalid``. It holds one write and
-one read at a time: the next is taken after the master has taken the
-response. When a read and a write are taken in the same cycle, the read
+The register file raises ``awready`` and ``wready`` together in the cycle
+after it sees ``awvalid`` and ``wvalid`` both high, and takes the write at
+the next rising edge, where all four are high. It takes a read likewise,
+raising ``arready`` in the cycle after it sees ``arvalid``. It holds one
+write and one read at a time: the next is taken after the master has taken
+the response. When a read and a write are taken in the same cycle, the read
 returns the value from before the write. While ``axil_rst_n`` is asserted,
 and for the two ``axil_clk`` cycles after it is released, ``awready``,
-``wready`` and ``arready`` stay low.
+``wready`` and ``arready`` are low.
+
+Flop outputs (``req_tready``, ``res_tvalid`` and ``res_tdata``, and the
+AXI4-Lite readies and valids) take their reset values at the first rising
+edge of their clock after the reset pin falls, and a result taken at that
+edge has left. The request master keeps ``req_tvalid`` low while ``rst_n``
+is asserted, as AXI4-Stream requires.
 
 ======= ========== ==== =====================================================
 address name       kind fields
@@ -69,7 +76,7 @@ address name       kind fields
 0x000   ID         RO   ``0x55434d31``
 0x004   STATUS     RO   [0] busy, a command is in progress; [1] ready, the
                         core is out of reset and the tables are clear;
-                        [4:2] stash entries in use
+                        [4:2] stash entries in use, exact while not busy
 0x008   COMMAND    WO   [1:0] operation: 0 insert or update, 1 delete,
                         2 read row; [2] table: 0 domain, 1 path
 0x010   KEY_LO     RW   signature bits 31:0
@@ -114,8 +121,8 @@ response, and toggles the request to the engine. Writes to KEY_LO, KEY_HI,
 BUCKET and DATA while busy are taken and act on the next command. A COMMAND
 write while busy or not ready, or with operation 3, changes nothing and
 answers SLVERR. Busy falls in the cycle in which the engine's result is
-written to RESULT (and ROW0 to ROW3 for a read row). A refused insert
-reports 0 kick-outs. An insert or update of a key that is in the stash
+written to RESULT (and ROW0 to ROW3 for a read row). A refused or
+aborted command reports 0 kick-outs and RESULT[8] 0. An insert or update of a key that is in the stash
 rewrites the stash entry.
 
 While ``rst_n`` alone is asserted STATUS shows not ready, and a command that

@@ -7,7 +7,9 @@ domain table in sixteen banks and a path table in four. A request is looked
 up as every suffix of its hostname at once, the longest suffix that is in the
 domain table wins, and when that entry has path rules, the first four prefixes
 of the path are looked up in the path table. The block accepts one request
-every four cycles of ``clk`` (1.0 GHz) for hostnames of up to ``LANES`` labels.
+every four cycles of ``clk`` (1.0 GHz) for hostnames of up to ``LANES``
+labels, when no bank takes more than four of a request's probes; a request
+that puts k > 4 on one bank takes about k cycles.
 
 Ports, registers and the order of events at the ports are given in the
 interface document (Tevel-ucm interface). This document gives the function,
@@ -211,7 +213,9 @@ bits     field     meaning
 The domain table is banks 0 to 15 (tiles D0 to D15) and the path table banks
 16 to 19 (P0 to P3, path bank ``d-1`` for depth ``d``). A key is present when
 an entry with its signature and the valid flag is in one of its two buckets,
-or in the stash. The engine keeps at most one copy of each key.
+or in the stash. A stash entry belongs to its table, and a path entry to its
+path bank; it answers lookups and commands of that table and bank only. The
+engine keeps at most one copy of each key.
 
 Lookup
 ------
@@ -260,7 +264,8 @@ A request passes through these stages, one request at a time in each:
 
 1. ``ucm_req_in`` captures every request input in a flop at the west pins,
    with nothing ahead of it, and assembles the four beats. ``req_tready`` is
-   a flop. It is low in reset, during the table clear, while the stage
+   a flop. It is low in reset (from the first rising edge of ``clk`` after
+   ``rst_n`` falls), during the table clear, while the stage
    holds a request that the normalizer has not taken, and while the result
    buffer has no room for one more request (step 8).
 2. ``ucm_normalizer`` lowercases and checks the hostname, aligns it to its
@@ -297,8 +302,15 @@ A request passes through these stages, one request at a time in each:
 8. ``ucm_result`` formats the result and queues it in an ``OUT_DEPTH``-entry
    buffer ahead of the output register. ``res_tvalid`` and ``res_tdata``
    are flops at the east pins, and ``res_tready`` drives their load enable
-   and the buffer's read pointer through one level of logic. A request is accepted only when the buffer
-   has room for it and every request ahead of it.
+   and the buffer's read pointer through one level of logic. A request is
+   accepted only when the buffer has room for it and every request ahead of
+   it. While ``res_tready`` stays low the block takes at most
+   ``OUT_DEPTH`` + 3 requests (11 with ``OUT_DEPTH`` = 8): ``OUT_DEPTH``
+   counted against the buffer, one in the output register, and two held in
+   ``ucm_req_in``'s assembly register and skid. None is lost.
+
+The time from a request to its result is not fixed: it varies with the
+four-cycle slots and with bank conflicts. Results keep request order.
 
 Domain probe
 ~~~~~~~~~~~~
@@ -419,8 +431,7 @@ taken goes on to its end and its result is then written to ``RESULT``.
 No new command is taken until it ends.
 
 **Both.** Both sides of the command handshake start from zero. Both resets
-count as asserted together whenever the two synchronized resets overlap,
-however short the overlap is at the pins.
+count as asserted together whenever the two reset pins overlap.
 
 The command handshake is a request toggle on ``axil_clk`` and an
 acknowledge toggle on ``clk``. Neither is reset alone by its own domain's
@@ -430,7 +441,13 @@ so no reset makes an edge or loses one. Both clear when both resets are
 asserted.
 
 A reset must be held for at least two ``axil_clk`` cycles with both clocks
-running, so that all four synchronizers see it. The rising edges of ``clk``
+running, so that all four synchronizers see it. A reset pin must not fall
+within three ``axil_clk`` cycles after the other reset pin rises. The last
+synchronizer of a reset lets go at most 5 ns after its pin rises (1,000 ps
+of wire and two ``axil_clk`` edges), so three cycles (6 ns) leave 1 ns.
+Within that window one clock domain would take the second reset for both
+resets and the other for one alone, and the two sides of the command
+handshake would disagree. The rising edges of ``clk``
 and ``axil_clk`` must reach the block's pins within 30 ps of each other,
 which is the setup uncertainty that the crossing between them is timed with.
 
