@@ -128,22 +128,28 @@ ci:
 	bash scripts/ci_steps.sh
 
 # Hand-off views of both levels: GDS, netlists, parasitics, LEF, Liberty, SDC
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-2.1 signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.1 \
-	eco-checks xtalk-checks
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-2.0 handoff-2.1 signoff signoff-1.0 signoff-1.1 signoff-1.2 \
+	signoff-2.0 signoff-2.1 eco-checks xtalk-checks
 handoff-1.0: layout-bank gds-top views-top
 	python3 scripts/handoff.py
 
 # Release 2.1: release 2.0's top with the tile whose SRAM is clocked
 # through a gate (flow/rel21.mk, flow/top21.mk)
-handoff-2.1: handoff tile21 layout-top21 gds-top21 views-top21
+handoff-2.1: handoff-2.0 tile21 layout-top21 gds-top21 views-top21
 	python3 scripts/handoff.py --top-build $(T21_BUILD) --tile-build $(R21_BUILD) \
 	  --scan-netlist $(T21_BUILD)/final/tevel_ucm.v --out build/handoff-2.1
 
+# Release 2.2: release 2.0's top after the ECO of flow/top22.mk, with
+# release 2.0's tile
+handoff: handoff-2.0 layout-top22 gds-top22 views-top22
+	python3 scripts/handoff.py --top-build $(T22_BUILD) --tile-build $(T2_TILE_ECO) \
+	  --scan-netlist $(T22_BUILD)/final/tevel_ucm.v --sdc-dir $(R22_SDC_DIR)
+
 # Release 2.0: the top laid out again (flow/top2.mk) in release 1.2's
 # outline and pins, with release 1.2's tile after its own ECO
-handoff: layout-bank eco-layout xtalk-eco tile2 layout-top2 gds-top2 views-top2
+handoff-2.0: layout-bank eco-layout xtalk-eco tile2 layout-top2 gds-top2 views-top2
 	python3 scripts/handoff.py --top-build $(T2_BUILD) --tile-build $(T2_TILE_ECO) \
-	  --scan-netlist $(T2_BUILD)/final/tevel_ucm.v
+	  --scan-netlist $(T2_BUILD)/final/tevel_ucm.v --out build/handoff-2.0
 
 # Release 1.2: both levels after the crosstalk ECO (flow/xtalk.mk), on
 # release 1.1's top and tile
@@ -223,6 +229,42 @@ signoff-2.1: handoff-2.1 check-top2-pins check-tile21-pins equiv-top21 equiv-til
 	  XF_TOP_SIGNOFF=build/signoff/tevel_ucm_21 XF_TILE_SIGNOFF=build/signoff/ucm_bank_21
 	$(MAKE) power-classes-21
 
+# Release 2.2 from the RTL to GDS. Releases 1.0 to 2.0 are rebuilt on the
+# way and checked against their recorded final DEFs, since release 2.0's
+# repaired top is the ECO's start and its tile is release 2.2's. The patched
+# testbench's reset case must fail on the register file without the mend.
+# Then sign-off of the tile and the top, the own checks, and the crosstalk
+# analysis of each level and of the flat layout under the configurations'
+# names, the top's with release 2.2's constraints.
+signoff: handoff check-top2-pins equiv-tile2 equiv-top22 top22-checks bench-22-unmended
+	echo "$(RELEASE_1_2_TILE_DEF)  $(XE_TILE_BUILD)/final/ucm_bank.def" | sha256sum -c
+	echo "$(RELEASE_1_2_TOP_DEF)  $(XE_TOP_BUILD)/final/tevel_ucm.def" | sha256sum -c
+	echo "$(RELEASE_2_0_TILE_DEF)  $(T2_TILE_ECO)/final/ucm_bank.def" | sha256sum -c
+	echo "$(RELEASE_2_0_TOP_DEF)  $(T2_BUILD)/final/tevel_ucm.def" | sha256sum -c
+	python3 scripts/check_floorplan.py tile --def $(T2_TILE_ECO)/final/ucm_bank.def
+	python3 scripts/check_floorplan.py top --def $(T2_BUILD)/place/tevel_ucm.def --lef $(T2_TILE_ECO)/views/ucm_bank.lef \
+	  --tile-def $(T2_TILE_ECO)/final/ucm_bank.def
+	python3 scripts/check_outline.py
+	python3 scripts/def_net_diff.py $(T2_BUILD)/final/tevel_ucm.def $(T22_BUILD)/final/tevel_ucm.def \
+	  --list $(T22_BUILD)/changed_nets.txt
+	python3 scripts/check_vt_mix.py --top $(R22_SYNTH)/tevel_ucm.v
+	python3 scripts/check_vt_mix.py --top $(T22_BUILD)/final/tevel_ucm.v --tile $(T2_TILE_ECO)/final/ucm_bank.v
+	signoff run signoff/ucm_bank_2.toml -j 4 --record --out build/signoff/ucm_bank_2
+	signoff run signoff/tevel_ucm_22.toml -j 8 --record --out build/signoff/tevel_ucm_22
+	python3 scripts/check_ir_share.py --tile build/signoff/ucm_bank_2/report.json --top build/signoff/tevel_ucm_22/report.json
+	$(MAKE) xtalk-tile XTALK_BUILD=$(R22_XTALK) XTALK_TILE_NAME=ucm_bank_2 XTALK_TILE_DB=$(T2_TILE_FINAL) \
+	  XTALK_TILE_DEF=$(T2_TILE_ECO)/final/ucm_bank.def XTALK_TILE_SIGNOFF=build/signoff/ucm_bank_2
+	$(MAKE) xtalk-top XTALK_BUILD=$(R22_XTALK) XTALK_SDC_DIR=$(R22_SDC_DIR) XTALK_TOP_NAME=tevel_ucm_22 \
+	  XTALK_TOP_DB=$(T22_FINAL) XTALK_TOP_DEF=$(T22_BUILD)/final/tevel_ucm.def \
+	  XTALK_TOP_SIGNOFF=build/signoff/tevel_ucm_22 XTALK_TOP_VIEWS=$(T2_TILE_ECO)/views
+	$(MAKE) xtalk-flat XF_RUN=release22 XF_CONFIG=tevel_ucm_22 XF_SDC_DIR=$(R22_SDC_DIR) \
+	  XF_TOP_DEF=$(T22_BUILD)/final/tevel_ucm.def XF_TILE_DEF=$(T2_TILE_ECO)/final/ucm_bank.def \
+	  XF_TOP_NETLIST=$(T22_BUILD)/final/tevel_ucm.v XF_TILE_NETLIST=$(T2_TILE_ECO)/final/ucm_bank.v \
+	  XF_TOP_LEVEL=$(R22_XTALK)/top XF_TILE_LEVEL=$(R22_XTALK)/tile \
+	  XF_TOP_SIGNOFF=build/signoff/tevel_ucm_22 XF_TILE_SIGNOFF=build/signoff/ucm_bank_2
+
+R22_XTALK := build/xtalk22
+
 # Final DEFs of release 2.0 (run release-2.0)
 RELEASE_2_0_TILE_DEF := bffe5ad4c5729509cf39b99415d510bc8218dc31ac9160c12e011ecb6ff37d04
 RELEASE_2_0_TOP_DEF := 976363345fc54a65d70c80e0d170b563d6279612dd6f82678065aeb12cf4dd96
@@ -237,7 +279,7 @@ R21_XTALK := build/xtalk21
 # applies to them alone. Then sign-off of the tile and the new top, the own
 # checks, and the crosstalk analysis of each level and of the flat layout
 # under the configurations' names.
-signoff: handoff check-top2-pins equiv-top2 equiv-tile2 top2-checks
+signoff-2.0: handoff-2.0 check-top2-pins equiv-top2 equiv-tile2 top2-checks
 	echo "$(RELEASE_1_2_TILE_DEF)  $(XE_TILE_BUILD)/final/ucm_bank.def" | sha256sum -c
 	echo "$(RELEASE_1_2_TOP_DEF)  $(XE_TOP_BUILD)/final/tevel_ucm.def" | sha256sum -c
 	python3 scripts/def_net_diff.py $(BANK_BUILD)/final/ucm_bank.def $(XE_TILE_BUILD)/final/ucm_bank.def --clocks-held \

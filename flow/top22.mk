@@ -170,10 +170,22 @@ $(T22_EQUIV)/passed: $(T22_EQUIV)/inputs.sha256
 	$(call prove,tevel_ucm,$(T22_BUILD)/final/tevel_ucm.v,$(R22_SYNTH),$(T22_EQUIV),$(R22_TOP_RTL))
 	cp $< $@
 
-.PHONY: gds-top22 views-top22 equiv-top22 top22-checks handoff handoff-2.0
+# and in CI, where the ECO is not laid out, of the patched synthesis
+R22_SYNTH_EQUIV := build/equiv/r22_synth
+
+$(R22_SYNTH_EQUIV)/inputs.sha256: $(R22_SYNTH)/tevel_ucm.v FORCE
+	$(call stamp,$(R22_SYNTH)/tevel_ucm.v $(R22_TOP_RTL) $(EQUIV_FILES) $(EQUIV_JOB_tevel_ucm),r22 synth)
+
+$(R22_SYNTH_EQUIV)/passed: $(R22_SYNTH_EQUIV)/inputs.sha256
+	rm -f $@
+	$(call prove,tevel_ucm,$(R22_SYNTH)/tevel_ucm.v,$(R22_SYNTH),$(R22_SYNTH_EQUIV),$(R22_TOP_RTL))
+	cp $< $@
+
+.PHONY: gds-top22 views-top22 equiv-top22 equiv-r22-synth top22-checks
 gds-top22: $(T22_GDS)
 views-top22: $(T22_BLOCK_LIBS) $(T22_VIEWS_DIR)/tevel_ucm.lef $(T22_BLOCK_SDC)
 equiv-top22: r22-source $(T22_EQUIV)/passed
+equiv-r22-synth: r22-source $(R22_SYNTH_EQUIV)/passed
 
 # The own checks on release 2.2's top, release 2.0's tile and the patched
 # RTL. The chains keep release 2.0's order, which its placement reports.

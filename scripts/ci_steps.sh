@@ -62,9 +62,13 @@ step "testbench fails a wrong expected result" 5 \
   make bench-bad
 
 # Release 1.0's RTL is frozen, so its coverage and mutants are run on the
-# patched RTL of the ECO instead, beside release 1.0's own bench
-step "patched design of the ECO" 5 \
-  make eco-source r21-source
+# patched RTL of the newest ECO (release 2.2) instead, beside release 1.0's
+# own bench
+step "patched designs of the ECOs" 5 \
+  make eco-source r21-source r22-source
+
+step "release 2.2's reset case fails without its mend" 5 \
+  make bench-22-unmended
 
 # Lock and design of every configuration, one after another. A limits file
 # is read through its configuration.
@@ -83,8 +87,8 @@ start "sign-off lock and design, every configuration" 15 \
     if [ "$configs" -eq 0 ]; then echo "no sign-off configuration in signoff/"; status=1; fi
     exit "$status"'
 
-start "sign-off design, bench, coverage and mutants, ECO top" 45 \
-  signoff run signoff/tevel_ucm_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_eco
+start "sign-off design, bench, coverage and mutants, release 2.2's top" 45 \
+  signoff run signoff/tevel_ucm_22.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_runs/ci_top22
 
 start "sign-off design and bench, release 1.0 top" 20 \
   signoff run signoff/tevel_ucm.toml --only lock,design,bench -j 2 --out build/signoff_runs/ci_top
@@ -109,6 +113,10 @@ step "layout through global placement of release 2.0's top" 60 \
 start "early sign-off, release 2.0's top" 30 \
   signoff run signoff/tevel_ucm_2.toml --early build/tevel_ucm_2/gplace/tevel_ucm.def -j 6 --out build/signoff_runs/ci_early_top2
 
+# Release 2.2's constraints on release 2.0's placed top, which its ECO keeps
+start "early sign-off, release 2.2's top" 30 \
+  signoff run signoff/tevel_ucm_22.toml --early build/tevel_ucm_2/gplace/tevel_ucm.def -j 4 --out build/signoff_runs/ci_early_top22
+
 # Release 2.1's tile: the SRAM clock gate patched onto release 1.1's copy
 step "release 2.1's tile through placement" 10 \
   make place-tile21
@@ -128,6 +136,9 @@ step "equivalence of the placed top with the RTL" 30 \
 step "equivalence of release 2.0's placed top with the patched RTL" 30 \
   make equiv-top2-placed
 
+step "equivalence of release 2.2's synthesized top with its patched RTL" 30 \
+  make equiv-r22-synth
+
 step "early sign-off, tile" 15 \
   signoff run signoff/ucm_bank.toml --early build/ucm_bank/place/ucm_bank.def -j 4 --out build/signoff_runs/ci_early_bank
 
@@ -143,11 +154,12 @@ step "Vt mix" 5 \
 step "outline" 5 \
   python3 scripts/check_outline.py
 
-finish "sign-off design, bench, coverage and mutants, ECO top"
+finish "sign-off design, bench, coverage and mutants, release 2.2's top"
 finish "sign-off design and bench, release 1.0 top"
 finish "sign-off design, bench and mutants, tile"
 finish "early sign-off, top"
 finish "early sign-off, release 2.0's top"
+finish "early sign-off, release 2.2's top"
 finish "sign-off design, bench and mutants, release 2.1's tile"
 finish "sign-off lock and design, every configuration"
 

@@ -14,10 +14,12 @@ from pathlib import Path
 FIGURES = [
     "setup_wns", "setup_tns", "hold_wns", "hold_tns",
     "top_to_tile_setup", "top_to_tile_hold", "tile_to_top_setup", "tile_to_top_hold",
-    "in_tile_setup", "in_tile_hold", "unannotated_drivers", "unannotated_loaded_drivers",
+    "in_tile_setup", "in_tile_hold", "clk_to_axil_setup", "clk_to_axil_hold", "axil_to_clk_setup",
+    "axil_to_clk_hold", "unannotated_drivers", "unannotated_loaded_drivers",
 ]
 SLACKS = ["setup_wns", "hold_wns", "top_to_tile_setup", "top_to_tile_hold", "tile_to_top_setup", "tile_to_top_hold",
-          "in_tile_setup", "in_tile_hold"]
+          "in_tile_setup", "in_tile_hold", "clk_to_axil_setup", "clk_to_axil_hold", "axil_to_clk_setup",
+          "axil_to_clk_hold"]
 LINE = re.compile(r"^flat: (\w+) (-?[0-9]+(?:\.[0-9]+)?)$")
 
 
@@ -121,7 +123,8 @@ def main():
     failed = False
     header = f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} " \
              f"{'top>tile setup':>15} {'top>tile hold':>14} {'tile>top setup':>15} {'tile>top hold':>14} " \
-             f"{'tile setup':>11} {'tile hold':>10} {'time':>6}"
+             f"{'tile setup':>11} {'tile hold':>10} {'clk>axil setup':>15} {'clk>axil hold':>14} " \
+             f"{'axil>clk setup':>15} {'axil>clk hold':>14} {'time':>6}"
     rows.append(header)
     faults_all = []
     for mode, corner, status, seconds, log in results:
@@ -129,9 +132,11 @@ def main():
         cells = [f"{figures[name]:.2f}" if name in figures else "-" for name in
                  ("setup_wns", "setup_tns", "hold_wns", "hold_tns",
                   "top_to_tile_setup", "top_to_tile_hold", "tile_to_top_setup", "tile_to_top_hold",
-                  "in_tile_setup", "in_tile_hold")]
+                  "in_tile_setup", "in_tile_hold", "clk_to_axil_setup", "clk_to_axil_hold",
+                  "axil_to_clk_setup", "axil_to_clk_hold")]
         rows.append(f"{mode:6} {corner:6} {cells[0]:>10} {cells[1]:>10} {cells[2]:>9} {cells[3]:>9} "
-                    f"{cells[4]:>15} {cells[5]:>14} {cells[6]:>15} {cells[7]:>14} {cells[8]:>11} {cells[9]:>10} {seconds:5.0f}s")
+                    f"{cells[4]:>15} {cells[5]:>14} {cells[6]:>15} {cells[7]:>14} {cells[8]:>11} {cells[9]:>10} "
+                    f"{cells[10]:>15} {cells[11]:>14} {cells[12]:>15} {cells[13]:>14} {seconds:5.0f}s")
         for fault in faults:
             faults_all.append(f"{mode} {corner}: {fault} (log {log})")
         failed = failed or bool(faults)

@@ -130,6 +130,12 @@ with_output_to_variable report {
   report_checks -path_delay max -from $tile_clock_pins -to $top_data_pins -group_path_count 3 -format full_clock_expanded
   puts "crossing tile to top, hold"
   report_checks -path_delay min -from $tile_clock_pins -to $top_data_pins -group_path_count 3 -format full_clock_expanded
+  foreach {from to} {clk axil_clk axil_clk clk} {
+    puts "$from to $to, setup"
+    report_checks -path_delay max -from [get_clocks $from] -to [get_clocks $to] -format full_clock_expanded
+    puts "$from to $to, hold"
+    report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -format full_clock_expanded
+  }
   report_tns -max
   report_tns -min
   report_worst_slack -max
@@ -164,4 +170,8 @@ puts "flat: tile_to_top_setup [crossing_slack max $tile_clock_pins $top_data_pin
 puts "flat: tile_to_top_hold [crossing_slack min $tile_clock_pins $top_data_pins]"
 puts "flat: in_tile_setup [crossing_slack max $tile_clock_pins $tile_data_pins]"
 puts "flat: in_tile_hold [crossing_slack min $tile_clock_pins $tile_data_pins]"
+puts "flat: clk_to_axil_setup [crossing_slack max [get_clocks clk] [get_clocks axil_clk]]"
+puts "flat: clk_to_axil_hold [crossing_slack min [get_clocks clk] [get_clocks axil_clk]]"
+puts "flat: axil_to_clk_setup [crossing_slack max [get_clocks axil_clk] [get_clocks clk]]"
+puts "flat: axil_to_clk_hold [crossing_slack min [get_clocks axil_clk] [get_clocks clk]]"
 puts "flat: done"

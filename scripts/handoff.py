@@ -14,6 +14,7 @@ parser.add_argument("--scan-netlist", default="build/tevel_ucm/cts/tevel_ucm.v",
                     help="the top's scan-inserted netlist with the chains in their final order")
 parser.add_argument("--tile-build", default="build/ucm_bank", help="the tile's build folder (final/ and views/)")
 parser.add_argument("--out", default="build/handoff")
+parser.add_argument("--sdc-dir", help="a release's own constraints, which source those of constraints/")
 arguments = parser.parse_args()
 OUT = ROOT / arguments.out
 TOP = arguments.top_build
@@ -41,6 +42,8 @@ VIEWS = [
     ("timing view of the tile, FF", f"{TILE}/views/ucm_bank_FF.lib", "ucm_bank_FF.lib"),
 ]
 SDC = sorted((ROOT / "constraints").glob("*.sdc"))
+if arguments.sdc_dir:
+    SDC += sorted((ROOT / arguments.sdc_dir).glob("*.sdc"))
 
 
 def digest(path):
@@ -62,7 +65,8 @@ for name, source, target in VIEWS:
     shutil.copyfile(ROOT / source, OUT / target)
     lines.append(f"{target:24} {digest(OUT / target)}  {name}")
 for sdc in SDC:
-    target = f"sdc/{sdc.name}"
+    target = f"sdc/{sdc.relative_to(ROOT / 'constraints')}"
+    (OUT / target).parent.mkdir(parents=True, exist_ok=True)
     shutil.copyfile(sdc, OUT / target)
     lines.append(f"{target:24} {digest(OUT / target)}  constraints")
 
