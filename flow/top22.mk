@@ -114,12 +114,12 @@ $(R22_CONES)/edits.tsv: $(ECO_SYNTH)/tevel_ucm.v $(R22_SYNTH)/tevel_ucm.v $(T2_F
 
 # The edits, repair of their nets, fill and the final views
 T22_FINAL := $(T22_BUILD)/final/tevel_ucm.odb
-T22_EDIT_VARS = ECO_OPTIONS=tools/layout_eco.tcl ECO_BUILD=$(T22_BUILD)/final ECO_PREFIX=$(R22_PREFIX) \
+T22_EDIT_VARS = ECO_OPTIONS=tools/layout_eco22.tcl REPEATER_PITCH=$(REPEATER_PITCH) ECO_BUILD=$(T22_BUILD)/final ECO_PREFIX=$(R22_PREFIX) \
 	ECO_START=$(T22_BUILD)/eco/tevel_ucm.odb ECO_EDITS=$(R22_CONES)/edits.tsv ECO_STITCH_LOG=$(T2_BUILD)/gplace/gplace.log
 
 $(T22_BUILD)/final/inputs.sha256: $(T22_BUILD)/eco/tevel_ucm.odb $(R22_CONES)/edits.tsv FORCE
 	$(call stamp,$(T22_BUILD)/eco/inputs.sha256 $(R22_CONES)/edits.tsv $(T2_VIEWS) $(T22_SDC_ALL) \
-	  flow/top/eco.tcl tools/layout_eco.tcl $(T2_COMMON),final $(T22_STAGE_RUN) $(T22_EDIT_VARS))
+	  flow/top/eco.tcl tools/layout_eco22.tcl $(T2_COMMON),final $(T22_STAGE_RUN) $(T22_EDIT_VARS))
 
 $(T22_FINAL): override FLOW_THREADS = $(TOP_THREADS)
 $(T22_FINAL): $(T22_BUILD)/final/inputs.sha256
