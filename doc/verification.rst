@@ -499,6 +499,42 @@ Not checked: a ``DEFAULT`` write with ``bready`` held low, and one while a
 command is busy. The held result in ``backpressure`` comes from the bench's
 own hold of ``res_tready``, not from its random stalls.
 
+Release 2.2
+-----------
+
+Release 2.2's patch (``eco/write_handshake``) is applied after release
+1.1's, so its testbench is release 1.1's with one case more, at the end of
+the ``reset`` run. After both resets it writes ``KEY_LO`` = 0x23456789,
+``KEY_HI`` = 0x001, ``BUCKET`` = 0x345 and ``DATA`` = 0x777, then shows an
+insert on ``COMMAND`` with ``bready`` low. 1.3 ns after the ``axil_clk``
+edge at which the register file sees both valids, it checks that
+``awready`` and ``wready`` are high and drops ``axil_rst_n`` together
+with both valids, so no handshake takes place. The reset is held for about
+7 ns. After it, STATUS must read ready and idle for 80 cycles, ``RESULT``
+must read 0, and a read row of bank 3 row 0x45 must find the row empty.
+
+``make bench-22-unmended`` runs the patched testbench on release 1.1's
+register file and passes only when the run fails on this case alone. It
+fails there with three errors:
+
+::
+
+    STATUS 00000003 9 cycles after a register reset cut off a COMMAND write, expected ready and idle
+    read of 020 gave 00000001 00, expected 00000000 00
+    domain bank 3 row 45 holds 00000000000000001077700123456789 after a cut-off insert, expected empty
+
+The case covers one timing only: the reset 1.3 ns after the edge, with
+both valids shown together. A write cut off with its address shown ahead
+of its data, or the other way, and a cut-off write to a register other
+than ``COMMAND`` are not tested. The check that no write response follows
+passed on the unmended register file too, so it guards the case rather
+than the fault.
+
+Sign-off on release 2.2's configuration (``signoff/tevel_ucm_22.toml``)
+gave coverage of 98.6% of lines and 97.9% of branches and caught 27 of 30
+and 18 of 20 mutants (run eco3-2), the survivors being those of release
+1.0.
+
 Readings of the specification
 -----------------------------
 

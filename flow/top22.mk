@@ -79,6 +79,10 @@ T22_SDC_ALL := $(T22_SDC) $(R22_SDC_DIR)/tevel_ucm_offset.sdc constraints/tevel_
 # that the offset moves.
 T22_SETUP_MARGIN := 50
 T22_HOLD_MARGIN  := 10
+
+# Setup kept with coupling after routing, for the difference between the
+# router's timing and sign-off's (4.5 ps on release 2.0's final top)
+T22_COUPLING_MARGIN := 10
 T22_ENV     = TOP_BUILD=$(T22_BUILD) BANK_BUILD=$(T2_TILE_ECO) TOP_NETLIST=$(T2_NETLIST) LAYOUT_OPTIONS=$(T2_OPTIONS) \
 	TOP_SDC=$(T22_SDC) ECO_START=$(T22_START) SETUP_MARGIN=$(T22_SETUP_MARGIN) HOLD_MARGIN=$(T22_HOLD_MARGIN)
 T22_STAGE_RUN = threads $(TOP_THREADS) $(T22_ENV) $(shell $(PNR) -version 2>&1 | head -1)
@@ -114,7 +118,7 @@ $(R22_CONES)/edits.tsv: $(ECO_SYNTH)/tevel_ucm.v $(R22_SYNTH)/tevel_ucm.v $(T2_F
 
 # The edits, repair of their nets, fill and the final views
 T22_FINAL := $(T22_BUILD)/final/tevel_ucm.odb
-T22_EDIT_VARS = ECO_OPTIONS=tools/layout_eco22.tcl REPEATER_PITCH=$(REPEATER_PITCH) ECO_BUILD=$(T22_BUILD)/final ECO_PREFIX=$(R22_PREFIX) \
+T22_EDIT_VARS = ECO_OPTIONS=tools/layout_eco22.tcl REPEATER_PITCH=$(REPEATER_PITCH) COUPLING_MARGIN=$(T22_COUPLING_MARGIN) ECO_BUILD=$(T22_BUILD)/final ECO_PREFIX=$(R22_PREFIX) \
 	ECO_START=$(T22_BUILD)/eco/tevel_ucm.odb ECO_EDITS=$(R22_CONES)/edits.tsv ECO_STITCH_LOG=$(T2_BUILD)/gplace/gplace.log
 
 $(T22_BUILD)/final/inputs.sha256: $(T22_BUILD)/eco/tevel_ucm.odb $(R22_CONES)/edits.tsv FORCE

@@ -533,6 +533,36 @@ report_stage_timing $stage_dir/timing_repair.rpt
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_antennas -report_file $stage_dir/antenna.rpt
 
+# Repair on the routed wires
+# Options that give eco_routed_repair have the new cells' nets repaired once
+# more on the extracted wires. Start cells and the nets that the edits left
+# alone are held again meanwhile, and start cells stay where they are.
+if {[llength [info procs eco_routed_repair]]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[info exists start_place([$inst getName])]} {
+      $inst setDoNotTouch 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $destroyed [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  eco_routed_repair $platform_dir/rcx_patterns.rules
+  unlock $locked
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
 # Fill, supplies and the views
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
