@@ -420,10 +420,13 @@ added no clock buffer; sign-off then found that mean 10.9 ps after
 ``clk``'s (361.6 against 350.7 ps at SS, run release-1.1).
 
 The chip must therefore bring the two rising edges to the block's pins
-aligned. The specification allows 30 ps between them (section Clocks and
-resets), which is the setup uncertainty. Note that hold between the two
-domains is timed with 8 ps of uncertainty, and that these paths lie inside
-the block, so the chip's timing against the views cannot see them. The
+aligned, within 30 ps of each other with either first (specification,
+section Clocks and resets). These paths lie inside the block, so the
+chip's timing against the views cannot see them. Release 2.2's sign-off
+times every path between the two clocks with that offset added to each
+clock's own uncertainty, 60 ps for setup and 38 ps for hold, so it covers
+an offset of up to 30 ps either way. Releases 1.0 to 2.0 timed them with
+30 ps for setup and 8 ps for hold and cover no offset for hold. The
 insertion delays in the table are the clock tree arcs of release-1.1's
 views for an ideal rising edge (minimum to maximum). A chip tree that
 balanced each pin to these figures would not align the two domains inside

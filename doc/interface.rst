@@ -133,6 +133,11 @@ ends, and its result is then written to RESULT (and the row to ROW0 to
 ROW3). A command that ended before the reset leaves RESULT at 0. After both
 resets RESULT is 0 and no command is in progress.
 
+A write is taken only at its handshake, so a COMMAND write whose handshake
+``axil_rst_n`` cuts off (``awready`` and ``wready`` high, the valids dropped
+with the reset) starts no command. Releases 1.0 to 2.0 carry such a write
+out after the reset, with the key registers as they were before it.
+
 Default category
 ----------------
 

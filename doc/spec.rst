@@ -447,9 +447,15 @@ synchronizer of a reset lets go at most 5 ns after its pin rises (1,000 ps
 of wire and two ``axil_clk`` edges), so three cycles (6 ns) leave 1 ns.
 Within that window one clock domain would take the second reset for both
 resets and the other for one alone, and the two sides of the command
-handshake would disagree. The rising edges of ``clk``
-and ``axil_clk`` must reach the block's pins within 30 ps of each other,
-which is the setup uncertainty that the crossing between them is timed with.
+handshake would disagree.
+
+The rising edges of ``clk`` and ``axil_clk`` must reach the block's pins
+within 30 ps of each other, either first. Every path between the two clocks
+is timed with that offset on top of each clock's own uncertainty, so with
+60 ps for setup and 38 ps for hold, in both directions and in every mode
+and corner. Releases 1.0 to 2.0 timed these paths with the clocks' own 30
+and 8 ps, which leaves their hold between the clocks no room for the
+offset.
 
 Scan
 ----
