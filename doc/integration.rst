@@ -25,7 +25,14 @@ one hold cell (specification, section Release 2.0). Its configurations are
 ``ucm_bank_2`` and ``tevel_ucm_2``, and its sign-off run is release-2.0:
 a clean ``make signoff`` of commit d279716 gave SIGNOFF PASS for both, with
 +56.8 ps of setup slack at SS and +10.3 ps of hold slack at FF at the top.
-Every figure below names the run that made it. Figures of release 1.2's layout (run
+Release 2.2 is release 2.0's layout after one ECO that mends two faults of
+releases 1.0 to 2.0: the register file takes a write only at its handshake
+and a command only outside ``axil_rst_n``, and the paths between ``clk``
+and ``axil_clk`` are timed with the offset allowed between their pins
+(section Clocks below). Its configurations are ``ucm_bank_2``, release
+2.0's tile as it was, and ``tevel_ucm_22``, and its sign-off run is
+release-2.2, a clean ``make signoff`` of commit e9b22bc (section Hand-off
+views). Every figure below names the run that made it. Figures of release 1.2's layout (run
 release-1.2), release 1.1's (run release-1.1, commit 104186a) and release
 1.0's (run release-1.0, commit e99787e) stand where later releases did not
 change them, and say so. Section Hand-off views gives release 2.0's figures that
@@ -37,13 +44,15 @@ and supply grid, so the outline, pins and supply grid below are release
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 2.0's routed block
-(``build/tevel_ucm_2``) and tile (``build/ucm_bank_2``) into
-``build/handoff`` and writes ``manifest.txt``, which gives the full sha256
-of every file, the constraint files included. ``make handoff-1.2`` collects
-release 1.2's views into ``build/handoff-1.2`` and ``make handoff-1.1``
-release 1.1's into ``build/handoff-1.1``. Note that ``make handoff-1.0``
-writes release 1.0's into ``build/handoff``, over release 2.0's.
+``make handoff`` collects the views of release 2.2's routed block
+(``build/tevel_ucm_22``) and tile (release 2.0's, ``build/ucm_bank_2``)
+into ``build/handoff`` and writes ``manifest.txt``, which gives the full
+sha256 of every file, the constraint files included. ``make handoff-2.0``
+collects release 2.0's views into ``build/handoff-2.0``, ``make
+handoff-1.2`` release 1.2's into ``build/handoff-1.2`` and ``make
+handoff-1.1`` release 1.1's into ``build/handoff-1.1``. Note that ``make
+handoff-1.0`` writes release 1.0's into ``build/handoff``, over release
+2.2's.
 
 ======================= ===================================================
 file                    contents
@@ -85,8 +94,33 @@ tile2-1, and again in run release-2.0 against the ``make handoff-1.2`` of
 the same run's second clone, the tile's LEF, its scan-inserted netlist and the constraint files
 under ``sdc/`` were the same files as release 1.2's, and the top's LEF
 differed from release 1.2's only in where the file lists the supply pins.
-As since release 1.1, ``tevel_ucm_scan.v`` is the final netlist. The lines of
-``manifest.txt`` from run release-2.0:
+As since release 1.1, ``tevel_ucm_scan.v`` is the final netlist.
+
+Release 2.2's ECO changes the top's GDS, netlists, parasitics, timing views
+and resolved constraints. Its LEF, and every file of the tile, are release
+2.0's, the same bytes in run release-2.2 as in the same run's ``make
+handoff-2.0``. The constraints under ``sdc/`` gain release 2.2's own in
+``sdc/rel22/``, which source those in ``sdc/``. The lines of
+``manifest.txt`` that differ from release 2.0's, from run release-2.2:
+
+::
+
+    tevel_ucm.gds            2879ff4b00594a5bb2e54b7b38c07683c543584f2680325b81c30778fa2c0062  GDS of the top, tiles merged
+    tevel_ucm.v              77efb78f534f4b78330bfdae39d9a26c7212b07cad6a042aa012102f1c1a9044  final netlist of the top
+    tevel_ucm_scan.v         77efb78f534f4b78330bfdae39d9a26c7212b07cad6a042aa012102f1c1a9044  scan-inserted netlist of the top, chains in their final order
+    tevel_ucm.spef           df3293492211766ebedb7b93c11417a372f753c6e6eaff2e5c2c0a23f6ba07b4  parasitics of the top
+    tevel_ucm_SS.lib         03d99a440d1e5b7c165a0617dd7dfdb5c512850842adc59cd4144001f2849bec  timing view of the top, SS
+    tevel_ucm_TT.lib         dfa3c3cbbebadea4da257f86b0bd6399d886c28b96ccc6727acec97f30aef672  timing view of the top, TT
+    tevel_ucm_FF.lib         432c03b420819973521780e5f5d8dd0a18dd1adbb8e3ef3ddb63048e95c8d371  timing view of the top, FF
+    tevel_ucm_func.sdc       13bde708fb9ba3c24162c660078134ee0695fef79d0ceb294d58aebe45f168b0  constraints of the top, function, budgets resolved
+    tevel_ucm_shift.sdc      b0e8b1d2e240976edf5d634203f8bb7eb5ff1f6ab420a3a47a0a2dbdc9437ae5  constraints of the top, shift, budgets resolved
+    sdc/rel22/tevel_ucm_flow.sdc 3a9d235e13e4593789f117fee4cb65bcc9551f3f9d54c67d9351e7782c88a169  constraints
+    sdc/rel22/tevel_ucm_func.sdc 148555a4517e44f7a4f845b4d42d7f5eb9f556cdd9b3e9337ada423e1bb072e3  constraints
+    sdc/rel22/tevel_ucm_offset.sdc 79fb6ee0ed42bedf11b0c0ed8e8882505403a70ffe6c44e94a2f13e76f9aa6a2  constraints
+    sdc/rel22/tevel_ucm_shift.sdc 2b651769a7de74f7a7c31b672ff701c1a6afe40fd53328970f803e25033242e8  constraints
+    sdc/rel22/tevel_ucm_views.sdc 02eb4e1b5f28a79b41345ec67fba1a1b24265ef5c4c5878d96c3122e260e9563  constraints
+
+The lines of ``manifest.txt`` from run release-2.0:
 
 ::
 

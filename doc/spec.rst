@@ -15,7 +15,7 @@ Ports, registers and the order of events at the ports are given in the
 interface document (Tevel-ucm interface). This document gives the function,
 the hash, the pipeline, the floorplan and the clocking.
 
-This document describes release 2.0. Release 1.1 differs from release 1.0
+This document describes release 2.2. Release 1.1 differs from release 1.0
 in one register, ``DEFAULT``, which gives a category to good requests that
 hit neither table. ``DEFAULT`` was added by an ECO on the routed layout of
 release 1.0 (section Release 1.1 below), so the RTL in the repository stays
@@ -24,7 +24,11 @@ Release 1.2 has release 1.1's function. It adds the block's own crosstalk
 target and an ECO on release 1.1's routed tile and top for it (section
 Crosstalk below). Release 2.0 keeps that function and lays the top out
 again in release 1.2's outline and pins, with the crosstalk target designed
-into the layout (section Release 2.0 below).
+into the layout (section Release 2.0 below). Release 2.2 is release 2.0's
+layout after one ECO that mends two faults: the register file takes a
+write only at its handshake and a command only outside ``axil_rst_n``, and
+the paths between ``clk`` and ``axil_clk`` are timed with the offset allowed
+between their pins (section Release 2.2 below).
 
 Parameters
 ----------
@@ -986,3 +990,68 @@ The repair with coupling at global route took the top from 88,988 cells
 after the clock tree to 92,200. After routing the repairs with coupling
 added 248 cells (223 buffers, 20 repeater inverters and 5 gates) and the
 plain repair 604 hold cells.
+
+Release 2.2
+-----------
+
+Release 2.2 mends two faults of releases 1.0 to 2.0 by one ECO on release
+2.0's routed top, and keeps release 2.0's tile. In the register file a
+COMMAND write was carried out at the edge after ``awready`` and ``wready``
+rose, whether or not the valids were still high and whether or not
+``axil_rst_n`` had fallen in between. The command registers and the
+request toggle are outside that reset, so a command whose handshake the
+reset cut off ran after it, with the key registers as they were before.
+The patch in ``eco/write_handshake``, applied after release 1.1's, takes a
+write only at the edge where ``awvalid``, ``awready``, ``wvalid`` and
+``wready`` are all high, and a command only outside ``axil_rst_n``. The
+valids matter as well as the reset, since the reset reaches its
+synchronizers up to 1,000 ps after the pin, later than the valids that the
+master drops with it. The constraints of ``constraints/rel22`` time every
+path between the two clocks with the pins' offset (section Clocks and
+resets).
+
+Targets
+~~~~~~~
+
+Every target of release 2.0 stands, judged on release 2.2's configuration
+``signoff/tevel_ucm_22.toml`` and release 2.0's ``signoff/ucm_bank_2.toml``.
+Release 2.2 adds these:
+
+================================ =================================== ===============================
+target                           figure                              judged by
+================================ =================================== ===============================
+paths between the clocks         60 ps setup and 38 ps hold          ``constraints/rel22``, sign-off
+                                 uncertainty, both directions        and ``make top22-checks``
+ECO                              release 2.0's final top as the      ``[frozen]`` and the goals of
+                                 start, no start cell moved or       ``tevel_ucm_22``
+                                 resized, goals from run eco3-4
+cut-off COMMAND write            no command, STATUS idle, RESULT 0   the patched ``reset`` run,
+                                                                     and ``make bench-22-unmended``
+                                                                     without the mend
+================================ =================================== ===============================
+
+ECO
+~~~
+
+``make layout-top22`` runs two stages on release 2.0's repaired top, ahead
+of its fill. The first times the block under release 2.2's constraints and
+buffers every end below release 2.0's repair margins (50 ps setup, 10 ps
+hold). Layout keeps 15 ps more hold from ``clk`` to ``axil_clk`` than
+sign-off does, for the coupling on those short paths, so the 67 ends that
+it buffers are all the register file's copies of the engine's result
+(``row`` and ``result``), with 168 cells. The second copies the changed
+cones of the register file's 174 registers from the patched synthesis (242
+gates, 276 old gates swept, no register added) and repairs their nets with
+the router's coupling estimate on the global routes and, after detailed
+routing, on the extracted wires, where the held nets of every path below
+the margin with coupling are opened to buffers. Sign-off counts 449 cells
+added, 276 removed, none moved or resized and 1,289 nets rerouted (run
+eco3-4).
+
+The crosstalk target is missed at four engine ends (``state[0]``,
+``state[1]``, ``state[4]``, ``outcome[3]``), worst -9.56 ps with coupling,
+and at two across the levels, worst -4.93 ps. Their worst paths start at
+the command registers, and the 30 ps of offset takes from them what the
+coupling had left. An ECO that keeps release 2.0's cells in place and size
+cannot close them (run eco3-4).
+

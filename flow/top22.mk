@@ -206,3 +206,12 @@ top22-checks: r22-source layout-top22
 	  FLAT_OPTIONS="--modes func --corners FF --min-hold 100"; then \
 	  echo "flat-timing-bad: a hold margin of 100 ps passed"; exit 1; \
 	else echo "flat-timing-bad: a hold margin of 100 ps was caught"; fi
+
+# Picture of the cells that the ECO added, for its run record
+.PHONY: top22-picture
+top22-picture: $(T22_FINAL) flow/top/pictures.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/top/pictures.py --def $(T22_BUILD)/final/tevel_ucm.def \
+	  --eco-start $(T2_BUILD)/final/tevel_ucm.def --eco-name tevel_ucm_22_eco.png --tile-lef $(T2_TILE_ECO)/views/ucm_bank.lef \
+	  --platform $(PLATFORM_DIR) --out doc/images --width 800 > $(T22_BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(T22_BUILD)/picture.log; exit 1; }
+	@cat $(T22_BUILD)/picture.log

@@ -1,5 +1,5 @@
 eco3-2: release 2.2's first ECO layout, signed off and short of the crosstalk target
-===================================================================================
+====================================================================================
 
 ``make layout-top22 gds-top22`` of commit f8137b0, in a build that had
 rebuilt releases 1.0 to 2.0 from an empty folder (release 2.0's final DEFs
@@ -35,20 +35,20 @@ and failed only ``record``, which needs a recorded row:
     figures: ... power_mw=145.52 ... setup_slack_ns=0.056132 hold_slack_ns=0.009933
     SIGNOFF FAIL tevel_ucm_22 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
-=============================  ============  ============
-figure                         release 2.0   eco3-2
-=============================  ============  ============
-setup at SS, sign-off (ps)     +56.8         +56.1
-hold at FF, sign-off (ps)      +10.3         +9.9
-flat setup / hold (ps)         +50.9 / 10.4  +51.7 / 9.9
-power at TT (mW)               145.6         145.5
-cells added / removed          \-            297 / 276
-start cells moved / resized    \-            0 / 0
-nets rerouted (sign-off)       \-            1,011
-DRC violations / stock markers 0 / 97,518    0 / 97,878
-coverage, lines / branches     98.6 / 97.9   98.6 / 97.9
-mutants, all / control         27/30, 18/20  27/30, 18/20
-=============================  ============  ============
+==============================  ============  ============
+figure                          release 2.0   eco3-2
+==============================  ============  ============
+setup at SS, sign-off (ps)      +56.8         +56.1
+hold at FF, sign-off (ps)       +10.3         +9.9
+flat setup / hold (ps)          +50.9 / 10.4  +51.7 / 9.9
+power at TT (mW)                145.6         145.5
+cells added / removed           \-            297 / 276
+start cells moved / resized     \-            0 / 0
+nets rerouted (sign-off)        \-            1,011
+DRC violations / stock markers  0 / 97,518    0 / 97,878
+coverage, lines / branches      98.6 / 97.9   98.6 / 97.9
+mutants, all / control          27/30, 18/20  27/30, 18/20
+==============================  ============  ============
 
 The tile's sign-off (``signoff/ucm_bank_2.toml``) passed 30 checks on
 release 2.0's tile. ``scripts/def_net_diff.py`` finds 439 nets changed

@@ -1,5 +1,5 @@
 eco3-3: repair with coupling in release 2.2's ECO, at global route and on the new nets
-=====================================================================================
+======================================================================================
 
 Two layouts of release 2.2's ECO after run eco3-2, each judged by the
 crosstalk analysis of the top against sign-off's timing of the same

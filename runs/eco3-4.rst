@@ -15,10 +15,22 @@ with coupling (2,601 nets), then repairs hold without coupling to 5 ps.
     eco: 276 gates swept
     eco: 0 start cells moved, 0 resized, 537 nets rerouted
     eco: 2601 held nets opened on paths below 10 ps with coupling
-    [INFO RCX-0910] Routed: setup slack -170.480, total -367.116, hold slack -11.343, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack -9.558, total -21.311, hold slack -11.372, pins at or over limits 0.
-    [INFO RCX-0912] Round 3 undone: too little gain.
     timing: setup worst slack 50.4 ps (register to register 63.79 ps), total negative slack 0.0 ps, hold worst slack 9.3 ps
+
+On the global routes the repair with coupling chased ``scan_en``'s paths
+at speed, which the flow's constraints leave free, and was taken back
+whole, so the copied cones kept the buffers of the slew repair alone until
+the routed repair. By the router's own timing with coupling, the routed
+repair took the worst
+setup from -170.5 ps to -9.6 ps in two rounds, and undid a third for too
+little gain (its lines are in ``tools/logs/eco22.txt``).
+
+The final DEF has sha256 ``70dd767578a9``. Most of the added cells stand
+beside the register file under the AXI4-Lite pins, at the channel's west
+end, and the rest along the channel (``make top22-picture``):
+
+.. image:: ../doc/images/tevel_ucm_22_eco.png
+   :width: 800
 
 Sign-off's frozen check on this layout (``--only frozen``) counts 449
 cells added, 276 removed, none moved or resized, and 1,289 nets rerouted.
@@ -62,7 +74,7 @@ open to swaps of the same footprint
 a setup margin of 20 ps in place of 10                   -9.56
 =======================================================  ==========
 
-Each stops with ``Round 3 undone: too little gain``. Closing the four ends
+Each ends with a round undone for too little gain. Closing the four ends
 needs their start cells resized or moved, which an ECO that keeps release
 2.0's cells in place and size does not allow. The miss stands in
 ``signoff/pending`` with this figure.
