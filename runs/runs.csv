@@ -74,7 +74,9 @@ xtalk-5,tevel_ucm,xtalk,8.53,0,5.91,,,,65ec742,release 2.0's top with coupling (
 xtalk-6,tevel_ucm,xtalk-flat,5.96,,2.39,,,,65ec742,flat analysis of release 2.0; target met at both levels and across them; cross-level coupling 1361 fF (0.6%)
 release-2.0,ucm_bank_2,signoff,25.2,0,10.7,0,0,244.1,d279716,SIGNOFF PASS 29 checks with the ECO goals; crosstalk target met (worst judged 0.29 and 4.27; flat tile ends 5.96 and 2.39); make signoff from a clean checkout
 release-2.0,tevel_ucm_2,signoff,56.8,0,10.3,,0,14939,d279716,SIGNOFF PASS 30 checks with the frozen pins and setup goal; releases 1.0 to 1.2 rebuilt exactly; 145.6 mW; drop 2.093%; crosstalk met (8.53 and 5.91); flat timing 50.90 and 10.39; make signoff-1.2 passed beside it
-eco3-1,tevel_ucm_22,eco,,,,,,,f8137b0,timing stage at a 15 ps hold margin stopped (457 ends for 17 between the clocks); margin back to 10 ps (17 ends, 37 cells); edit stage stopped: one new gate with no placed neighbour on nets under 64 pins
+eco3-1,tevel_ucm_22,eco,,,,,,,f8137b0,timing stage at a 15 ps hold margin stopped (457 ends for 17 between the clocks); margin back to 10 ps (17 ends; 37 cells); edit stage stopped: one new gate with no placed neighbour on nets under 64 pins
 eco3-2,tevel_ucm_22,eco,56.1,0,9.9,,0,14939,f8137b0,first ECO layout; sign-off 30 checks passed but the record; crosstalk missed at the top (setup -188.58 ps at 230 register file ends; hold -2.53 ps at 8 row copies); flat 51.72 and 9.95
-eco3-3,tevel_ucm_22,eco,56.1,0,10.3,,,,7f9a4b2,repair with coupling on the global routes (setup -175.73 ps, 260 ends) then also on the routed new nets (setup -37.03 ps, 23 ends, 20 from cmd_path's two hold buffers); hold met with coupling
-eco3-4,tevel_ucm_22,eco,56.1,0,10.3,,0,,8280000,hold left to the routed wires; held nets of failing paths opened; 449 cells added, 276 removed, 1289 nets rerouted; crosstalk missed at 4 engine ends (-9.56 ps; flat -4.93 ps); flat 51.36 and 10.11
+eco3-3,tevel_ucm_22,eco,56.1,0,10.3,,,,7f9a4b2,repair with coupling on the global routes (setup -175.73 ps; 260 ends) then also on the routed new nets (setup -37.03 ps; 23 ends; 20 from cmd_path's two hold buffers); hold met with coupling
+eco3-4,tevel_ucm_22,eco,56.1,0,10.3,,0,,8280000,hold left to the routed wires; held nets of failing paths opened; 449 cells added; 276 removed; 1289 nets rerouted; crosstalk missed at 4 engine ends (-9.56 ps; flat -4.93 ps); flat 51.36 and 10.11
+release-2.2,ucm_bank_2,signoff,25.2,0,10.7,0,0,244.1,e9b22bc,SIGNOFF PASS 29 checks on release 2.0's tile; crosstalk target met (0.29 and 4.27; flat tile ends 5.96 and 2.39); make signoff from a clean checkout beside the lock
+release-2.2,tevel_ucm_22,signoff,56.4,0,9.9,,0,14939,e9b22bc,SIGNOFF PASS 30 checks with the ECO goals (449 added; 276 removed; 1289 nets rerouted); releases 1.0 to 2.0 rebuilt exactly; 145.5 mW; drop 2.093%; flat 51.36 and 10.11; between the clocks 181.78/24.29 and 139.79/19.15; crosstalk open at 4 engine ends (-9.56; flat -4.93)

@@ -27,6 +27,20 @@ tevel_ucm_2,setup_slack_ns,0.056824
 tevel_ucm_2,synth_cells,75030
 tevel_ucm_2,timed_endpoints,73578
 tevel_ucm_2,wire_length_um,1.30819e+06
+tevel_ucm_22,bench_cycles_per_request,4
+tevel_ucm_22,cell_area_um2,14953.2
+tevel_ucm_22,core_area_um2,89506.7
+tevel_ucm_22,die_area_um2,90530.4
+tevel_ucm_22,excepted_endpoints,32
+tevel_ucm_22,exceptions,4
+tevel_ucm_22,hold_slack_ns,0.009914
+tevel_ucm_22,max_delays_ns,1
+tevel_ucm_22,period_ns,1
+tevel_ucm_22,power_mw,145.52
+tevel_ucm_22,setup_slack_ns,0.05643
+tevel_ucm_22,synth_cells,74688
+tevel_ucm_22,timed_endpoints,73578
+tevel_ucm_22,wire_length_um,1.31036e+06
 tevel_ucm_eco1,bench_cycles_per_request,4
 tevel_ucm_eco1,cell_area_um2,14354
 tevel_ucm_eco1,core_area_um2,89506.7
