@@ -16,7 +16,8 @@ beside the request pins.
 The picture is the final layout of release 1.0, 379 x 239 um, drawn by
 `flow/top/pictures.py` (`make floorplan-pictures`); release 2.0 keeps its
 outline, tiles and pins (`make top2-pictures` draws the new top's
-crossbar and regions). The floorplan note (`doc/floorplan.rst`) has the
+crossbar and regions, and `make top22-picture` the cells that release
+2.2's ECO added, `doc/images/tevel_ucm_22_eco.png`, run eco3-4). The floorplan note (`doc/floorplan.rst`) has the
 floorplan, the crossbar routes and the power grid.
 
 **Status: release 2.2, commit e9b22bc, is signed off at both levels in the
@@ -64,7 +65,8 @@ placed. The outline is frozen (core 378.432 x 236.52 um, die 379.296 x
 238.68 um). The size estimate is missed and a few weaknesses stay open;
 they are listed below and in `signoff/pending`. Figures in this file come
 from run release-2.2, a clean `make signoff` of commit e9b22bc, unless
-another run is named; later commits change only documents and run records.
+another run is named; later commits change only documents, run records,
+the tool notes and the make target of the ECO's picture.
 
 `make signoff` signs off `signoff/ucm_bank_2.toml` and
 `signoff/tevel_ucm_22.toml` (release 2.2). `make signoff-2.0` signs off
